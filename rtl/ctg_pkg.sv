@@ -17,6 +17,7 @@ package ctg_pkg;
   localparam int SUM_BITS = 15;
   localparam int SIGNATURE_BITS = 2 * CYCLES;
   localparam int PURITY_BITS = 7;
+  localparam int LANE_LATENCY = 6;
 
   // Line-buffer entry: {purity, signature, sum}
   localparam int ENTRY_BITS = 32;
@@ -43,7 +44,7 @@ package ctg_pkg;
   localparam int RECORD_EDGE_BIT = 63;
 
   typedef struct packed {
-    logic edge;
+    logic edge_flag;
     logic [MERGES_BITS-1:0] merges;
     logic [PURITY_BITS-1:0] purity;
     logic [SIGNATURE_BITS-1:0] signature;
