@@ -147,7 +147,8 @@ after it (right, or down):
 
 * ``d = 2b - a - c`` (never negative at a maximum).
 * If ``d = 0`` the offset is 0. Otherwise the offset is
-  ``floor(8 * |c - a| / d)``, negative when ``a > c``. It lies in -8 to 8.
+  ``floor(8 * |c - a| / d)``, negative when ``a > c``. It lies in -8 to 7,
+  because the later neighbour is always strictly below the maximum.
 * ``x = 16 * column + offset_x`` and ``y = 16 * row + offset_y``, where
   ``row`` counts from 0 at the strip's first row.
 
@@ -222,9 +223,10 @@ unmapped address return 0 and writes to it, or to a read-only register, are
 ignored.
 
 A write takes effect at the end of its data phase, so a read of the same
-register in the next transfer returns the new value. Write data of a
-threshold is stored saturated to its range, and reads return the stored
-value.
+register in the next transfer returns the new value. The whole 32-bit write
+value of a threshold is saturated to the field's range before it is stored
+(writing 0x8000 to ``INTENSITY_MIN`` stores 0x7FFF), and reads return the
+stored value.
 
 ======== ================= ==== ========== =====================================================
 Address  Register          Type Reset      Fields
