@@ -1,0 +1,148 @@
+include tools/tools.mk
+
+.DEFAULT_GOAL := groute
+.DELETE_ON_ERROR:
+
+# LAYOUT FLOW
+# Each stage saves its database, restarts from the one before it, and runs
+# again only when the content of its inputs changes: a stage depends on a
+# stamp that holds a hash of its inputs and its command, and the stamp is
+# rewritten only when that hash changes.
+BUILD ?= build/ctg
+NETLIST ?= $(SYNTH_DIR)/ctg.v
+FUNC_SDC ?= constraints/ctg_func.sdc
+DESIGN_RTL = $(or $(RTL_FILES),$(wildcard rtl/*.sv))
+KIT = $(PDK_ROOT)/sky130A/libs.ref
+CELL_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+CELL_LEF = $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+TECH_LEF = $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+MACRO_LIBS = $(foreach m,$(MACROS),$(KIT)/sky130_sram_macros/lib/$(m)_TT_1p8V_25C.lib)
+MACRO_LEFS = $(foreach m,$(MACROS),$(KIT)/sky130_sram_macros/lef/$(m).lef)
+VIEWS = $(foreach m,$(MACROS),$(BUILD)/views/$(m).lef $(BUILD)/views/$(m)_TT_1p8V_25C.lib)
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+FLOW_ENV = FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(FUNC_SDC)
+COMMON = flow/settings.tcl flow/libraries.tcl $(VIEWS)
+
+# $(call stamp,command): hash of the prerequisites' content and the command
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(subst ','\'',$(1))'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# $(call run,log,command): run a stage into its log, with its wall time
+define run
+	@mkdir -p $(BUILD)/logs
+	@start=$$(date +%s); \
+	if $(2) > $(BUILD)/logs/$(1).log 2>&1; then \
+	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/$(1).log; \
+	else \
+	  tail -40 $(BUILD)/logs/$(1).log; echo "$(1) failed, see $(BUILD)/logs/$(1).log"; exit 1; \
+	fi
+endef
+
+.PHONY: synth floorplan pdn place groute picture check-floorplan check-floorplan-bad clean FORCE
+
+# SYNTHESIS
+synth: $(SYNTH_DIR)/ctg.v
+
+$(SYNTH_DIR)/.inputs: $(DESIGN_RTL) tools/synth.tcl $(wildcard constraints/*.sdc) $(wildcard design.json) FORCE
+	$(call stamp,$(SYNTH))
+
+$(SYNTH_DIR)/ctg.v: $(SYNTH_DIR)/.inputs
+	$(SYNTH)
+
+# MACRO VIEWS
+$(BUILD)/views/.inputs: $(MACRO_LIBS) $(MACRO_LEFS) flow/macro_views.py FORCE
+	$(call stamp,views)
+
+$(VIEWS) &: $(BUILD)/views/.inputs
+	$(PYTHON) flow/macro_views.py --liberty $(MACRO_LIBS) --lef $(MACRO_LEFS) --out $(BUILD)/views
+
+# FLOORPLAN
+floorplan: $(BUILD)/1_floorplan.odb
+
+$(BUILD)/.floorplan: $(NETLIST) $(COMMON) flow/floorplan.py flow/netlist.py flow/floorplan.tcl \
+    flow/scan_swap.tcl FORCE
+	$(call stamp,$(PNR))
+
+$(BUILD)/1_floorplan.odb: $(BUILD)/.floorplan
+	$(PYTHON) flow/floorplan.py --netlist $(NETLIST) --settings flow/settings.tcl \
+	  --liberty $(CELL_LIB) --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --lef $(MACRO_LEFS) \
+	  --plan $(BUILD)/floorplan_plan.tcl --region-table $(BUILD)/region_table.rst
+	$(call run,1_floorplan,$(FLOW_ENV) $(PNR) flow/floorplan.tcl)
+
+# POWER GRID
+pdn: $(BUILD)/2_pdn.odb
+
+$(BUILD)/.pdn: $(BUILD)/1_floorplan.odb $(COMMON) flow/pdn.tcl FORCE
+	$(call stamp,$(PNR))
+
+$(BUILD)/2_pdn.odb: $(BUILD)/.pdn
+	$(call run,2_pdn,$(FLOW_ENV) $(PNR) flow/pdn.tcl)
+
+# PLACEMENT
+# The merge-split decision loop is also timed at the 104 MHz stepping's period.
+LOOP_PERIOD ?= 9.615
+LOOP_SCOPE ?= u_merge_split.*
+place: $(BUILD)/3_place.odb
+
+$(BUILD)/.global: $(BUILD)/2_pdn.odb $(FUNC_SDC) $(COMMON) flow/global_place.tcl FORCE
+	$(call stamp,$(PNR))
+
+$(BUILD)/3_1_global.odb: $(BUILD)/.global
+	$(call run,3_1_global,$(FLOW_ENV) $(PNR) flow/global_place.tcl)
+
+$(BUILD)/.place: $(BUILD)/3_1_global.odb $(FUNC_SDC) $(COMMON) $(DESIGN_RTL) flow/scan_stitch.py \
+    flow/netlist.py flow/place.tcl flow/timing.tcl FORCE
+	$(call stamp,$(PNR) $(LOOP_PERIOD) $(LOOP_SCOPE))
+
+$(BUILD)/3_place.odb: $(BUILD)/.place
+	$(PYTHON) flow/scan_stitch.py --def $(BUILD)/3_1_global.def --settings flow/settings.tcl \
+	  --cell-lef $(CELL_LEF) --rtl $(DESIGN_RTL) --out $(BUILD)/3_2_scan_chains.tcl \
+	  > $(BUILD)/logs/3_2_scan_chains.log
+	$(call run,3_place,$(FLOW_ENV) $(PNR) flow/place.tcl)
+	$(call run,3_3_loop_timing,$(FLOW_ENV) FLOW_DB=$(BUILD)/3_place.odb CLK_PERIOD=$(LOOP_PERIOD) \
+	  TIMING_SCOPE='$(LOOP_SCOPE)' $(PNR) flow/timing.tcl)
+
+# GLOBAL ROUTE
+groute: $(BUILD)/4_groute.odb
+
+$(BUILD)/.groute: $(BUILD)/3_place.odb $(FUNC_SDC) $(COMMON) flow/groute.tcl FORCE
+	$(call stamp,$(PNR))
+
+$(BUILD)/4_groute.odb: $(BUILD)/.groute
+	$(call run,4_groute,$(FLOW_ENV) $(PNR) flow/groute.tcl)
+
+# PICTURE
+picture: $(BUILD)/place.png
+
+$(BUILD)/place.png: $(BUILD)/3_place.odb flow/picture.tcl
+	$(call run,picture,FLOW_BUILD=$(BUILD) PICTURE_DEF=$(BUILD)/3_place.def PICTURE_PNG=$@ \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl)
+
+# OWN CHECK
+CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --cell-lef $(CELL_LEF) \
+  --lef $(MACRO_LEFS) --rtl $(DESIGN_RTL)
+
+check-floorplan: $(BUILD)/3_place.odb
+	$(CHECK) --floorplan $(BUILD)/1_floorplan.def --placed $(BUILD)/3_place.def \
+	  $(if $(wildcard $(BUILD)/4_groute.def),--later $(BUILD)/4_groute.def)
+
+# The check must refuse a placed design with one macro turned to an
+# orientation that the grid cannot reach.
+check-floorplan-bad: $(BUILD)/3_place.odb
+	@mkdir -p $(BUILD)/bad
+	sed -E '0,/sky130_sram_1kbyte_1rw1r_32x256_8 \+ (FIXED|PLACED|FIRM)/s/(sky130_sram_1kbyte_1rw1r_32x256_8 \+ (FIXED|PLACED|FIRM) \( -?[0-9]+ -?[0-9]+ \)) [A-Z]+ ;/\1 E ;/' \
+	  $(BUILD)/3_place.def > $(BUILD)/bad/3_place.def
+	@if $(CHECK) --floorplan $(BUILD)/1_floorplan.def --placed $(BUILD)/bad/3_place.def; then \
+	  echo "check-floorplan-bad: the check passed a macro turned to E"; exit 1; \
+	else \
+	  echo "check-floorplan-bad: the check refused the broken copy, as it must"; \
+	fi
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,512 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import fnmatch
+import math
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist  # noqa: E402
+
+
+def snap(value, grid):
+    return round(round(value / grid) * grid, 4)
+
+
+def snap_down(value, grid):
+    return round(math.floor(value / grid + 1e-9) * grid, 4)
+
+
+def align_down(top, settings):
+    # Keep each macro's top edge just above a multiple of the pitch, because
+    # other offsets overflowed at the pins along the macro's top edge.
+    pitch = settings.num("macro_top_pitch")
+    offset = settings.num("macro_top_offset")
+    return round(math.floor((top - offset) / pitch + 1e-9) * pitch + offset, 3)
+
+
+def align_up(top, settings):
+    pitch = settings.num("macro_top_pitch")
+    offset = settings.num("macro_top_offset")
+    return round(math.ceil((top - offset) / pitch - 1e-9) * pitch + offset, 3)
+
+
+def channel_width(settings, pins):
+    width = settings.num("channel_base") + settings.num("channel_per_pin") * pins
+    return max(settings.num("channel_min"), round(width, 1))
+
+
+# MACRO EDGES
+def edge_pins(design, macro):
+    """Connected signal pins of a macro master on each edge, in R0."""
+    instances = [inst for inst in design.instances.values() if inst.master == macro.name]
+    used = collections.Counter({"N": 0, "S": 0, "E": 0, "W": 0})
+    for pin, edge in macro.pin_edges.items():
+        connected = sum(1 for inst in instances if design.connected(inst, pin))
+        if instances and connected * 2 >= len(instances):
+            used[edge] += 1
+    return used
+
+
+# OUTLINE
+def outline(settings, cell_area, macro_area):
+    utilization = settings.num("utilization")
+    # One tap in every 2 x distance of each row.
+    tap_fraction = settings.tap_area / (settings.num("row_height") * 2 * settings.num("tap_distance"))
+    free = cell_area / (utilization - tap_fraction)
+    core = macro_area + free
+    ratio = settings.num("aspect_ratio")
+    margin_x = settings.num("core_margin_x")
+    margin_y = settings.num("core_margin_y")
+    # die of width w: (w - 2 mx) (ratio w - 2 my) = core
+    b = -(2 * margin_y + 2 * margin_x * ratio)
+    c = 4 * margin_x * margin_y - core
+    die_w = (-b + math.sqrt(b * b - 4 * ratio * c)) / (2 * ratio)
+    core_w = snap(die_w - 2 * margin_x, settings.num("site_width"))
+    core_h = snap(core / core_w, settings.num("row_height"))
+    return core_w, core_h, tap_fraction
+
+
+# ARRANGEMENT
+def arrange(settings, core, lb, cl, lb_pins, cl_pins):
+    """Macro walls on the north and south edges, line buffers west and
+    lists east, in die coordinates."""
+    x0, y0, x1, y1 = core
+    site = settings.num("site_width")
+    lb_w, lb_h = lb.size
+    cl_w, cl_h = cl.size
+
+    channels = {
+        "west edge, line buffers": lb_pins["W"],
+        "line-buffer columns": lb_pins["E"] + lb_pins["W"],
+        "line-buffer rows": lb_pins["N"] + lb_pins["S"],
+        "line-buffer capture, core edge": lb_pins["N"],
+        "list rows": cl_pins["N"] + cl_pins["S"],
+        "list, core edge": cl_pins["N"],
+        "list, east edge": cl_pins["E"],
+        "line buffers to lists": lb_pins["E"] + cl_pins["W"],
+    }
+    width = {name: channel_width(settings, pins) for name, pins in channels.items()}
+    corridor = max(settings.num("clock_corridor"), width["list, east edge"])
+    width["clock corridor"] = corridor
+    channels["clock corridor"] = 0
+
+    x_left = snap(x0 + width["west edge, line buffers"], site)
+    x_right = snap(x_left + lb_w + width["line-buffer columns"], site)
+    lb_right = x_right + lb_w
+
+    # North wall: ports 0 face south, toward the middle band.
+    upper_lb = align_down(y1 - width["line-buffer capture, core edge"], settings) - lb_h
+    lower_lb = align_down(upper_lb - width["line-buffer rows"], settings) - lb_h
+    # South wall: mirrored, so ports 0 face north.
+    lower_lb_s = align_up(y0 + width["line-buffer capture, core edge"] + lb_h, settings) - lb_h
+    upper_lb_s = align_up(lower_lb_s + lb_h + width["line-buffer rows"] + lb_h, settings) - lb_h
+
+    # Line-buffer slots go in name order, lane by lane and bank by bank, one
+    # lane to a column. Lanes 0 and 1 stand in the north wall, beside the
+    # lanes of pixels 0 and 1, whose pins take the north half of the west edge.
+    slots = []
+    for wall, rows, orient in (("north", (lower_lb, upper_lb), "R0"),
+                               ("south", (upper_lb_s, lower_lb_s), "MX")):
+        for x in (x_left, x_right):
+            for y in rows:
+                slots.append(("line_buffer", wall, x, round(y, 3), orient))
+    band = (x0, upper_lb_s + lb_h, x1, lower_lb)
+
+    x_cl_north = snap_down(x1 - corridor - cl_w, site)
+    x_cl_south = snap_down(x1 - width["list, east edge"] - cl_w, site)
+    upper_cl = align_down(y1 - width["list, core edge"], settings) - cl_h
+    lower_cl = align_down(upper_cl - width["list rows"], settings) - cl_h
+    lower_cl_s = align_up(y0 + width["list, core edge"] + cl_h, settings) - cl_h
+    upper_cl_s = align_up(lower_cl_s + cl_h + width["list rows"] + cl_h, settings) - cl_h
+    for wall, rows, x, orient in (("north", (lower_cl, upper_cl), x_cl_north, "R0"),
+                                  ("south", (upper_cl_s, lower_cl_s), x_cl_south, "MX")):
+        for y in rows:
+            slots.append(("cand_list", wall, x, round(y, 3), orient))
+    band = (x0, max(band[1], upper_cl_s + cl_h), x1, min(band[3], lower_cl))
+    outlines = {
+        "line-buffer walls": [(x0, band[3], lb_right, y1), (x0, y0, lb_right, band[1])],
+        "lists": [(x_cl_north, band[3], x1, y1), (x_cl_south, y0, x1, band[1])],
+        "south gap": [(lb_right, y0, x_cl_south, band[1])],
+        "north gap": [(lb_right, band[3], x_cl_north, y1)],
+    }
+    east_pins = (band[1], band[3])
+    south_pins = (lb_right, x_cl_south)
+    gaps = {"north": x_cl_north - lb_right, "south": x_cl_south - lb_right}
+
+    geometry = {
+        "band": band,
+        "band_lo": band[1],
+        "band_hi": band[3],
+        "lb_right": lb_right,
+        "outlines": outlines,
+        "east_pins": east_pins,
+        "south_pins": south_pins,
+        "gaps": gaps,
+        "least_gap": width["line buffers to lists"],
+        "channels": {name: (width[name], channels[name]) for name in width},
+    }
+    return slots, geometry
+
+
+def check_fit(geometry, core, slots, lb, cl, west_pins, west_pitch):
+    problems = []
+    x0, y0, x1, y1 = core
+    for wall, gap in geometry["gaps"].items():
+        if gap < geometry["least_gap"]:
+            problems.append(f"the {wall} wall leaves {gap:.1f} um between line buffers and lists, "
+                            f"the pins need {geometry['least_gap']:.1f} um")
+    band = geometry["band_hi"] - geometry["band_lo"]
+    if band < west_pins * west_pitch:
+        problems.append(f"the middle band is {band:.1f} um high, "
+                        f"{west_pins} west pins need {west_pins * west_pitch:.1f} um")
+    for kind, wall, x, y, orient in slots:
+        w, h = (lb if kind == "line_buffer" else cl).size
+        if x < x0 - 1e-6 or y < y0 - 1e-6 or x + w > x1 + 1e-6 or y + h > y1 + 1e-6:
+            problems.append(f"a {kind} macro of the {wall} wall leaves the core")
+    return problems
+
+
+# PINS
+def spread(names, lo, hi, pitch, offset, least_step):
+    """Spread pins evenly over the tracks between lo and hi."""
+    first = math.ceil((lo - offset) / pitch - 1e-9)
+    last = math.floor((hi - offset) / pitch + 1e-9)
+    step = (last - first + 1) / max(len(names), 1)
+    if step < least_step:
+        return None
+    return [(name, round(offset + pitch * (first + int(step * index + step / 2)), 3))
+            for index, name in enumerate(names)]
+
+
+def sort_bits(bits, patterns):
+    ordered = []
+    for pattern in patterns:
+        group = [b for b in bits if b not in ordered and fnmatch.fnmatchcase(netlist.base_name(b), pattern)]
+        group.sort(key=lambda b: (netlist.base_name(b), netlist.bit_index(b)))
+        ordered += group
+    return ordered + sorted(b for b in bits if b not in ordered)
+
+
+def plan_pins(settings, design, die, geometry):
+    die_w, die_h = die
+    edges = {"west": [], "east": [], "south": [], "corner": []}
+    for bit in design.port_bits():
+        base = netlist.base_name(bit)
+        for edge in edges:
+            if any(fnmatch.fnmatchcase(base, pattern) for pattern in settings.words("pins_" + edge)):
+                edges[edge].append(bit)
+                break
+        else:
+            raise SystemExit(f"floorplan: port {bit} belongs to no edge")
+    for edge, count in settings.dict("pin_counts").items():
+        if len(edges[edge]) != int(count):
+            print(f"floorplan: warning: {len(edges[edge])} pins on the {edge} edge, the plan has {count}")
+
+    tracks = settings.tracks
+    places = []
+    band_lo = geometry["band_lo"] + settings.num("macro_halo")
+    band_hi = geometry["band_hi"] - settings.num("macro_halo")
+
+    # West, north to south: pixels 0 and 1, the side band, pixels 2 and 3.
+    layer = settings.word("pin_layer_west")
+    pitch, offset = tracks[layer][1]
+    data = sorted((b for b in edges["west"] if b.startswith("pix_tdata")), key=netlist.bit_index)
+    side = sort_bits([b for b in edges["west"] if b not in data], ["pix_tvalid", "pix_tready", "pix_tuser", "pix_tlast"])
+    west = data[:len(data) // 2] + side + data[len(data) // 2:]
+    placed = spread(west[::-1], band_lo, band_hi, pitch, offset, 1)
+    if placed is None:
+        raise SystemExit(f"floorplan: {len(west)} west pins do not fit between y = {band_lo} and {band_hi}")
+    places += [(name, layer, 0.0, y) for name, y in placed]
+
+    layer = settings.word("pin_layer_east")
+    pitch, offset = tracks[layer][1]
+    east = sort_bits(edges["east"], ["tmpl_tdata", "tmpl_tvalid", "tmpl_tready", "tmpl_tlast"])
+    middle = sum(geometry["east_pins"]) / 2
+    half = len(east) * pitch
+    places += [(name, layer, die_w, y)
+               for name, y in spread(east[::-1], middle - half, middle + half, pitch, offset, 2)]
+
+    # South: centred on the gap between the line buffers and the lists.
+    layer = settings.word("pin_layer_south")
+    pitch, offset = tracks[layer][0]
+    south = sort_bits(edges["south"], [p.rstrip("*") for p in settings.words("pins_south")])
+    middle = sum(geometry["south_pins"]) / 2
+    half = len(south) * pitch
+    places += [(name, layer, x, 0.0)
+               for name, x in spread(south, middle - half, middle + half, pitch, offset, 2)]
+
+    layer = settings.word("pin_layer_north")
+    pitch, offset = tracks[layer][0]
+    x = snap_down(die_w - settings.num("corner_pin_offset") - offset, pitch) + offset
+    for name in edges["corner"]:
+        places.append((name, layer, round(x, 3), die_h))
+        x -= 2 * pitch
+    return places, {edge: len(bits) for edge, bits in edges.items()}
+
+
+# BLOCKAGES
+def blockages(settings, slots, lb, cl, core):
+    """Placement blockages of the walls, as (box, density); density None is
+    a soft blockage. The pin-access strip along each macro edge, the narrow
+    channels and the mouths of the row channels are soft blockages. The wider
+    channels take cells up to a density cap, outside those strips."""
+    strip = settings.num("pin_strip")
+    depth = settings.num("mouth_depth")
+    narrow = settings.num("narrow_channel")
+    cap = settings.num("channel_density")
+    x0, y0, x1, y1 = core
+    boxes = []
+
+    def channel(box):
+        if box[2] - box[0] <= narrow or box[3] - box[1] <= narrow:
+            boxes.append((box, None))
+        else:
+            boxes.append((box, cap))
+
+    walls = collections.defaultdict(list)
+    for kind, wall, x, y, orient in slots:
+        w, h = (lb if kind == "line_buffer" else cl).size
+        walls[(kind, wall)].append((x, y, x + w, y + h))
+        for box in ((x, y - strip, x + w, y), (x, y + h, x + w, y + h + strip),
+                    (x - strip, y, x, y + h), (x + w, y, x + w + strip, y + h)):
+            clipped = (max(box[0], x0), max(box[1], y0), min(box[2], x1), min(box[3], y1))
+            boxes.append((clipped, None))
+    for (kind, wall), rects in walls.items():
+        low_x = min(r[0] for r in rects)
+        high_x = max(r[2] for r in rects)
+        low_y = min(r[1] for r in rects)
+        high_y = max(r[3] for r in rects)
+        rows = sorted({(r[1], r[3]) for r in rects})
+        if wall == "north":
+            channel((low_x, high_y, high_x, y1))
+        elif wall == "south":
+            channel((low_x, y0, high_x, low_y))
+        for below, above in zip(rows, rows[1:]):
+            channel((low_x + depth, below[1], high_x - depth, above[0]))
+            boxes.append(((low_x, below[1], low_x + depth, above[0]), None))
+            boxes.append(((high_x - depth, below[1], high_x, above[0]), None))
+        if kind == "line_buffer":
+            inner_left = min(r[2] for r in rects)
+            inner_right = max(r[0] for r in rects)
+            if inner_right > inner_left:
+                channel((inner_left, low_y, inner_right, high_y))
+            channel((x0, low_y, low_x, high_y))
+        elif high_x < x1:
+            channel((high_x, low_y, x1, high_y))
+    return [(tuple(round(v, 3) for v in box), density) for box, density in boxes
+            if box[2] - box[0] > 1 and box[3] - box[1] > 1]
+
+
+# REGION TABLE
+def unit_of(name, split_units):
+    parts = netlist.hier_parts(name)
+    if len(parts) < 2:
+        return None
+    head = re.sub(r"\[.*?\]", "", parts[0])
+    if head in split_units and len(parts) > 2:
+        return head + "." + re.sub(r"\[.*?\]", "", parts[1])
+    return head
+
+
+def region_of(unit, regions):
+    parts = unit.split(".")
+    for key in (unit, parts[-1], parts[0]):
+        for region, units in regions.items():
+            if key in units:
+                return region
+    return "top"
+
+
+def free_area(rects, slots, lb, cl):
+    """Area of the rectangles less the macros that lie in them."""
+    total = sum(max(0.0, c - a) * max(0.0, d - b) for a, b, c, d in rects)
+    for kind, wall, x, y, orient in slots:
+        w, h = (lb if kind == "line_buffer" else cl).size
+        for a, b, c, d in rects:
+            if a - 1e-6 <= x and x + w <= c + 1e-6 and b - 1e-6 <= y and y + h <= d + 1e-6:
+                total -= w * h
+    return total
+
+
+def region_rows(settings, geometry, core, slots, lb, cl, unit_area, taps):
+    """Demand and room of each region. The units of the middle band fill it
+    to the band density, and the rest spills into the other regions in
+    proportion to their room."""
+    outlines = geometry["outlines"]
+    room = {name: free_area(rects, slots, lb, cl) for name, rects in outlines.items()}
+    band_area = free_area([geometry["band"]], slots, lb, cl)
+    total_room = sum(room.values()) + band_area
+    regions = settings.dict_of_lists("regions")
+
+    demand = collections.Counter()
+    for unit, value in unit_area.items():
+        demand[region_of(unit, regions)] += value
+    shared = demand.pop("top", 0.0) + taps
+    own = {name: demand.pop(name, 0.0) + shared * room[name] / total_room for name in outlines}
+    band_need = sum(demand.values()) + shared * band_area / total_room
+    band_hold = min(band_need, settings.num("band_density") * band_area)
+    spill = band_need - band_hold
+    rows = []
+    for name in outlines:
+        need = own[name] + spill * room[name] / sum(room.values())
+        rows.append((name, f"{room[name]:.0f}", f"{own[name]:.0f}", f"{need:.0f}", f"{100 * need / room[name]:.1f}"))
+    rows.append(("middle band", f"{band_area:.0f}", f"{band_need:.0f}", f"{band_hold:.0f}",
+                 f"{100 * band_hold / band_area:.1f}"))
+    for name in [region for region in regions if region not in outlines]:
+        rows.append(("  " + name, "", f"{demand.get(name, 0.0):.0f}", "", ""))
+    return rows
+
+
+def rst_table(header, body):
+    widths = [max(len(str(row[i])) for row in [header] + body) for i in range(len(header))]
+    rule = "  ".join("=" * w for w in widths)
+    lines = [rule, "  ".join(str(h).ljust(w) for h, w in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(str(c).ljust(w) for c, w in zip(row, widths)).rstrip() for row in body]
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--cell-lef", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--region-table", required=True)
+    args = parser.parse_args()
+
+    settings = netlist.Settings(args.settings)
+    library = netlist.Liberty(args.liberty)
+    macros = {}
+    for path in args.lef:
+        macros.update(netlist.read_macro_lef(path))
+    settings.tracks = netlist.read_tracks(args.tech_lef)
+    # Areas from the cells' LEF, which also holds the taps.
+    for name, cell in netlist.read_macro_lef(args.cell_lef).items():
+        library.area[name] = cell.size[0] * cell.size[1]
+    settings.tap_area = library.area[settings.word("tap_cell")]
+    design = netlist.Netlist(args.netlist, library, macros)
+    lb = macros[settings.word("line_buffer_macro")]
+    cl = macros[settings.word("cand_list_macro")]
+
+    # CELL AREA
+    cells = [inst for inst in design.instances.values() if inst.master in library.area]
+    area = {}
+    swapped = 0
+    for inst in cells:
+        twin = netlist.scan_twin(inst.master, library.area)
+        swapped += bool(twin)
+        area[inst.name] = library.area[twin or inst.master]
+    cell_area = sum(area.values())
+    placed_macros = [inst for inst in design.instances.values() if inst.master in macros]
+    macro_area = sum(macros[m.master].size[0] * macros[m.master].size[1] for m in placed_macros)
+
+    split_units = settings.words("split_units")
+    labels = design.attribute_units(lambda name: unit_of(name, split_units))
+    unit_area = collections.Counter()
+    unit_cells = collections.Counter()
+    for inst in cells:
+        unit = labels.get(inst.name, "top")
+        unit_area[unit] += area[inst.name]
+        unit_cells[unit] += 1
+
+    # OUTLINE AND WALLS
+    core_w, core_h, tap_fraction = outline(settings, cell_area, macro_area)
+    margin_x, margin_y = settings.num("core_margin_x"), settings.num("core_margin_y")
+    die = (round(core_w + 2 * margin_x, 3), round(core_h + 2 * margin_y, 3))
+    core = (margin_x, margin_y, round(margin_x + core_w, 3), round(margin_y + core_h, 3))
+    slots, geometry = arrange(settings, core, lb, cl, edge_pins(design, lb), edge_pins(design, cl))
+
+    west_pins = sum(1 for bit in design.port_bits()
+                    if any(fnmatch.fnmatchcase(netlist.base_name(bit), p) for p in settings.words("pins_west")))
+    problems = check_fit(geometry, core, slots, lb, cl, west_pins,
+                         settings.tracks[settings.word("pin_layer_west")][1][0])
+    kinds = collections.Counter(kind for kind, *_ in slots)
+    for kind, master in (("line_buffer", lb.name), ("cand_list", cl.name)):
+        count = sum(1 for m in placed_macros if m.master == master)
+        if count != kinds[kind]:
+            problems.append(f"the netlist has {count} {master}, the walls hold {kinds[kind]}")
+
+    # REGION TABLE
+    free_core = core_w * core_h - macro_area
+    taps = tap_fraction * free_core
+    regions_table = region_rows(settings, geometry, core, slots, lb, cl, unit_area, taps)
+    crowded = [f"the {name.strip()} would be {use}% full" for name, room, own, need, use in regions_table
+               if use and float(use) > 100 * settings.num("region_density_limit")]
+    rows = [(unit, unit_cells[unit], f"{unit_area[unit]:.0f}", f"{100 * unit_area[unit] / cell_area:.1f}",
+             region_of(unit, settings.dict_of_lists("regions")))
+            for unit in sorted(unit_area, key=lambda u: -unit_area[u])]
+    rows.append(("taps (estimate)", "", f"{taps:.0f}", "", "all"))
+    rows.append(("total", len(cells), f"{cell_area + taps:.0f}", "", ""))
+    utilization = 100 * (cell_area + taps) / free_core
+
+    summary = (
+        f"The netlist has {len(cells)} standard cells of {cell_area / 1e6:.3f} mm2, with its "
+        f"{swapped} flops counted as their scan twins, and {len(placed_macros)} macros of "
+        f"{macro_area / 1e6:.3f} mm2. The core is {core_w:.2f} x {core_h:.2f} um "
+        f"({core_w * core_h / 1e6:.3f} mm2) in a die of {die[0]:.2f} x {die[1]:.2f} um, so the "
+        f"utilization at the floorplan, taps included, is {utilization:.1f}%. The middle band between "
+        f"the walls is {geometry['band_hi'] - geometry['band_lo']:.1f} um high. Cells without a "
+        "hierarchical name count in the unit of the nearest register or macro that they feed, and "
+        "cells of the top level and the taps are shared over the regions by area. The units of "
+        f"the middle band fill it to {100 * settings.num('band_density'):.0f}%, and the rest of them "
+        "spreads over the walls' channels and the gaps by their free area."
+    )
+    channel_rows = [(name, pins, f"{width:.1f}") for name, (width, pins) in geometry["channels"].items()]
+    gap_rows = [(f"{wall} wall, line buffers to lists", "", f"{gap:.1f}")
+                for wall, gap in geometry["gaps"].items()]
+    # The floorplan script fills the slots of each kind in name order.
+    names = {}
+    for kind, master, pattern in (("line_buffer", lb.name, settings.word("line_buffer_pattern")),
+                                  ("cand_list", cl.name, settings.word("cand_list_pattern"))):
+        names[kind] = sorted((m.name for m in placed_macros
+                              if m.master == master and fnmatch.fnmatchcase(m.name, pattern)),
+                             key=lambda n: [int(t) if t.isdigit() else t for t in re.split(r"(\d+)", n)])
+    macro_rows = [(names[kind].pop(0) if names[kind] else kind, wall, f"{x:.2f}", f"{y:.2f}", orient)
+                  for kind, wall, x, y, orient in slots]
+
+    os.makedirs(os.path.dirname(os.path.abspath(args.region_table)), exist_ok=True)
+    with open(args.region_table, "w") as out:
+        out.write("Region table\n============\n\n" + summary + "\n\n")
+        out.write(rst_table(("Unit", "Cells", "Area (um2)", "Share (%)", "Region"), rows) + "\n\n")
+        out.write(rst_table(("Region", "Free area (um2)", "Own cells (um2)", "With spill (um2)", "Use (%)"), regions_table) + "\n\n")
+        out.write(rst_table(("Channel", "Pins", "Width (um)"), channel_rows + gap_rows) + "\n\n")
+        out.write(rst_table(("Macro", "Wall", "x (um)", "y (um)", "Orientation"), macro_rows) + "\n")
+    print(summary)
+    print(rst_table(("Region", "Free area (um2)", "Own cells (um2)", "With spill (um2)", "Use (%)"), regions_table))
+    print(rst_table(("Channel", "Pins", "Width (um)"), channel_rows + gap_rows))
+    for region in crowded:
+        print("floorplan: warning: " + region)
+    if problems:
+        for problem in problems:
+            print("floorplan: does not fit: " + problem)
+        sys.exit(1)
+
+    pins, pin_counts = plan_pins(settings, design, die, geometry)
+    placement_blockages = blockages(settings, slots, lb, cl, core)
+
+    # PLAN FOR THE FLOORPLAN SCRIPT
+    with open(args.plan, "w") as out:
+        out.write(f"set die_area {{0 0 {die[0]} {die[1]}}}\n")
+        out.write(f"set core_area {{{' '.join(str(v) for v in core)}}}\n")
+        out.write("set macro_slots {\n")
+        for kind, wall, x, y, orient in slots:
+            out.write(f"  {{{kind} {wall} {x} {y} {orient}}}\n")
+        out.write("}\nset placement_blockages {\n")
+        for box, density in placement_blockages:
+            out.write("  {{" + " ".join(str(v) for v in box) + "} " + ("soft" if density is None else str(int(density))) + "}\n")
+        out.write("}\nset pin_places {\n")
+        for name, layer, x, y in pins:
+            out.write(f"  {{{{{name}}} {layer} {x} {y}}}\n")
+        out.write("}\n")
+    print("pins: " + ", ".join(f"{count} {edge}" for edge, count in pin_counts.items()))
+
+
+if __name__ == "__main__":
+    main()

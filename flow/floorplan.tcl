@@ -1,0 +1,73 @@
+source flow/settings.tcl
+source flow/libraries.tcl
+
+read_verilog $::env(FLOW_NETLIST)
+link_design $design
+source $build/floorplan_plan.tcl
+
+# OUTLINE
+initialize_floorplan -die_area $die_area -core_area $core_area -site $site
+make_tracks li1 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.17 -y_pitch 0.34
+make_tracks met1 -x_offset 0.17 -x_pitch 0.34 -y_offset 0.17 -y_pitch 0.34
+make_tracks met2 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.23 -y_pitch 0.46
+make_tracks met3 -x_offset 0.34 -x_pitch 0.68 -y_offset 0.34 -y_pitch 0.68
+make_tracks met4 -x_offset 0.46 -x_pitch 0.92 -y_offset 0.46 -y_pitch 0.92
+make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
+
+# MACROS
+# The walls are filled by query: every instance of the master under the
+# unit's hierarchy, in name order, takes the next slot of its kind.
+set block [ord::get_db_block]
+foreach {kind master pattern} [list \
+    line_buffer $line_buffer_macro $line_buffer_pattern \
+    cand_list $cand_list_macro $cand_list_pattern] {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  set names [lsort -dictionary $names]
+  set slots {}
+  foreach slot $macro_slots {
+    if {[lindex $slot 0] eq $kind} {
+      lappend slots $slot
+    }
+  }
+  if {[llength $names] != [llength $slots]} {
+    error "floorplan: [llength $names] $master under $pattern for [llength $slots] slots"
+  }
+  foreach name $names slot $slots {
+    lassign $slot kind wall x y orient
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    [$block findInst $name] setPlacementStatus FIRM
+    puts [format "macro %-60s %-6s %9.2f %9.2f %s" $name $wall $x $y $orient]
+  }
+}
+
+# CHANNELS
+# Soft blockages keep the placer out of narrow channels and channel mouths,
+# and a density cap leaves the wider channels to the capture registers.
+foreach blockage $placement_blockages {
+  lassign $blockage box density
+  if {$density eq "soft"} {
+    create_blockage -region $box -soft
+  } else {
+    create_blockage -region $box -max_density $density
+  }
+}
+
+# PINS
+foreach place $pin_places {
+  lassign $place name layer x y
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+}
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+source flow/scan_swap.tcl
+
+write_db $build/1_floorplan.odb
+write_def $build/1_floorplan.def

@@ -1,0 +1,17 @@
+source flow/settings.tcl
+source flow/libraries.tcl
+
+read_db $build/2_pdn.odb
+read_sdc $::env(FLOW_SDC)
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -layer met4
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL PLACEMENT
+# Timing-driven, and without the global-route layer adjustments: seen by the
+# placer, they swelled the cells of a flat block until the rest overflowed.
+set_placement_padding -masters $tie_cell -left 1 -right 1
+global_placement -timing_driven -density $place_density
+
+write_db $build/3_1_global.odb
+write_def $build/3_1_global.def

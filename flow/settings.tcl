@@ -1,0 +1,78 @@
+# DESIGN
+set design ctg
+set site unithd
+set row_height 2.72
+set site_width 0.46
+set line_buffer_macro sky130_sram_1kbyte_1rw1r_32x256_8
+set line_buffer_pattern u_line_buffer.*
+set cand_list_macro sky130_sram_2kbyte_1rw1r_32x512_8
+set cand_list_pattern u_merge_split.*
+set tie_cell sky130_fd_sc_hd__conb_1
+
+# FLOORPLAN
+set utilization 0.56
+set utilization_tolerance 0.02
+set aspect_ratio 1.4
+set core_margin_x 10.12
+set core_margin_y 10.88
+set macro_halo 4.0
+set channel_min 20.0
+set channel_base 8.0
+set channel_per_pin 0.75
+set clock_corridor 60.0
+set mouth_depth 20.0
+set pin_strip 12.0
+set narrow_channel 30.0
+set channel_density 55
+set band_density 0.62
+set region_density_limit 0.65
+set macro_top_pitch 6.9
+set macro_top_offset 0.8
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set pin_layer_west met3
+set pin_layer_east met3
+set pin_layer_south met2
+set pin_layer_north met2
+set pins_west {pix_*}
+set pins_east {tmpl_*}
+set pins_south {hclk hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hready hwdata* hrdata* hreadyout hresp rst_n test_mode scan_en scan_in* scan_out*}
+set pins_corner {clk}
+set pin_counts {west 805 east 67 south 131 corner 1}
+set corner_pin_offset 3.0
+set split_units {u_merge_split}
+set regions {
+  {line-buffer walls} {u_line_buffer}
+  {lists} {u_list u_cand_list}
+  {south gap} {u_ahb_regs}
+  {band, input and lanes} {u_pix_rx g_lane u_lane u_reset_sync}
+  {band, maxima to subpixel} {u_nms u_cand_fifo u_subpixel}
+  {band, merge-split and output} {u_merge_split u_tmpl_tx}
+}
+
+# POWER GRID
+set power_net VPWR
+set ground_net VGND
+set rail_width 0.48
+set strap_met4_width 1.6
+set strap_met4_pitch 54.28
+set strap_met5_width 1.6
+set strap_met5_pitch 54.4
+set strap_met5_offset 13.6
+
+# PLACEMENT
+set place_density 0.62
+set scan_chain_domains {
+  clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
+  hclk {15}
+}
+set scan_enable scan_en
+set tie_separation 5
+
+# GLOBAL ROUTE
+set signal_layers met1-met4
+set clock_layers met3-met4
+# Lighter than the usual 0.45 on met1 and 0.35 on met2: the walls' channels
+# are short of vertical tracks, and with those values the same placement
+# overflowed twice as much.
+set layer_adjustments {met1 0.3 met2 0.2 met3 0.1 met4 0.1}
