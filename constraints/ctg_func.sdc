@@ -53,8 +53,12 @@ set_max_delay 19.0 -ignore_clock_latency -from [get_ports hresetn] -to [get_cloc
 set_input_delay {*}$at_clk 0.0 [get_ports rst_n]
 
 # Scan chains
-# Nothing outside samples them in this mode, so they keep only a bound of one clock.
-set_input_delay {*}$at_clk 0.0 $clk_scan_inputs
-set_output_delay {*}$at_clk 0.0 $clk_scan_outputs
-set_input_delay {*}$at_hclk 0.0 $hclk_scan_inputs
-set_output_delay {*}$at_hclk 0.0 $hclk_scan_outputs
+# Nothing outside uses them in this mode, so they keep the tester's shift budget.
+set_input_delay {*}$at_clk -max 8.0 $clk_scan_inputs
+set_input_delay {*}$at_clk -min 0.0 $clk_scan_inputs
+set_output_delay {*}$at_clk -max 8.0 $clk_scan_outputs
+set_output_delay {*}$at_clk -min 0.0 $clk_scan_outputs
+set_input_delay {*}$at_hclk -max 8.0 $hclk_scan_inputs
+set_input_delay {*}$at_hclk -min 0.0 $hclk_scan_inputs
+set_output_delay {*}$at_hclk -max 8.0 $hclk_scan_outputs
+set_output_delay {*}$at_hclk -min 0.0 $hclk_scan_outputs
