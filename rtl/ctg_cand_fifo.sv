@@ -2,10 +2,10 @@
 module ctg_cand_fifo
   import ctg_pkg::*;
 #(
-  // Even. While merge-split sends a strip's last two rows of templates (about 170 clocks),
-  // some 57 candidates arrive at 85 a row, and more than 82 in under one such burst in
-  // 10,000. The 86 entries below the stop level hold that without stopping the stream.
-  parameter int DEPTH = 112
+  // Even. While merge-split sends a strip's last two rows of templates (about 170 clocks
+  // at 85 candidates a row), the next rows' candidates queue here. The workload's densest
+  // strip end (about 93 a row) peaked at 91 entries, so 128 keeps that below the stop level.
+  parameter int DEPTH = 128
 ) (
   input  logic clk,
   input  logic rst_n,
