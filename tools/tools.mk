@@ -27,3 +27,4 @@ SIM_VERILATE = poppy verilate
 # eqcheck refuses a path through a link, so the job runs in the real folder:
 # cd $$(realpath build/ctg) && $(EQUIV) --config synth/equiv.yaml
 EQUIV = eqcheck
+EQUIV_LAYOUT = tools/equiv_layout.sh
