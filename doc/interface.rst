@@ -29,16 +29,16 @@ Port        Function
 Pixel stream (AXI4-Stream slave, west edge)
 -------------------------------------------
 
-=================== ===== ==============================================================
-Port                Dir   Function
-=================== ===== ==============================================================
-``pix_tdata[799:0]`` in   Four pixels of one row (a beat)
-``pix_tvalid``       in   Beat offered
-``pix_tready``       out  Beat accepted when high with ``pix_tvalid``; driven by a flop
-``pix_tuser[0]``     in   Start of strip: first beat of the strip's first row
-``pix_tuser[1]``     in   End of strip: last beat of the strip's last row
-``pix_tlast``        in   End of row: last beat of every row
-=================== ===== ==============================================================
+==================== ===== ==============================================================
+Port                 Dir   Function
+==================== ===== ==============================================================
+``pix_tdata[799:0]`` in    Four pixels of one row (a beat)
+``pix_tvalid``       in    Beat offered
+``pix_tready``       out   Beat accepted when high with ``pix_tvalid``; driven by a flop
+``pix_tuser[0]``     in    Start of strip: first beat of the strip's first row
+``pix_tuser[1]``     in    End of strip: last beat of the strip's last row
+``pix_tlast``        in    End of row: last beat of every row
+==================== ===== ==============================================================
 
 A strip is 1,024 pixels wide and 1 to 1,024 rows high. Every row is exactly
 256 beats, sent left to right, and rows are sent top to bottom. Beat ``g`` of a
@@ -62,14 +62,14 @@ discarded.
 Template stream (AXI4-Stream master, east edge)
 -----------------------------------------------
 
-=================== ===== ==============================================================
-Port                Dir   Function
-=================== ===== ==============================================================
-``tmpl_tdata[63:0]`` out  One template record
-``tmpl_tvalid``      out  Record offered; driven by a flop
-``tmpl_tready``      in   Record taken when high with ``tmpl_tvalid``
-``tmpl_tlast``       out  Last record of a strip; driven by a flop
-=================== ===== ==============================================================
+==================== ===== ==============================================================
+Port                 Dir   Function
+==================== ===== ==============================================================
+``tmpl_tdata[63:0]`` out   One template record
+``tmpl_tvalid``      out   Record offered; driven by a flop
+``tmpl_tready``      in    Record taken when high with ``tmpl_tvalid``
+``tmpl_tlast``       out   Last record of a strip; driven by a flop
+==================== ===== ==============================================================
 
 Once offered, a record and ``tmpl_tlast`` are held until taken. Records of a
 strip are sent after every record of the strip before it. The order of the

@@ -134,18 +134,18 @@ record of the strip; the all-zero record of an empty strip has it set).
 
 Count events, to ``ctg_ahb_regs`` (each a count to add at that edge):
 
-=================== ===== ==================== ================================
-Signal              Width Source               Counter
-=================== ===== ==================== ================================
-``event_row``       1     ``ctg_pix_rx``       ``ROWS``
-``event_stall``     1     ``ctg_pix_rx``       ``STALLS``
-``event_candidate`` 2     ``ctg_nms``          ``CANDIDATES``
-``event_reject``    2     ``ctg_nms``          ``REJECTED``
-``event_edge``      2     ``ctg_nms``          ``EDGE``
-``event_merge``     1     ``ctg_merge_split``  ``MERGED``
-``event_template``  1     ``ctg_tmpl_tx``      ``TEMPLATES``
-``event_strip_done`` 1    ``ctg_tmpl_tx``      (takes a snapshot)
-=================== ===== ==================== ================================
+==================== ===== ==================== ================================
+Signal               Width Source               Counter
+==================== ===== ==================== ================================
+``event_row``        1     ``ctg_pix_rx``       ``ROWS``
+``event_stall``      1     ``ctg_pix_rx``       ``STALLS``
+``event_candidate``  2     ``ctg_nms``          ``CANDIDATES``
+``event_reject``     2     ``ctg_nms``          ``REJECTED``
+``event_edge``       2     ``ctg_nms``          ``EDGE``
+``event_merge``      1     ``ctg_merge_split``  ``MERGED``
+``event_template``   1     ``ctg_tmpl_tx``      ``TEMPLATES``
+``event_strip_done`` 1     ``ctg_tmpl_tx``      (takes a snapshot)
+==================== ===== ==================== ================================
 
 Thresholds, from ``ctg_ahb_regs`` to ``ctg_pix_rx`` in the ``clk`` domain:
 ``thr_valid`` (a complete set has arrived since ``clk``'s reset ended),

@@ -1,0 +1,140 @@
+Design review findings
+======================
+
+The plan was reviewed once before design work, by readers who had no part in
+it and worked concrete cases through it. A second set of cases came from a
+later reading of the plan and the requirements, with nothing run. Each
+finding below was shown by a worked case. The last column names the bench run,
+assertion or layout run that covers it. The bench runs are those of
+design.json (``+test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR1
+     - serious
+     - At about 85 candidates a row, 3N = 255 records leave the window in the row that brings them, so one exit a clock plus bank turnaround throttles the stream
+     - Reload, list write and template on three separate paths, each taking the lowest column of its kind; about 120 candidates a row fit; FIFO sized for the end-of-strip burst
+     - ``workload`` prints ``FIGURE row_cycles`` (at most 256); ``high`` runs about 120 candidates a row
+   * - DR2
+     - serious
+     - Back-pressure raised only when the FIFO is full loses the candidates of the beats still in flight
+     - The FIFO stops stage 1 while its free entries are at most twice the beats in flight plus two
+     - ``dense`` with ``tmpl_tready`` low for long stretches, compared with the model; FIFO overflow assertion in the RTL
+   * - DR3
+     - serious
+     - A zero row after each strip costs 256 clocks, so the row goal of 256 clocks cannot be met
+     - A strip's last row is judged during the next strip's first-row pass, with that row masked; a lone zero pass only while no beat is offered
+     - ``workload`` (back-to-back strips) keeps ``row_cycles`` at 256
+   * - DR4
+     - serious
+     - ``hresetn`` through a synchronizer loses an AHB-Lite write in the first cycles after release
+     - ``hresetn`` drives the ``hclk`` domain directly and is timed against ``hclk``; only its copy toward ``clk`` is synchronized
+     - ``bus_reset``: write and read in the first ``hclk`` cycle after release
+   * - DR5
+     - serious
+     - Line buffers in four rows of two, with the wide list macros stacked, leave the slots less area than they need
+     - Macro walls on the north and south edges, data flow west to east in the middle band, channels sized to pins, region table before placement
+     - Region table and global-route run in runs/ (no overflow at the 56% outline)
+   * - DR6
+     - serious
+     - An asynchronous ``rst_n`` assertion changes the stream outputs between clock edges, and a reset cleared handshake data mid-capture
+     - Assertion and release both through the synchronizer; handshake data registers have no reset and load only under the handshake
+     - ``core_reset``: stream outputs change only on ``clk`` edges, at random reset phases; thresholds resent and applied
+   * - DR7
+     - moderate
+     - Records exactly 2.0 px apart three rows apart should merge under "within", but the first has already left
+     - Match strictly: squared distance below the squared radius
+     - ``corners``: maxima 2.0 px apart (kept apart) and 31/16 px (merged)
+   * - DR8
+     - moderate
+     - An 8.5 ns loop, derated and with scan flop setup, misses 9.615 ns
+     - Loop budget 8.3 ns derated on the scanned netlist; slot write enable as a data mux
+     - Placed timing report of the loop at 10 and 9.615 ns in runs/
+   * - DR9
+     - moderate
+     - Met4 straps over the SRAMs short to their met4 pins and obstructions
+     - Met4 straps stop at macro halos; met5 crosses the macros and drops vias onto their rings
+     - Sign-off grid, routing and LVS on the first routed layout (not yet run)
+   * - DR10
+     - moderate
+     - A tree within 0.6 ns of skew can put a port register group over 300 ps from the mean
+     - Our clock script also holds port registers within 0.25 ns of their clock's mean
+     - Own clock script and sign-off ``clocks`` on the first routed layout (not yet run)
+   * - DR11
+     - moderate
+     - A threshold written during a strip reaches some of its candidates or not, depending on stalls
+     - Thresholds captured at the start beat and carried with the strip
+     - ``thresholds`` under random back-pressure, compared with the model
+   * - DR12
+     - moderate
+     - A row without candidates gives merge-split no signal to move the list
+     - Reload and retirement follow the column that the NMS has reached (progress items)
+     - ``workload`` has an empty band and keeps ``row_cycles`` at 256
+   * - DR13
+     - moderate
+     - A cluster on a strip seam is judged against zero padding and never merged across the seam
+     - Edge flag on candidates whose window touches column 0 or 1023
+     - ``corners``: clusters at columns 0 and 1023 carry the flag
+   * - DR14
+     - minor
+     - Shift-mode setup uncertainty below 3% of 40 ns
+     - 1.20 ns for both clocks in shift mode
+     - Sign-off ``sdc`` in mode ``shift``
+   * - DR15
+     - minor
+     - The 256x32 read port has pins on three edges, and address and mask pins carry a 0.04 ns limit that no cell meets
+     - Drivers on each pin edge; the pins listed with that reason in the sign-off configuration
+     - Sign-off ``electrical`` on the first routed layout (not yet run)
+   * - DR16
+     - minor
+     - Per-cycle purity is 0/0 when all four channels are zero
+     - The specification sets it to 0
+     - ``corners``: an all-zero cycle
+   * - DR17
+     - minor
+     - A non-convex plateau gives two maxima, so "one maximum per plateau" was wrong
+     - Claim corrected: no two maxima touch, at most 2 a beat
+     - ``corners`` and ``workload``: L-shaped saturated plateau, compared with the model
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SR1
+     - serious
+     - Reload fills every slot ahead of a waiting candidate that needs a free slot, and no record can retire before it moves, so the stream stops for good
+     - Reload only records within column reach of the oldest undecided candidate (or of the NMS column when none is queued), and only while two slots are free
+     - ``dense`` and ``high`` at the base ``SLOTS``; window occupancy bound in doc/plan.rst
+   * - SR2
+     - serious
+     - The start tag reached the NMS with the next strip's first beat, so the previous strip's last row was judged with the new set, and NMS and merge-split could take different sets
+     - All four thresholds captured when stage 1 accepts the start beat and carried with the strip; each stage applies the set of the row it judges
+     - ``thresholds`` under random back-pressure on both streams
+   * - SR3
+     - serious
+     - A gap between strips that ends the zero pass part-way judged the last row's first groups twice or not at all
+     - The zero pass writes nothing and keeps the last position judged; the next strip's first-row pass makes only the judgements left
+     - ``pixel_gaps``: gaps of 0, 40, 300 and 1000 clocks between strips
+   * - SR4
+     - serious
+     - ``rst_n`` released before ``hresetn`` lets the first strip run with thresholds never loaded
+     - ``pix_tready`` stays low after ``rst_n`` until a complete threshold set has arrived
+     - ``power_up`` runs with either reset ending first
