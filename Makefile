@@ -147,3 +147,4 @@ check-floorplan-bad: $(BUILD)/3_place.odb
 clean:
 	rm -rf $(BUILD)
 include checks.mk
+-include flow/backend.mk
