@@ -38,7 +38,8 @@ equiv: $(LAYOUT_NETLIST)
 # CI
 # The function checks, the flow at full size as far as it goes, the early run
 # on the placed design, the floorplan check and its refusal of a bad input,
-# and equivalence of the last netlist.
+# equivalence of the last netlist, and the scan shift and reset checks on it
+# with their refusal of broken copies.
 ci:
 	$(MAKE) model-check
 	$(MAKE) function
@@ -46,3 +47,64 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-bad
 	$(MAKE) equiv
+	$(MAKE) scan-shift scan-shift-bad reset-check reset-check-bad
+
+# SCAN SHIFT AND RESET ON THE LAYOUT NETLIST
+# SCAN_NETLIST may name a later netlist of the same layout. The cells run
+# from their functional models with no delay, and every run starts from X.
+SCAN_NETLIST ?= $(LAYOUT_NETLIST)
+SCAN_BAD_CHAIN ?= 3
+SCAN_DIR = $(BUILD)/scan
+RESET_DIR = $(BUILD)/reset
+GATE_MODELS = +define+FUNCTIONAL +define+UNIT_DELAY= \
+  $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+  $(foreach m,$(MACROS),$(KIT)/sky130_sram_macros/verilog/$(m).v)
+SCAN_CHAINS = $(PYTHON) tests/scan/scan_chains.py $(SCAN_NETLIST) --lengths $(SCAN_DIR)/chain_lengths.txt \
+  $(if $(wildcard $(BUILD)/3_2_scan_chains.tcl),--order $(BUILD)/3_2_scan_chains.tcl)
+SCAN_SHIFT = $(SIM) $(GATE_MODELS) tests/scan/scan_shift_tb.sv --top scan_shift_tb --seed 1 \
+  +chains=$(SCAN_DIR)/chain_lengths.txt
+RESET_CHECK = $(SIM) $(GATE_MODELS) tests/reset/reset_check_tb.sv --top reset_check_tb --seed 1
+
+.PHONY: scan-shift scan-shift-bad reset-check reset-check-bad
+
+scan-shift: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_DIR)
+	$(SCAN_CHAINS)
+	$(call run,scan_shift,$(SCAN_SHIFT) $(SCAN_NETLIST))
+	@grep -E '^chain|passed,' $(BUILD)/logs/scan_shift.log
+
+# The shift must fail on a copy in which one flop of a chain takes the scan
+# input of the flop before it, so that the chain is one flop short.
+scan-shift-bad: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_DIR) $(BUILD)/logs
+	$(SCAN_CHAINS) --bypass $(SCAN_BAD_CHAIN) --bypass-out $(SCAN_DIR)/bypassed.v
+	@if $(SCAN_SHIFT) $(SCAN_DIR)/bypassed.v > $(BUILD)/logs/scan_shift_bad.log 2>&1; then \
+	  echo "scan-shift-bad: the shift passed a chain that is one flop short"; exit 1; \
+	elif ! grep -qE '^chain +$(SCAN_BAD_CHAIN): .*failed' $(BUILD)/logs/scan_shift_bad.log || \
+	  ! grep -q '^15 passed, 1 failed' $(BUILD)/logs/scan_shift_bad.log; then \
+	  tail -40 $(BUILD)/logs/scan_shift_bad.log; \
+	  echo "scan-shift-bad: the run failed, but not on chain $(SCAN_BAD_CHAIN) alone"; exit 1; \
+	else \
+	  grep -E '^chain +$(SCAN_BAD_CHAIN):|passed,' $(BUILD)/logs/scan_shift_bad.log; \
+	  echo "scan-shift-bad: the shift failed on the broken copy, as it must"; \
+	fi
+
+reset-check: $(SCAN_NETLIST)
+	$(call run,reset_check,$(RESET_CHECK) $(SCAN_NETLIST))
+	@grep -E '^(checked|read|pix_tready|reset check)' $(BUILD)/logs/reset_check.log
+
+# The check must fail on a copy in which the flop driving tmpl_tvalid has
+# its reset tied off. tmpl_tready is held low after reset, so the unknown
+# value recirculates instead of being overwritten.
+reset-check-bad: $(SCAN_NETLIST)
+	@mkdir -p $(RESET_DIR) $(BUILD)/logs
+	$(PYTHON) tests/reset/cut_reset.py $(SCAN_NETLIST) --port tmpl_tvalid --out $(RESET_DIR)/uncleared.v
+	@if $(RESET_CHECK) $(RESET_DIR)/uncleared.v > $(BUILD)/logs/reset_check_bad.log 2>&1; then \
+	  echo "reset-check-bad: the check passed a tmpl_tvalid flop without reset"; exit 1; \
+	elif ! grep -q 'tmpl_tvalid is x' $(BUILD)/logs/reset_check_bad.log; then \
+	  tail -40 $(BUILD)/logs/reset_check_bad.log; \
+	  echo "reset-check-bad: the run failed, but not on tmpl_tvalid"; exit 1; \
+	else \
+	  grep -E '^(checked|reset check)' $(BUILD)/logs/reset_check_bad.log; \
+	  echo "reset-check-bad: the check failed on the broken copy, as it must"; \
+	fi
