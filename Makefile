@@ -44,7 +44,7 @@ define run
 	fi
 endef
 
-.PHONY: synth floorplan pdn place groute picture check-floorplan check-floorplan-bad clean FORCE
+.PHONY: synth floorplan pdn place groute congestion picture check-floorplan check-floorplan-bad clean FORCE
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/ctg.v
@@ -116,6 +116,16 @@ $(BUILD)/.groute: $(BUILD)/3_place.odb $(FUNC_SDC) $(COMMON) flow/groute.tcl FOR
 
 $(BUILD)/4_groute.odb: $(BUILD)/.groute
 	$(call run,4_groute,$(FLOW_ENV) $(PNR) flow/groute.tcl)
+
+# CONGESTION BY REGION
+# The overflow of the global route in the band, the channels and their
+# crossings, with the cells of each unit there, and a picture of both.
+congestion: $(BUILD)/4_groute_congestion.txt
+
+$(BUILD)/4_groute_congestion.txt: $(BUILD)/4_groute.odb flow/congestion_bins.py flow/netlist.py
+	$(PYTHON) flow/congestion_bins.py --def $(BUILD)/3_place.def --report $(BUILD)/4_groute_congestion.rpt \
+	  --settings flow/settings.tcl --cell-lef $(CELL_LEF) --lef $(MACRO_LEFS) \
+	  --png $(BUILD)/4_groute_congestion.png > $@
 
 # PICTURE
 picture: $(BUILD)/place.png

@@ -33,8 +33,9 @@ def align_up(top, settings):
     return round(math.ceil((top - offset) / pitch - 1e-9) * pitch + offset, 3)
 
 
-def channel_width(settings, pins):
-    width = settings.num("channel_base") + settings.num("channel_per_pin") * pins
+def channel_width(settings, pins, through=0):
+    width = settings.num("channel_base") + settings.num("channel_per_pin") * pins \
+        + settings.num("channel_per_through") * through
     return max(settings.num("channel_min"), round(width, 1))
 
 
@@ -55,7 +56,7 @@ def outline(settings, cell_area, macro_area):
     utilization = settings.num("utilization")
     # One tap in every 2 x distance of each row.
     tap_fraction = settings.tap_area / (settings.num("row_height") * 2 * settings.num("tap_distance"))
-    free = cell_area / (utilization - tap_fraction)
+    free = cell_area * settings.num("area_growth") / (utilization - tap_fraction)
     core = macro_area + free
     ratio = settings.num("aspect_ratio")
     margin_x = settings.num("core_margin_x")
@@ -78,75 +79,80 @@ def arrange(settings, core, lb, cl, lb_pins, cl_pins):
     lb_w, lb_h = lb.size
     cl_w, cl_h = cl.size
 
+    # The inner line buffer of a column turns its read port to the band and
+    # the outer one to the capture channel at the core edge, so the write
+    # ports of a lane's two macros face each other across the row channel,
+    # which carries the lane's write bus once for both. The write bus, the
+    # outer read port and the outer list's port 0 are the hidden nets. They
+    # run along the row channels and then through the column channels beside
+    # the macros, so each column channel is sized for the pins on its edges
+    # and for half the hidden nets of the columns on either side.
+    lb_hidden = lb_pins["S"] + lb_pins["N"]
+    cl_hidden = cl_pins["S"] + cl_pins["W"]
     channels = {
-        "west edge, line buffers": lb_pins["W"],
-        "line-buffer columns": lb_pins["E"] + lb_pins["W"],
-        "line-buffer rows": lb_pins["N"] + lb_pins["S"],
-        "line-buffer capture, core edge": lb_pins["N"],
-        "list rows": cl_pins["N"] + cl_pins["S"],
-        "list, core edge": cl_pins["N"],
-        "list, east edge": cl_pins["E"],
-        "line buffers to lists": lb_pins["E"] + cl_pins["W"],
+        "west edge, line buffers": (lb_pins["W"], lb_hidden / 2),
+        "line-buffer columns": (lb_pins["E"] + lb_pins["W"], lb_hidden),
+        "line-buffer write rows": (lb_pins["S"], 0),
+        "line-buffer capture, core edge": (lb_pins["N"], 0),
+        "list rows": (cl_pins["N"] + cl_pins["S"], 0),
+        "list, core edge": (cl_pins["N"], 0),
+        "list, east edge": (cl_pins["E"], cl_hidden / 2),
+        "line buffers to lists": (lb_pins["E"] + cl_pins["W"], (lb_hidden + cl_hidden) / 2),
     }
-    width = {name: channel_width(settings, pins) for name, pins in channels.items()}
+    width = {name: channel_width(settings, pins, through) for name, (pins, through) in channels.items()}
+    # The lists' port-1 edge carries only tied pins and the clock, which are
+    # reached through the die margin, so the outer lists touch the core edge.
+    if cl_pins["N"] <= settings.num("margin_pins"):
+        width["list, core edge"] = 0.0
     corridor = max(settings.num("clock_corridor"), width["list, east edge"])
     width["clock corridor"] = corridor
-    channels["clock corridor"] = 0
+    channels["clock corridor"] = (0, cl_hidden / 2)
 
     x_left = snap(x0 + width["west edge, line buffers"], site)
     x_right = snap(x_left + lb_w + width["line-buffer columns"], site)
     lb_right = x_right + lb_w
 
-    # North wall: ports 0 face south, toward the middle band.
-    upper_lb = align_down(y1 - width["line-buffer capture, core edge"], settings) - lb_h
-    lower_lb = align_down(upper_lb - width["line-buffer rows"], settings) - lb_h
-    # South wall: mirrored, so ports 0 face north.
-    lower_lb_s = align_up(y0 + width["line-buffer capture, core edge"] + lb_h, settings) - lb_h
-    upper_lb_s = align_up(lower_lb_s + lb_h + width["line-buffer rows"] + lb_h, settings) - lb_h
+    # North wall: the inner macros in MX, the outer ones in R0.
+    outer_lb = align_down(y1 - width["line-buffer capture, core edge"], settings) - lb_h
+    inner_lb = align_down(outer_lb - width["line-buffer write rows"], settings) - lb_h
+    # South wall: mirrored.
+    outer_lb_s = align_up(y0 + width["line-buffer capture, core edge"] + lb_h, settings) - lb_h
+    inner_lb_s = align_up(outer_lb_s + lb_h + width["line-buffer write rows"] + lb_h, settings) - lb_h
 
     # Line-buffer slots go in name order, lane by lane and bank by bank, one
     # lane to a column. Lanes 0 and 1 stand in the north wall, beside the
     # lanes of pixels 0 and 1, whose pins take the north half of the west edge.
     slots = []
-    for wall, rows, orient in (("north", (lower_lb, upper_lb), "R0"),
-                               ("south", (upper_lb_s, lower_lb_s), "MX")):
+    for wall, rows in (("north", ((inner_lb, "MX"), (outer_lb, "R0"))),
+                       ("south", ((inner_lb_s, "R0"), (outer_lb_s, "MX")))):
         for x in (x_left, x_right):
-            for y in rows:
+            for y, orient in rows:
                 slots.append(("line_buffer", wall, x, round(y, 3), orient))
-    band = (x0, upper_lb_s + lb_h, x1, lower_lb)
+    band = (x0, inner_lb_s + lb_h, x1, inner_lb)
 
     x_cl_north = snap_down(x1 - corridor - cl_w, site)
     x_cl_south = snap_down(x1 - width["list, east edge"] - cl_w, site)
-    upper_cl = align_down(y1 - width["list, core edge"], settings) - cl_h
+    upper_cl = y1 - width["list, core edge"] - cl_h
     lower_cl = align_down(upper_cl - width["list rows"], settings) - cl_h
-    lower_cl_s = align_up(y0 + width["list, core edge"] + cl_h, settings) - cl_h
+    lower_cl_s = y0 + width["list, core edge"]
     upper_cl_s = align_up(lower_cl_s + cl_h + width["list rows"] + cl_h, settings) - cl_h
     for wall, rows, x, orient in (("north", (lower_cl, upper_cl), x_cl_north, "R0"),
                                   ("south", (upper_cl_s, lower_cl_s), x_cl_south, "MX")):
         for y in rows:
             slots.append(("cand_list", wall, x, round(y, 3), orient))
     band = (x0, max(band[1], upper_cl_s + cl_h), x1, min(band[3], lower_cl))
-    outlines = {
-        "line-buffer walls": [(x0, band[3], lb_right, y1), (x0, y0, lb_right, band[1])],
-        "lists": [(x_cl_north, band[3], x1, y1), (x_cl_south, y0, x1, band[1])],
-        "south gap": [(lb_right, y0, x_cl_south, band[1])],
-        "north gap": [(lb_right, band[3], x_cl_north, y1)],
-    }
     east_pins = (band[1], band[3])
     south_pins = (lb_right, x_cl_south)
     gaps = {"north": x_cl_north - lb_right, "south": x_cl_south - lb_right}
 
     geometry = {
-        "band": band,
         "band_lo": band[1],
         "band_hi": band[3],
-        "lb_right": lb_right,
-        "outlines": outlines,
         "east_pins": east_pins,
         "south_pins": south_pins,
         "gaps": gaps,
         "least_gap": width["line buffers to lists"],
-        "channels": {name: (width[name], channels[name]) for name in width},
+        "channels": {name: (width[name],) + channels[name] for name in width},
     }
     return slots, geometry
 
@@ -157,7 +163,7 @@ def check_fit(geometry, core, slots, lb, cl, west_pins, west_pitch):
     for wall, gap in geometry["gaps"].items():
         if gap < geometry["least_gap"]:
             problems.append(f"the {wall} wall leaves {gap:.1f} um between line buffers and lists, "
-                            f"the pins need {geometry['least_gap']:.1f} um")
+                            f"its pins and passing nets need {geometry['least_gap']:.1f} um")
     band = geometry["band_hi"] - geometry["band_lo"]
     if band < west_pins * west_pitch:
         problems.append(f"the middle band is {band:.1f} um high, "
@@ -224,10 +230,13 @@ def plan_pins(settings, design, die, geometry):
     layer = settings.word("pin_layer_east")
     pitch, offset = tracks[layer][1]
     east = sort_bits(edges["east"], ["tmpl_tdata", "tmpl_tvalid", "tmpl_tready", "tmpl_tlast"])
+    # Every few tracks, so that the template bus fans into the band over
+    # more rows than its own width.
+    step = settings.num("east_pin_step")
     middle = sum(geometry["east_pins"]) / 2
-    half = len(east) * pitch
+    half = len(east) * pitch * step / 2
     places += [(name, layer, die_w, y)
-               for name, y in spread(east[::-1], middle - half, middle + half, pitch, offset, 2)]
+               for name, y in spread(east[::-1], middle - half, middle + half, pitch, offset, step)]
 
     # South: centred on the gap between the line buffers and the lists.
     layer = settings.word("pin_layer_south")
@@ -247,24 +256,66 @@ def plan_pins(settings, design, die, geometry):
     return places, {edge: len(bits) for edge, bits in edges.items()}
 
 
+# CAPTURE REGIONS
+def capture_box(settings, macro, pin, x, y, orient, cell_area, y0):
+    """Region for the cells of a macro's wrapper, along its read pins and
+    just beyond the pin-access strip, deep enough for them at the capture
+    density."""
+    strip = settings.num("pin_strip")
+    width, height = macro.size
+    rects = [rect for name, rect in macro.pin_rects.items() if netlist.base_name(name) == pin]
+    low = min(rect[0] for rect in rects)
+    high = max(rect[2] for rect in rects)
+    if orient in ("MY", "R180"):
+        low, high = width - high, width - low
+    top = rects[0][3] >= height - 0.01
+    if orient in ("MX", "R180"):
+        top = not top
+    # Whole rows, counted from the core's lower edge at y0.
+    row = settings.num("row_height")
+    rows = max(3, math.ceil(cell_area / ((high - low + 2 * strip) * settings.num("capture_density")) / row))
+    if top:
+        near = y0 + math.ceil((y + height + strip - y0) / row - 1e-9) * row
+        return (x + low - strip, near, x + high + strip, round(near + rows * row, 3))
+    near = y0 + math.floor((y - strip - y0) / row + 1e-9) * row
+    return (x + low - strip, round(near - rows * row, 3), x + high + strip, near)
+
+
 # BLOCKAGES
-def blockages(settings, slots, lb, cl, core):
+def subtract(box, holes):
+    """The box less the holes, as rectangles."""
+    a, b, c, d = box
+    cuts = sorted({a, c} | {min(max(v, a), c) for hole in holes for v in (hole[0], hole[2])})
+    pieces = []
+    for left, right in zip(cuts, cuts[1:]):
+        middle = (left + right) / 2
+        spans = sorted((max(hole[1], b), min(hole[3], d)) for hole in holes
+                       if hole[0] <= middle < hole[2] and hole[1] < d and hole[3] > b)
+        bottom = b
+        for low, high in spans:
+            if low > bottom:
+                pieces.append((left, bottom, right, low))
+            bottom = max(bottom, high)
+        if bottom < d:
+            pieces.append((left, bottom, right, d))
+    return pieces
+
+
+def blockages(settings, slots, lb, cl, core, geometry, captures):
     """Placement blockages of the walls, as (box, density); density None is
-    a soft blockage. The pin-access strip along each macro edge, the narrow
-    channels and the mouths of the row channels are soft blockages. The wider
-    channels take cells up to a density cap, outside those strips."""
+    a soft blockage. The pin-access strips along the macro edges, the row
+    channels but for the capture regions, and the mouths of the column
+    channels in the band are soft blockages. The column channels, which
+    carry the nets of the hidden ports, take cells up to through_density,
+    or none where it is 0, and the gaps named in cell_gaps up to
+    channel_density."""
     strip = settings.num("pin_strip")
     depth = settings.num("mouth_depth")
-    narrow = settings.num("narrow_channel")
     cap = settings.num("channel_density")
+    through_cap = settings.num("through_density") or None
+    cell_gaps = settings.words("cell_gaps")
     x0, y0, x1, y1 = core
     boxes = []
-
-    def channel(box):
-        if box[2] - box[0] <= narrow or box[3] - box[1] <= narrow:
-            boxes.append((box, None))
-        else:
-            boxes.append((box, cap))
 
     walls = collections.defaultdict(list)
     for kind, wall, x, y, orient in slots:
@@ -274,30 +325,46 @@ def blockages(settings, slots, lb, cl, core):
                     (x - strip, y, x, y + h), (x + w, y, x + w + strip, y + h)):
             clipped = (max(box[0], x0), max(box[1], y0), min(box[2], x1), min(box[3], y1))
             boxes.append((clipped, None))
+
+    # Row channels, the capture regions cut out.
+    span = {"north": (geometry["band_hi"], y1), "south": (y0, geometry["band_lo"])}
+    columns = []
     for (kind, wall), rects in walls.items():
         low_x = min(r[0] for r in rects)
         high_x = max(r[2] for r in rects)
-        low_y = min(r[1] for r in rects)
-        high_y = max(r[3] for r in rects)
         rows = sorted({(r[1], r[3]) for r in rects})
-        if wall == "north":
-            channel((low_x, high_y, high_x, y1))
-        elif wall == "south":
-            channel((low_x, y0, high_x, low_y))
-        for below, above in zip(rows, rows[1:]):
-            channel((low_x + depth, below[1], high_x - depth, above[0]))
-            boxes.append(((low_x, below[1], low_x + depth, above[0]), None))
-            boxes.append(((high_x - depth, below[1], high_x, above[0]), None))
+        channels = [(low_x, rows[-1][1], high_x, y1)] if wall == "north" else [(low_x, y0, high_x, rows[0][0])]
+        channels += [(low_x, below[1], high_x, above[0]) for below, above in zip(rows, rows[1:])]
+        for channel in channels:
+            boxes += [(piece, None) for piece in subtract(channel, captures)]
         if kind == "line_buffer":
             inner_left = min(r[2] for r in rects)
             inner_right = max(r[0] for r in rects)
             if inner_right > inner_left:
-                channel((inner_left, low_y, inner_right, high_y))
-            channel((x0, low_y, low_x, high_y))
+                columns.append((wall, inner_left, inner_right, through_cap))
+            columns.append((wall, x0, low_x, through_cap))
         elif high_x < x1:
-            channel((high_x, low_y, x1, high_y))
-    return [(tuple(round(v, 3) for v in box), density) for box, density in boxes
-            if box[2] - box[0] > 1 and box[3] - box[1] > 1]
+            columns.append((wall, high_x, x1, through_cap))
+    gaps = []
+    for wall in span:
+        left = max(r[2] for r in walls[("line_buffer", wall)])
+        right = min(r[0] for r in walls[("cand_list", wall)])
+        columns.append((wall, left, right, cap if wall in cell_gaps else through_cap))
+        if wall in cell_gaps:
+            gaps.append((left, span[wall][0], right, span[wall][1]))
+
+    # Each column channel, and a mouth in front of it in the band, where its
+    # wires fan out.
+    for wall, left, right, density in columns:
+        bottom, top = span[wall]
+        boxes.append(((left, bottom, right, top), density))
+        if wall == "north":
+            boxes.append(((left, bottom - depth, right, bottom), None))
+        else:
+            boxes.append(((left, top, right, top + depth), None))
+    boxes = [(tuple(round(v, 3) for v in box), density) for box, density in boxes
+             if box[2] - box[0] > 1 and box[3] - box[1] > 1]
+    return boxes, gaps
 
 
 # REGION TABLE
@@ -320,43 +387,58 @@ def region_of(unit, regions):
     return "top"
 
 
-def free_area(rects, slots, lb, cl):
-    """Area of the rectangles less the macros that lie in them."""
-    total = sum(max(0.0, c - a) * max(0.0, d - b) for a, b, c, d in rects)
+def free_area(rects, slots, lb, cl, placement_blockages=(), step=1.0):
+    """Room for cells in the rectangles: their area less the macros and the
+    soft blockages, with capped blockages counted at their cap."""
+    covers = []
     for kind, wall, x, y, orient in slots:
         w, h = (lb if kind == "line_buffer" else cl).size
-        for a, b, c, d in rects:
-            if a - 1e-6 <= x and x + w <= c + 1e-6 and b - 1e-6 <= y and y + h <= d + 1e-6:
-                total -= w * h
+        covers.append(((x, y, x + w, y + h), 0.0))
+    covers += [(box, 0.0 if density is None else density / 100) for box, density in placement_blockages]
+    total = 0.0
+    for a, b, c, d in rects:
+        y = b + step / 2
+        while y < d:
+            # Per scanline: the lowest share left by any cover, over the x intervals.
+            edges = sorted({a, c} | {min(max(box[0], a), c) for box, _ in covers if box[1] <= y < box[3]}
+                           | {min(max(box[2], a), c) for box, _ in covers if box[1] <= y < box[3]})
+            for left, right in zip(edges, edges[1:]):
+                middle = (left + right) / 2
+                share = min([1.0] + [keep for box, keep in covers
+                                     if box[1] <= y < box[3] and box[0] <= middle < box[2]])
+                total += share * (right - left) * step
+            y += step
     return total
 
 
-def region_rows(settings, geometry, core, slots, lb, cl, unit_area, taps):
-    """Demand and room of each region. The units of the middle band fill it
-    to the band density, and the rest spills into the other regions in
-    proportion to their room."""
-    outlines = geometry["outlines"]
-    room = {name: free_area(rects, slots, lb, cl) for name, rects in outlines.items()}
-    band_area = free_area([geometry["band"]], slots, lb, cl)
-    total_room = sum(room.values()) + band_area
+def region_rows(settings, core, slots, lb, cl, unit_area, wrapper_area, taps, placement_blockages,
+                captures, cell_gaps):
+    """Room and cells of each region. The walls' channels are left to the
+    wires, so only the middle band, the capture regions and the cell gaps
+    have room. The macro wrappers fill the capture regions, and the cells of
+    the top level and the taps are shared over the regions by room."""
+    total = free_area([core], slots, lb, cl, placement_blockages)
+    room = {
+        "capture regions": sum((c - a) * (d - b) for a, b, c, d in captures),
+        "south gap": free_area(cell_gaps, slots, lb, cl, placement_blockages),
+    }
+    room["middle band"] = total - sum(room.values())
     regions = settings.dict_of_lists("regions")
-
     demand = collections.Counter()
     for unit, value in unit_area.items():
         demand[region_of(unit, regions)] += value
     shared = demand.pop("top", 0.0) + taps
-    own = {name: demand.pop(name, 0.0) + shared * room[name] / total_room for name in outlines}
-    band_need = sum(demand.values()) + shared * band_area / total_room
-    band_hold = min(band_need, settings.num("band_density") * band_area)
-    spill = band_need - band_hold
+    groups = {name: demand[name] for name in regions if name.startswith("band")}
+    cells = {
+        "capture regions": wrapper_area,
+        "south gap": demand["south gap"],
+        "middle band": sum(groups.values()) - wrapper_area,
+    }
     rows = []
-    for name in outlines:
-        need = own[name] + spill * room[name] / sum(room.values())
-        rows.append((name, f"{room[name]:.0f}", f"{own[name]:.0f}", f"{need:.0f}", f"{100 * need / room[name]:.1f}"))
-    rows.append(("middle band", f"{band_area:.0f}", f"{band_need:.0f}", f"{band_hold:.0f}",
-                 f"{100 * band_hold / band_area:.1f}"))
-    for name in [region for region in regions if region not in outlines]:
-        rows.append(("  " + name, "", f"{demand.get(name, 0.0):.0f}", "", ""))
+    for name in ("middle band", "south gap", "capture regions"):
+        need = cells[name] + shared * room[name] / total
+        rows.append((name, f"{room[name]:.0f}", f"{need:.0f}", f"{100 * need / room[name]:.1f}"))
+    rows += [("  " + name, "", f"{value:.0f}", "") for name, value in groups.items()]
     return rows
 
 
@@ -436,8 +518,27 @@ def main():
     # REGION TABLE
     free_core = core_w * core_h - macro_area
     taps = tap_fraction * free_core
-    regions_table = region_rows(settings, geometry, core, slots, lb, cl, unit_area, taps)
-    crowded = [f"the {name.strip()} would be {use}% full" for name, room, own, need, use in regions_table
+    # The floorplan script fills the slots of each kind in name order.
+    names = {}
+    for kind, master, pattern in (("line_buffer", lb.name, settings.word("line_buffer_pattern")),
+                                  ("cand_list", cl.name, settings.word("cand_list_pattern"))):
+        names[kind] = sorted((m.name for m in placed_macros
+                              if m.master == master and fnmatch.fnmatchcase(m.name, pattern)),
+                             key=lambda n: [int(t) if t.isdigit() else t for t in re.split(r"(\d+)", n)])
+    slot_names = [names[kind].pop(0) if names[kind] else kind for kind, *_ in slots]
+    capture_pins = settings.dict("capture_pins")
+    captures = []
+    wrapper_area = 0.0
+    for name, (kind, wall, x, y, orient) in zip(slot_names, slots):
+        prefix = name[:name.rfind(".") + 1]
+        wrapper = sum(area[inst.name] for inst in cells if inst.name.startswith(prefix))
+        wrapper_area += wrapper
+        captures.append(capture_box(settings, lb if kind == "line_buffer" else cl, capture_pins[kind],
+                                    x, y, orient, wrapper, core[1]))
+    placement_blockages, cell_gaps = blockages(settings, slots, lb, cl, core, geometry, captures)
+    regions_table = region_rows(settings, core, slots, lb, cl, unit_area, wrapper_area, taps,
+                                placement_blockages, captures, cell_gaps)
+    crowded = [f"the {name} would be {use}% full" for name, room, need, use in regions_table
                if use and float(use) > 100 * settings.num("region_density_limit")]
     rows = [(unit, unit_cells[unit], f"{unit_area[unit]:.0f}", f"{100 * unit_area[unit] / cell_area:.1f}",
              region_of(unit, settings.dict_of_lists("regions")))
@@ -453,34 +554,28 @@ def main():
         f"({core_w * core_h / 1e6:.3f} mm2) in a die of {die[0]:.2f} x {die[1]:.2f} um, so the "
         f"utilization at the floorplan, taps included, is {utilization:.1f}%. The middle band between "
         f"the walls is {geometry['band_hi'] - geometry['band_lo']:.1f} um high. Cells without a "
-        "hierarchical name count in the unit of the nearest register or macro that they feed, and "
-        "cells of the top level and the taps are shared over the regions by area. The units of "
-        f"the middle band fill it to {100 * settings.num('band_density'):.0f}%, and the rest of them "
-        "spreads over the walls' channels and the gaps by their free area."
+        "hierarchical name count in the unit of the nearest register or macro that they feed. "
+        "The channels of the walls are kept for wires, so every unit stands in the middle band "
+        "but the AHB slave, in the south gap at its pins, and the macro wrappers, in the capture "
+        "regions at the read pins."
     )
-    channel_rows = [(name, pins, f"{width:.1f}") for name, (width, pins) in geometry["channels"].items()]
-    gap_rows = [(f"{wall} wall, line buffers to lists", "", f"{gap:.1f}")
+    channel_rows = [(name, pins, f"{through:.0f}", f"{width:.1f}")
+                    for name, (width, pins, through) in geometry["channels"].items()]
+    gap_rows = [(f"{wall} wall, line buffers to lists", "", "", f"{gap:.1f}")
                 for wall, gap in geometry["gaps"].items()]
-    # The floorplan script fills the slots of each kind in name order.
-    names = {}
-    for kind, master, pattern in (("line_buffer", lb.name, settings.word("line_buffer_pattern")),
-                                  ("cand_list", cl.name, settings.word("cand_list_pattern"))):
-        names[kind] = sorted((m.name for m in placed_macros
-                              if m.master == master and fnmatch.fnmatchcase(m.name, pattern)),
-                             key=lambda n: [int(t) if t.isdigit() else t for t in re.split(r"(\d+)", n)])
-    macro_rows = [(names[kind].pop(0) if names[kind] else kind, wall, f"{x:.2f}", f"{y:.2f}", orient)
-                  for kind, wall, x, y, orient in slots]
+    macro_rows = [(name, wall, f"{x:.2f}", f"{y:.2f}", orient)
+                  for name, (kind, wall, x, y, orient) in zip(slot_names, slots)]
 
     os.makedirs(os.path.dirname(os.path.abspath(args.region_table)), exist_ok=True)
     with open(args.region_table, "w") as out:
         out.write("Region table\n============\n\n" + summary + "\n\n")
         out.write(rst_table(("Unit", "Cells", "Area (um2)", "Share (%)", "Region"), rows) + "\n\n")
-        out.write(rst_table(("Region", "Free area (um2)", "Own cells (um2)", "With spill (um2)", "Use (%)"), regions_table) + "\n\n")
-        out.write(rst_table(("Channel", "Pins", "Width (um)"), channel_rows + gap_rows) + "\n\n")
+        out.write(rst_table(("Region", "Room (um2)", "Cells (um2)", "Use (%)"), regions_table) + "\n\n")
+        out.write(rst_table(("Channel", "Pins", "Through", "Width (um)"), channel_rows + gap_rows) + "\n\n")
         out.write(rst_table(("Macro", "Wall", "x (um)", "y (um)", "Orientation"), macro_rows) + "\n")
     print(summary)
-    print(rst_table(("Region", "Free area (um2)", "Own cells (um2)", "With spill (um2)", "Use (%)"), regions_table))
-    print(rst_table(("Channel", "Pins", "Width (um)"), channel_rows + gap_rows))
+    print(rst_table(("Region", "Room (um2)", "Cells (um2)", "Use (%)"), regions_table))
+    print(rst_table(("Channel", "Pins", "Through", "Width (um)"), channel_rows + gap_rows))
     for region in crowded:
         print("floorplan: warning: " + region)
     if problems:
@@ -489,15 +584,15 @@ def main():
         sys.exit(1)
 
     pins, pin_counts = plan_pins(settings, design, die, geometry)
-    placement_blockages = blockages(settings, slots, lb, cl, core)
 
     # PLAN FOR THE FLOORPLAN SCRIPT
     with open(args.plan, "w") as out:
         out.write(f"set die_area {{0 0 {die[0]} {die[1]}}}\n")
         out.write(f"set core_area {{{' '.join(str(v) for v in core)}}}\n")
         out.write("set macro_slots {\n")
-        for kind, wall, x, y, orient in slots:
-            out.write(f"  {{{kind} {wall} {x} {y} {orient}}}\n")
+        for (kind, wall, x, y, orient), capture in zip(slots, captures):
+            box = " ".join(f"{v:.3f}" for v in capture)
+            out.write(f"  {{{kind} {wall} {x} {y} {orient} {{{box}}}}}\n")
         out.write("}\nset placement_blockages {\n")
         for box, density in placement_blockages:
             out.write("  {{" + " ".join(str(v) for v in box) + "} " + ("soft" if density is None else str(int(density))) + "}\n")

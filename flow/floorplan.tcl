@@ -18,6 +18,7 @@ make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
 # The walls are filled by query: every instance of the master under the
 # unit's hierarchy, in name order, takes the next slot of its kind.
 set block [ord::get_db_block]
+set captures {}
 foreach {kind master pattern} [list \
     line_buffer $line_buffer_macro $line_buffer_pattern \
     cand_list $cand_list_macro $cand_list_pattern] {
@@ -38,16 +39,19 @@ foreach {kind master pattern} [list \
     error "floorplan: [llength $names] $master under $pattern for [llength $slots] slots"
   }
   foreach name $names slot $slots {
-    lassign $slot kind wall x y orient
+    lassign $slot kind wall x y orient capture
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
     [$block findInst $name] setPlacementStatus FIRM
+    lappend captures $name $capture
     puts [format "macro %-60s %-6s %9.2f %9.2f %s" $name $wall $x $y $orient]
   }
 }
 
 # CHANNELS
-# Soft blockages keep the placer out of narrow channels and channel mouths,
-# and a density cap leaves the wider channels to the capture registers.
+# Soft blockages keep the placer out of the pin-access strips, the row
+# channels outside the capture regions, the column channels and their
+# mouths, which are left to the wires of the hidden ports. A density cap
+# leaves room in the south gap for the AHB slave at its pins.
 foreach blockage $placement_blockages {
   lassign $blockage box density
   if {$density eq "soft"} {
@@ -68,6 +72,26 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 source flow/scan_swap.tcl
+
+# CAPTURE REGISTERS
+# The cells of each macro's wrapper, its capture registers among them, go
+# into the region of its slot along the read pins, so that only the
+# captured data leave the macro's edge. This follows the scan swap, which
+# makes the flops anew.
+set units [$block getDbUnitsPerMicron]
+foreach {name capture} $captures {
+  set region [odb::dbRegion_create $block "capture_$name"]
+  odb::dbBox_create $region {*}[lmap value $capture {expr {round($value * $units)}}]
+  set prefix [string range $name 0 [string last . $name]]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[$inst getName] ne $name && [string first $prefix [$inst getName]] == 0} {
+      $region addInst $inst
+      incr members
+    }
+  }
+  puts "capture region of $name: $members cells in $capture"
+}
 
 write_db $build/1_floorplan.odb
 write_def $build/1_floorplan.def

@@ -8,8 +8,9 @@ set_wire_rc -clock -layer met4
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL PLACEMENT
-# Timing-driven, and without the global-route layer adjustments: seen by the
-# placer, they swelled the cells of a flat block until the rest overflowed.
+# Timing-driven, and without the global-route layer adjustments. Read by the
+# placer, they once swelled the cells until the rest overflowed. With the
+# present walls they change the overflow by a few gcells either way.
 set_placement_padding -masters $tie_cell -left 1 -right 1
 global_placement -timing_driven -density $place_density
 

@@ -109,6 +109,7 @@ class Macro:
         self.name = name
         self.size = (0.0, 0.0)
         self.pin_edges = {}
+        self.pin_rects = {}
         self.directions = {}
 
 
@@ -129,6 +130,7 @@ def read_macro_lef(path):
             macro.directions[name] = direction.group(1).lower() if direction else "input"
             rect = re.search(r"RECT\s+([\d.\-]+)\s+([\d.\-]+)\s+([\d.\-]+)\s+([\d.\-]+)", pin_body)
             x1, y1, x2, y2 = (float(v) for v in rect.groups())
+            macro.pin_rects[name] = (x1, y1, x2, y2)
             if y1 <= 0.01:
                 edge = "S"
             elif y2 >= height - 0.01:

@@ -12,20 +12,28 @@ set tie_cell sky130_fd_sc_hd__conb_1
 # FLOORPLAN
 set utilization 0.56
 set utilization_tolerance 0.02
+# The outline is sized for the finished cell area: the synthesized area
+# grown by the placement's buffers and the clock tree. The floorplan itself
+# must stay within the tolerance, which bounds the growth at 1.037.
+set area_growth 1.035
 set aspect_ratio 1.4
 set core_margin_x 10.12
 set core_margin_y 10.88
 set macro_halo 4.0
 set channel_min 20.0
+set margin_pins 4
 set channel_base 8.0
 set channel_per_pin 0.75
-set clock_corridor 60.0
+set channel_per_through 0.5
+set clock_corridor 40.0
 set mouth_depth 20.0
-set pin_strip 12.0
-set narrow_channel 30.0
-set channel_density 55
-set band_density 0.62
-set region_density_limit 0.65
+set pin_strip 8.0
+set capture_pins {line_buffer dout1 cand_list dout0}
+set capture_density 0.5
+set channel_density 60
+set cell_gaps {south}
+set through_density 0
+set region_density_limit 0.78
 set macro_top_pitch 6.9
 set macro_top_offset 0.8
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -40,14 +48,13 @@ set pins_south {hclk hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hm
 set pins_corner {clk}
 set pin_counts {west 805 east 67 south 131 corner 1}
 set corner_pin_offset 3.0
+set east_pin_step 6
 set split_units {u_merge_split}
 set regions {
-  {line-buffer walls} {u_line_buffer}
-  {lists} {u_list u_cand_list}
   {south gap} {u_ahb_regs}
   {band, input and lanes} {u_pix_rx g_lane u_lane u_reset_sync}
-  {band, maxima to subpixel} {u_nms u_cand_fifo u_subpixel}
-  {band, merge-split and output} {u_merge_split u_tmpl_tx}
+  {band, line buffers to subpixel} {u_line_buffer u_nms u_cand_fifo u_subpixel}
+  {band, merge-split and output} {u_merge_split u_list u_cand_list u_tmpl_tx}
 }
 
 # POWER GRID
@@ -55,7 +62,10 @@ set power_net VPWR
 set ground_net VGND
 set rail_width 0.48
 set strap_met4_width 1.6
-set strap_met4_pitch 54.28
+# Twice the usual pitch: a strap and its stacked vias take about a third of
+# the vertical tracks of the gcells they cross, and the band is short of
+# them. The rails carry little current, so the IR drop hardly changes.
+set strap_met4_pitch 108.56
 set strap_met5_width 1.6
 set strap_met5_pitch 54.4
 set strap_met5_offset 13.6
