@@ -11,4 +11,6 @@ Run   Commit   Stage        WNS (ns)   TNS (ns)  Hold   Overflow  DRC    Core (m
 R01   2691f44  synthesis    +0.26      0         --     --        --     --          r01_trial_synthesis.rst
 R02   546d29a  placement    +0.46      0         --     --        --     4.707       r02_floorplan_routability.rst
 R02   546d29a  global route -0.91      -6.5      --     15,914    --     4.707       r02_floorplan_routability.rst
+R02   528949d  placement    -0.09      -0.09     --     --        --     4.897       r02_floorplan_routability.rst
+R02   528949d  global route -0.33      -1.59     --     4         --     4.897       r02_floorplan_routability.rst
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================

@@ -18,11 +18,11 @@ latest measured figure and the run that made it.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput (`bench_row_cycles`) | at most 256 clocks per strip row | 256 | bench `+test=workload`, commit 618289d |
-| Size | about 85,000 cells, 12 macros | 86,337 synthesized cells at `SLOTS` = 20 | runs/r01_trial_synthesis.rst |
-| Outline | 1.4:1, 56% utilization, within 7 mm2 | 4.707 mm2 core, 56.0% at floorplan, 58.2% placed | layout run of commit 546d29a |
-| Setup at 10 ns, placed | WNS no worse than -0.5 ns before the tree | +0.46 ns (ideal clocks) | layout run of commit 546d29a |
-| Merge-split loop at 9.615 ns, placed | met | +0.08 ns | layout run of commit 546d29a |
-| Global route | no overflow | 15,914 tracks of overflow (open) | layout run of commit 546d29a |
+| Size | about 85,000 cells, 12 macros | 88,626 synthesized cells at `SLOTS` = 20 (86,337 before the FIFO grew to 128 entries) | R01 and R02 |
+| Outline | 1.4:1, 56% utilization, within 7 mm2 | 4.897 mm2 core, 54.1% at floorplan, 56.0% placed | R02, commit 528949d |
+| Setup at 10 ns, placed | WNS no worse than -0.5 ns before the tree | -0.09 ns (ideal clocks), -0.33 ns with global-route wires | R02, commit 528949d |
+| Merge-split loop at 9.615 ns, placed | met | +0.19 ns | R02, commit 528949d |
+| Global route | no overflow | 4 tracks of overflow (open) | R02, commit 528949d |
 | Coverage | 90% lines and branches | 100% lines, 99.8% branches | `signoff --only coverage,mutants`, commit 618289d |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 15 of 20 | the same run |
 | Clock tree | insertion at most 4.5 ns, skew at most 0.6 ns | not built yet | |
@@ -37,7 +37,7 @@ twelve runs, constraints for both modes, and the flow through global route
 with its own floorplan and scan check. The early sign-off run on the placed
 design passes.
 
-Open: the floorplan does not yet route without overflow at the specified 56%
+Open: global route leaves 4 tracks of overflow at the specified 56%
 utilization, and clock tree, detailed routing, GDS, the whole sign-off, power
 and IR drop and the 104 MHz ECO have not been run. signoff/pending lists every
 miss with its figure.
