@@ -194,3 +194,47 @@ met4 only. The grid is fed at the met5 strap ends on the west and east edges,
 where the chip's grid joins the block. Static IR drop is held to 3% of 1.8 V
 per rail at the typical corner with the workload's activity, with each
 256x32 macro at 6 mW and each 512x32 at 9 mW.
+
+Floorplan
+---------
+
+Utilization is the standard-cell area (taps, tree and repair buffers
+included, fill and decap excluded) over the core area less the macro area,
+and it is 56% for the finished layout. Our own check measures it at every
+stage, because sign-off's figure counts the macros. The core is therefore the
+macro area plus the finished cell area divided by 0.56. The twelve macros are
+2.66 mm2. The synthesized cells with their scan twins are 1.17 mm2, placement
+adds about 3.5% and the clock tree 2 to 4%. We size the outline for a growth
+of 1.035, which gives a core of 1867.6 x 2622.1 um (4.90 mm2, within the 7
+mm2 allotted), 54.1% at the floorplan and 56.0% after placement. The macros
+are 54% of the core, so the block is macro-dominated and their arrangement
+decides routability.
+
+* The macros stand in walls along the north and south edges, two macros
+  deep. Each wall holds two columns of line buffers at the west (lanes 0 and 1
+  north, 2 and 3 south) and one column of candidate-list macros at the east.
+  The north-east corner keeps a 40 um corridor for the clock. The middle band
+  carries the data flow from west to east: input and lanes at the west edge,
+  then NMS, FIFO and subpixel, the merge-split block and the template output
+  at the east edge. The AHB-Lite slave sits in the south gap at its pins.
+* The outer line buffer of a column keeps its read port at a capture channel
+  on the core edge. The inner one is turned so that its read port faces the
+  band. The write ports of a lane's two macros then face each other across the
+  row channel and share one write bus. The capture registers stand in a
+  region along each macro's read pins.
+* Column channels are sized for the pins on their edges and for the nets that
+  pass them to the outer macros, at 0.5 um a net: 33.8 um at the west edge,
+  55.8 um between the line-buffer columns and about 100 um between line
+  buffers and lists. Soft blockages keep cells out of them and out of a mouth
+  in front of each.
+* Orientations are R0, MX, MY or R180 only, because the macros' met4 supply
+  rings must cross the met5 straps. The outer lists touch the core edge,
+  whose port-1 side carries only tied pins.
+* Pins: the pixel stream on the west edge, templates on the east edge,
+  AHB-Lite, scan, ``test_mode`` and ``rst_n`` on the south edge, and ``clk``
+  at the north-east corner.
+
+The arrangements tried and their global-route results are in the run record
+of the floorplan (runs/). Global route of the finished floorplan leaves 4
+tracks of overflow, all on edges where the router still finds free physical
+tracks.
