@@ -6,7 +6,7 @@ SIGNOFF_CONFIG = signoff/ctg.toml
 SIGNOFF_OUT = build/signoff
 LAYOUT_NETLIST = $(BUILD)/4_groute.v
 
-.PHONY: cases model-check bench function early netlist equiv ci
+.PHONY: cases model-check bench function early netlist equiv ci loop-timing
 
 # MODEL AND CASES
 cases:
@@ -108,3 +108,8 @@ reset-check-bad: $(SCAN_NETLIST)
 	  grep -E '^(checked|reset check)' $(BUILD)/logs/reset_check_bad.log; \
 	  echo "reset-check-bad: the check failed on the broken copy, as it must"; \
 	fi
+
+# MERGE-SPLIT LOOP AT THE 104 MHZ STEPPING
+loop-timing: $(BUILD)/3_place.odb
+	$(call run,loop_timing,$(FLOW_ENV) FLOW_DB=$(BUILD)/3_place.odb CLK_PERIOD=9.615 $(PNR) flow/loop_timing.tcl)
+	@grep -E "Startpoint|Endpoint|data arrival|slack" $(BUILD)/logs/loop_timing.log
