@@ -21,7 +21,7 @@ latest measured figure and the run that made it.
 | Size | about 85,000 cells, 12 macros | 88,626 synthesized cells at `SLOTS` = 20 (86,337 before the FIFO grew to 128 entries) | R01 and R02 |
 | Outline | 1.4:1, 56% utilization, within 7 mm2 | 4.897 mm2 core, 54.1% at floorplan, 56.0% placed | R02, commit 528949d |
 | Setup at 10 ns, placed | WNS no worse than -0.5 ns before the tree | -0.09 ns (ideal clocks), -0.33 ns with global-route wires | R02, commit 528949d |
-| Merge-split loop at 9.615 ns, placed | met | +0.19 ns | R02, commit 528949d |
+| Merge-split loop, placed | derated arrival at most 8.3 ns | 7.23 ns (7.91 ns worst into the slots); all merge-split paths +0.19 ns at 9.615 ns | `make loop-timing`, commit 444d1bd; R02 |
 | Global route | no overflow | 4 tracks of overflow (open) | R02, commit 528949d |
 | Coverage | 90% lines and branches | 100% lines, 99.8% branches | `signoff --only coverage,mutants`, commit 618289d |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 15 of 20 | the same run |
