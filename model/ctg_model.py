@@ -175,6 +175,18 @@ def subpixel_offset(before, peak, after):
 
 # MERGE AND SPLIT
 
+@dataclass
+class MergeStep:
+    """One candidate's view of the records: (index, squared distance, record, holder) for each match.
+
+    holder is the candidate whose fields the record holds. chosen is the record that the
+    candidate merged with, or the index of the record that it became.
+    """
+    candidate: int
+    matches: list = field(default_factory=list)
+    chosen: int = -1
+
+
 def agreement(signatures, signature):
     """Number of equal base calls between each of signatures and one signature."""
     difference = np.asarray(signatures, dtype=np.int64) ^ signature
@@ -184,9 +196,13 @@ def agreement(signatures, signature):
     return count
 
 
-def merge_records(candidates, thresholds):
-    """Merge candidates in raster order against every record of the strip."""
+def merge_records(candidates, thresholds, trace=None):
+    """Merge candidates in raster order against every record of the strip.
+
+    With a trace list, one MergeStep per candidate is appended to it.
+    """
     records = []
+    holders = []
     xs = np.zeros(len(candidates), dtype=np.int64)
     ys = np.zeros(len(candidates), dtype=np.int64)
     signatures = np.zeros(len(candidates), dtype=np.int64)
@@ -200,9 +216,18 @@ def merge_records(candidates, thresholds):
         distance = dx * dx + dy * dy
         agree = agreement(signatures[:count], candidate.signature)
         matches = np.nonzero((distance < radius_squared) & (agree >= thresholds.agree_min))[0]
+        if trace is not None:
+            step = MergeStep(candidate=len(trace))
+            step.matches = [
+                (int(index), int(distance[index]), replace(records[index]), holders[index]) for index in matches
+            ]
+            trace.append(step)
 
         if len(matches) == 0:
+            if trace is not None:
+                step.chosen = count
             records.append(replace(candidate))
+            holders.append(step.candidate if trace is not None else -1)
             xs[count] = candidate.x
             ys[count] = candidate.y
             signatures[count] = candidate.signature
@@ -211,8 +236,12 @@ def merge_records(candidates, thresholds):
         order = np.lexsort((xs[matches], ys[matches], distance[matches]))
         index = int(matches[order[0]])
         record = records[index]
+        if trace is not None:
+            step.chosen = index
         if candidate.sum > record.sum:
             kept = replace(candidate)
+            if trace is not None:
+                holders[index] = step.candidate
         else:
             kept = replace(record)
         kept.merges = min(record.merges + 1, MERGES_MAX)
@@ -228,7 +257,7 @@ def merge_records(candidates, thresholds):
 
 # STRIP
 
-def run_strip(values, thresholds=Thresholds()):
+def run_strip(values, thresholds=Thresholds(), trace=None):
     """Templates and counts of one strip of (rows, 1024, 5, 4) pixel values."""
     values = np.asarray(values, dtype=np.int64)
     rows = values.shape[0]
@@ -269,7 +298,7 @@ def run_strip(values, thresholds=Thresholds()):
         result.candidates.append((row, column, record))
         result.edge += edge
 
-    records, result.merged = merge_records([record for _, _, record in result.candidates], thresholds)
+    records, result.merged = merge_records([record for _, _, record in result.candidates], thresholds, trace)
     result.templates = records
     return result
 

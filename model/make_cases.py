@@ -8,6 +8,7 @@ import time
 import numpy as np
 
 from ctg_model import (
+    BEATS_PER_ROW,
     CHANNELS,
     CYCLES,
     STRIP_WIDTH,
@@ -205,6 +206,159 @@ def plateau_corner(tile, row, column, calls, spread=0, level=VALUE_MAX, rest=80,
         tile.put_call(row + row_step, column + column_step, level, calls, rest)
 
 
+# PROBES
+# A probe is a few maxima drawn pixel by pixel in one call pattern. Every pixel
+# that touches a maximum stays below the lowest maximum it touches, so the
+# maxima are exactly the ones drawn, and those neighbours set the offsets.
+# Probes are drawn at random and kept when the model shows the wanted event.
+
+PROBE_PITCH = 12  # columns from one probe to the next
+PROBE_FIRST = 8
+
+
+class Shape:
+    """Maxima at (row, column) offsets in raster order, and level ranges for chosen neighbours.
+
+    A range is a pair of fractions of the lowest maximum that the neighbour touches.
+    """
+
+    def __init__(self, name, peaks, pulls):
+        self.name = name
+        self.peaks = peaks
+        self.pulls = pulls
+        cells = set()
+        for row, column in peaks:
+            for row_step in (-1, 0, 1):
+                for column_step in (-1, 0, 1):
+                    cells.add((row + row_step, column + column_step))
+        self.neighbours = sorted(cells - set(peaks))
+        self.top = min(row for row, _ in cells)
+        self.bottom = max(row for row, _ in cells)
+
+    def sample(self, random, peak_levels=(200, 1000)):
+        levels = {peak: int(random.randint(*peak_levels)) for peak in self.peaks}
+        for cell in self.neighbours:
+            top = min(levels[peak] for peak in self.peaks
+                      if abs(peak[0] - cell[0]) <= 1 and abs(peak[1] - cell[1]) <= 1)
+            low, high = self.pulls.get(cell, (0.0, 0.95))
+            first = int(low * top)
+            levels[cell] = int(random.randint(first, max(first + 1, min(int(high * top), top - 1))))
+        return levels
+
+
+def draw_levels(values, row, column, levels, calls):
+    """Pixels outside the strip are dropped, as the block reads them as zero."""
+    for (row_step, column_step), level in levels.items():
+        if 0 <= row + row_step < values.shape[0] and 0 <= column + column_step < STRIP_WIDTH:
+            pixel = values[row + row_step, column + column_step]
+            pixel[:] = 0
+            pixel[np.arange(CYCLES), list(calls)] = level
+
+
+def probe_columns(count):
+    return [PROBE_FIRST + PROBE_PITCH * index for index in range(count)]
+
+
+def probe_events(values, thresholds, placed, judge):
+    """Event of each placed probe (shape, row, column, ...), from one model run of the strip."""
+    trace = []
+    result = run_strip(values, thresholds, trace)
+    events = []
+    for shape, row, column, *_ in placed:
+        inside = [index for index, (peak_row, peak_column, _) in enumerate(result.candidates)
+                  if row + shape.top <= peak_row <= row + shape.bottom
+                  and abs(peak_column - column) <= PROBE_PITCH // 2]
+        events.append(judge(shape, row, column, result, trace, inside))
+    return events
+
+
+def search_probes(shape, thresholds, judge, wanted, seed, rounds=40):
+    """Probes of one shape for each wanted event, as (levels, calls, event)."""
+    random = np.random.RandomState(seed)
+    found = {event: [] for event in wanted}
+    columns = probe_columns((STRIP_WIDTH - PROBE_FIRST) // PROBE_PITCH)
+    for _ in range(rounds):
+        if all(len(found[event]) >= count for event, count in wanted.items()):
+            break
+        values = np.zeros((shape.bottom - shape.top + 1, STRIP_WIDTH, CYCLES, CHANNELS), dtype=np.int64)
+        placed = []
+        for column in columns:
+            levels = shape.sample(random)
+            pattern = tuple(int(call) for call in random.randint(0, CHANNELS, size=CYCLES))
+            draw_levels(values, -shape.top, column, levels, pattern)
+            placed.append((shape, -shape.top, column, levels, pattern))
+        for (_, _, _, levels, pattern), event in zip(placed, probe_events(values, thresholds, placed, judge)):
+            if event in found and len(found[event]) < wanted[event]:
+                found[event].append((levels, pattern, event))
+    return [probe for event in wanted for probe in found[event]]
+
+
+def place_probes(values, row, shape, probes, first=0):
+    placed = []
+    for column, (levels, calls, event) in zip(probe_columns(first + len(probes))[first:], probes):
+        draw_levels(values, row, column, levels, calls)
+        placed.append((shape, row, column, levels, calls, event))
+    return placed
+
+
+def probe_pauses(placed, random):
+    """A pause in the pixel stream just before the last maximum of each probe is judged.
+
+    A row is judged while the next one streams, and a group once the group after it has
+    arrived, so the records that the maximum reaches wait in the window through the pause.
+    """
+    hints = []
+    for shape, row, column, *_ in placed:
+        last_row, last_column = shape.peaks[-1]
+        beat = (row + last_row + 1) * BEATS_PER_ROW + (column + last_column) // 4 + 1
+        hints.append(("gap", beat, int(random.randint(4, 40))))
+    return hints
+
+
+def check_probes(values, thresholds, placed, judge):
+    """Each probe must show its event again in the finished strip."""
+    events = probe_events(values, thresholds, placed, judge)
+    for (shape, row, column, _, _, event), seen in zip(placed, events):
+        if seen != event:
+            raise RuntimeError(f"probe {shape.name} at row {row}, column {column} shows {seen}, not {event}")
+
+
+def two_record_event(shape, row, column, result, trace, inside):
+    """The last maximum of the probe matches the two records of the others, unchanged.
+
+    The event is (tie or nearer, chosen record on the left, chosen record above, candidate brighter).
+    """
+    if len(inside) != len(shape.peaks):
+        return None
+    step = trace[inside[-1]]
+    if len(step.matches) != 2 or sorted(match[3] for match in step.matches) != inside[:2]:
+        return None
+    chosen = next(match for match in step.matches if match[0] == step.chosen)
+    other = next(match for match in step.matches if match[0] != step.chosen)
+    candidate = result.candidates[inside[-1]][2]
+    return (
+        shape.name,
+        "tie" if chosen[1] == other[1] else "nearer",
+        None if chosen[2].x == other[2].x else chosen[2].x < other[2].x,
+        None if chosen[2].y == other[2].y else chosen[2].y < other[2].y,
+        candidate.sum > chosen[2].sum,
+    )
+
+
+# Two records in reach of one candidate: both one row up, one or both two rows up,
+# or one earlier in the candidate's own row. The pulls draw the records towards it.
+PAIR_SHAPES = (
+    Shape("above", ((0, -2), (0, 2), (1, 0)),
+          {(0, -1): (0.5, 0.95), (0, -3): (0.0, 0.4), (0, 1): (0.5, 0.95), (0, 3): (0.0, 0.4)}),
+    Shape("two_up_left", ((-1, -1), (0, 2), (1, 0)),
+          {(0, -1): (0.5, 0.95), (0, 0): (0.5, 0.95), (0, 1): (0.5, 0.95), (0, 3): (0.0, 0.4)}),
+    Shape("two_up_right", ((-1, 1), (0, -2), (1, 0)),
+          {(0, -1): (0.5, 0.95), (0, 0): (0.5, 0.95), (0, 1): (0.5, 0.95), (0, -3): (0.0, 0.4)}),
+    Shape("own_row", ((-1, 1), (1, -2), (1, 0)),
+          {(0, 0): (0.5, 0.95), (0, 1): (0.5, 0.95), (1, -1): (0.5, 0.95), (1, -3): (0.0, 0.4)}),
+)
+
+
 # CASES
 
 def split(values, rows_per_strip):
@@ -220,6 +374,9 @@ def seam_clusters(tile, rows, every=4):
             if tile.free(row16, column16, 32):
                 tile.random_cluster(row16, column16, mixed=False)
                 tile.remember(row16, column16)
+
+
+FRONT_CALLS = ((0, 1, 2, 3, 0), (1, 2, 3, 0, 1), (2, 3, 0, 1, 2), (3, 0, 1, 2, 3), (0, 2, 1, 3, 1))
 
 
 def case_workload():
@@ -246,8 +403,40 @@ def case_workload():
     for row, column, calls, spread in corners:
         plateau_corner(tile, row, column, calls=calls, spread=spread)
 
+    # An empty row, then a row whose maxima all come in its first 60 beats. Unless the list
+    # pass of the empty row follows the NMS column, it is left to the row's end, and those
+    # candidates then stall the stream.
+    tile.clear_rows(53, 2)
+    for column in range(0, 240, 2):
+        tile.put_call(54, column, VALUE_MAX, FRONT_CALLS[column % len(FRONT_CALLS)])
+
     thresholds = Thresholds()
     return [(values, thresholds) for values in split(tile.values(), 32)]
+
+
+def stacked_maxima(random, rows, upper_rows):
+    """Maxima at every even column in rows upper and upper + 2 of each pair, with one call
+    pattern down each column.
+
+    The pixel between the two maxima of a column pulls them together, so the lower one merges
+    with the record above it, which no later row can reach and which leaves as a template.
+    """
+    levels = np.zeros((rows, STRIP_WIDTH), dtype=np.int64)
+    for upper in upper_rows:
+        top = random.randint(300, VALUE_MAX + 1, size=STRIP_WIDTH // 2)
+        bottom = random.randint(300, VALUE_MAX + 1, size=STRIP_WIDTH // 2)
+        levels[upper, 0::2] = top
+        levels[upper + 2, 0::2] = bottom
+        levels[upper + 1, 0::2] = np.minimum(top, bottom) * random.randint(80, 96, size=STRIP_WIDTH // 2) // 100
+        for row in (upper, upper + 2):
+            peaks = levels[row, 0::2]
+            right = np.concatenate([peaks[1:], [0]])
+            levels[row, 1::2] = np.minimum(peaks, right) * random.randint(0, 6, size=STRIP_WIDTH // 2) // 10
+    calls = random.randint(0, CHANNELS, size=(STRIP_WIDTH, CYCLES))
+    values = np.zeros((rows, STRIP_WIDTH, CYCLES, CHANNELS), dtype=np.int64)
+    for cycle in range(CYCLES):
+        values[:, np.arange(STRIP_WIDTH), cycle, calls[:, cycle]] = levels
+    return values
 
 
 def case_dense():
@@ -268,6 +457,9 @@ def case_dense():
             scale = random.randint(0, 10, size=(STRIP_WIDTH // 2, 1, 1))
             values[row, 1::2] = np.minimum(left, right) * scale // 10
         strips.append((values, thresholds))
+
+    # Records that a later row merges with, reloaded while the window is crowded
+    strips.append((stacked_maxima(random, 8, (0, 5)), Thresholds(1000, 60, 24, 4)))
     return strips
 
 
@@ -347,7 +539,7 @@ def case_corners():
         tile.put_call(4, 300 + 2 * step, 200 + 2 * step, calls)
         tile.put_call(4, 301 + 2 * step, level, calls)
     strips.append((tile.values(), Thresholds(900, 70, 32, 5)))
-    return strips
+    return strips + choice_strips()
 
 
 def case_thresholds():
@@ -382,6 +574,116 @@ def case_small():
     return [(values, Thresholds()) for values in split(tile.values(), 4)]
 
 
+def pair_events(shape):
+    events = {}
+    for kind, count in (("nearer", 4), ("tie", 3)):
+        for left in (True, False, None):
+            for above in (True, False, None):
+                for brighter in (True, False):
+                    events[(shape.name, kind, left, above, brighter)] = count
+    return events
+
+
+def crowded_pairs(thresholds, seed, fillers=9):
+    """Probes of both records one row up, the left one chosen, behind lone records two rows up.
+
+    With tmpl_tready held low from the second row on, the first two lone records fill the
+    template output registers and the others wait in the top slots of the window, so every
+    pair below them is loaded into the same two slots, the chosen record in the higher one.
+    """
+    values = np.zeros((4, STRIP_WIDTH, CYCLES, CHANNELS), dtype=np.int64)
+    lone = ((0, 0, 0, 1, 1), (1, 1, 0, 0, 0))
+    for index, column in enumerate([2, 6] + [20 + 2 * step for step in range(fillers)]):
+        draw_levels(values, 0, column, {(0, 0): 400}, lone[index % 2])
+    shape = PAIR_SHAPES[0]
+    probes = []
+    for brighter in (True, False):
+        for above in (True, False, None):
+            probes += search_probes(shape, thresholds, two_record_event,
+                                    {(shape.name, "nearer", True, above, brighter): 6}, seed)
+            seed += 1
+    placed = place_probes(values, 1, shape, probes, first=4)
+    check_probes(values, thresholds, placed, two_record_event)
+    return values
+
+
+def gapped_pairs(seed, rows=2, count=24):
+    """Two maxima two columns apart in one row, in neighbouring groups, that merge, with a
+    pause in the pixel stream before the beat that lets the second one be judged.
+
+    The first record must wait in the window through the pause. A row is judged while the
+    next one streams, so the strip has a row more than the pairs.
+    """
+    random = np.random.RandomState(seed)
+    values = np.zeros((rows + 1, STRIP_WIDTH, CYCLES, CHANNELS), dtype=np.int64)
+    hints = [("gap", 0, 5000)]
+    for row in range(rows):
+        for index in range(count):
+            group = 4 + index * (BEATS_PER_ROW - 8) // count + row
+            first = 4 * group + 3
+            calls = tuple(int(call) for call in random.randint(0, CHANNELS, size=CYCLES))
+            left = int(random.randint(300, 1000))
+            right = int(random.randint(300, 1000))
+            levels = {(0, 0): left, (0, 2): right, (0, 1): min(left, right) * int(random.randint(85, 98)) // 100,
+                      (0, -1): left * int(random.randint(0, 30)) // 100, (0, 3): right * int(random.randint(0, 30)) // 100}
+            draw_levels(values, row, first, levels, calls)
+            hints.append(("gap", (row + 1) * BEATS_PER_ROW + group + 2, int(random.randint(8, 60))))
+    return values, hints
+
+
+def full_row_strip():
+    """Rows of 24 records at columns 100 to 146, more than the window holds, each followed by a
+    candidate near one end whose calls agree with none of them.
+
+    tmpl_tready is held low while the candidate's row passes, so the records that the NMS
+    column passes fill the window as they wait to leave.
+    """
+    rows = 18
+    values = np.zeros((rows, STRIP_WIDTH, CYCLES, CHANNELS), dtype=np.int64)
+    calls = ((0, 0, 0, 1, 1), (1, 1, 1, 0, 0))
+    stranger = (2, 2, 2, 2, 2)
+    hints = [("gap", 0, 5000)]
+    candidates = ((1, 98), (2, 100), (2, 148), (1, 148))
+    for index, (step, column) in enumerate(candidates):
+        row = 1 + 4 * index
+        for record, record_column in enumerate(range(100, 148, 2)):
+            draw_levels(values, row, record_column, {(0, 0): 500 + 7 * record, (0, 1): 250}, calls[record % 2])
+        draw_levels(values, row + step, column, {(0, 0): 700}, stranger)
+        hints.append(("template_stall", (row + step + 1) * BEATS_PER_ROW, 4000))
+    return values, hints
+
+
+def choice_strips():
+    strips = []
+
+    # Candidates that match two records, nearer on either side or tied, a band of probes per shape
+    thresholds = Thresholds(600, 60, 32, 3)
+    band_rows = (2, 8, 14, 20)
+    values = np.zeros((24, STRIP_WIDTH, CYCLES, CHANNELS), dtype=np.int64)
+    placed = []
+    for seed, (shape, row) in enumerate(zip(PAIR_SHAPES, band_rows)):
+        probes = search_probes(shape, thresholds, two_record_event, pair_events(shape), 700 + seed)
+        placed += place_probes(values, row, shape, probes)
+    check_probes(values, thresholds, placed, two_record_event)
+    hints = [("template_stall", (row + 2) * BEATS_PER_ROW, 3000) for row in band_rows]
+    hints += probe_pauses(placed, np.random.RandomState(710))
+    strips.append((values, thresholds, hints))
+
+    # Pairs loaded into one pair of slots below records that wait to leave. The stream
+    # pauses first, so that the block has caught up when tmpl_tready falls.
+    crowded = [("gap", 0, 5000), ("template_stall", 2 * BEATS_PER_ROW + 128, 3000)]
+    strips.append((crowded_pairs(thresholds, 730), thresholds, crowded))
+
+    # A record that waits in the window through a pause in the stream
+    values, hints = gapped_pairs(740)
+    strips.append((values, Thresholds(600, 60, 24, 4), hints))
+
+    # More records in a row than slots, and a candidate that needs one of its own
+    values, hints = full_row_strip()
+    strips.append((values, Thresholds(600, 60, 32, 1), hints))
+    return strips
+
+
 CASES = {
     "workload": case_workload,
     "dense": case_dense,
@@ -394,6 +696,10 @@ CASES = {
 
 # FILES
 
+# Hints to the testbench: idle clocks before a beat, or tmpl_tready low once a beat is taken
+HINT_KINDS = {"gap": 1, "template_stall": 2}
+
+
 def write_lines(path, lines):
     path.write_text("\n".join([HEADER] + lines) + "\n")
 
@@ -404,28 +710,34 @@ def write_case(folder, strips):
     beat_lines = []
     template_lines = []
     count_lines = []
+    hint_lines = []
     results = []
-    for index, (values, thresholds) in enumerate(strips):
+    for index, (values, thresholds, *hints) in enumerate(strips):
         result = run_strip(values, thresholds)
         results.append(result)
+        first_beat = len(beat_lines)
         strip_lines.append(f"{pack_strip_word(values.shape[0], thresholds):016x}")
         beat_lines += encode_beats(values)
         template_lines += [f"{index:04x}{word:016x}" for word in result.template_words()]
         count_lines += [f"{count:08x}" for count in result.counts().values()]
+        for kind, beat, clocks in (hints[0] if hints else ()):
+            hint_lines.append(f"{HINT_KINDS[kind]:02x}{first_beat + beat:06x}{clocks:08x}")
     strip_lines.append("0" * 16)
     template_lines.append("f" * 20)
+    hint_lines.append("0" * 16)
 
     write_lines(folder / "strips.hex", strip_lines)
     write_lines(folder / "beats.hex", beat_lines)
     write_lines(folder / "templates.hex", template_lines)
     write_lines(folder / "counts.hex", count_lines)
+    write_lines(folder / "hints.hex", hint_lines)
     return results
 
 
 def report(name, strips, results):
     print(f"{name}")
     print("  strip rows  thresholds         maxima  cand  per row (min-max)  rej  merged  edge  tmpl")
-    for index, ((values, thresholds), result) in enumerate(zip(strips, results)):
+    for index, ((values, thresholds, *_), result) in enumerate(zip(strips, results)):
         per_row = np.bincount([row for row, _, _ in result.candidates], minlength=result.rows)
         setting = f"{thresholds.intensity_min}/{thresholds.purity_min}/{thresholds.merge_radius}/{thresholds.agree_min}"
         counts = result.counts()

@@ -16,6 +16,7 @@ module ctg_tb;
   localparam int RESET_MID = 1;                // rst_n in the middle of a strip, stream goes on
   localparam int RESET_FLUSH = 2;              // rst_n while the block closes a strip, stream waits
   localparam int RESET_STALLED = 3;            // the same with tmpl_tready held low
+  localparam int RESET_ROW_END = 4;            // rst_n just after a row's last beat, stream goes on
   localparam int BUS_RESET_WRITE_FIRST = 1;
   localparam int BUS_RESET_READ_FIRST = 2;
 
@@ -140,6 +141,9 @@ module ctg_tb;
   bit varied_bus = 1'b0;
   bit protocol_run = 1'b0;
   bit print_figure = 1'b0;
+  bit no_stall = 1'b0;                         // pix_tready must never stall the stream
+  bit busy_sampling = 1'b0;                    // STATUS read after every threshold write
+  int late_percent = 0;                        // thresholds written during the last row of a strip
   int schedule [MAX_SCHEDULE];
   int schedule_length = 0;
   int strip_gap [MAX_SCHEDULE];                // idle clocks before a position, -1 waits for a reset
@@ -167,6 +171,7 @@ module ctg_tb;
   int count_checks = 0;                        // count registers compared
   bit finishing = 1'b0;
   bit finished = 1'b0;
+  int busy_reads [$];                          // STATUS reads that must show THRESH_BUSY
   logic [31:0] count_values [COUNT_REGISTERS];
   logic [31:0] expected_counts [COUNT_REGISTERS];
   longint progress_cycle = 0;
@@ -272,6 +277,14 @@ module ctg_tb;
 
   always @(tmpl_tlast) begin
     if ($realtime > 0.0 && $realtime != clk_rise_time) note_error("tmpl_tlast changed between clk rising edges");
+  end
+
+  // TEMPLATE STALLS THAT A CASE ASKS FOR
+  always @(posedge clk) begin
+    if (source.stall_request > 0) begin
+      sink.stall(source.stall_request);
+      source.stall_request = 0;
+    end
   end
 
   // WATCHDOGS
@@ -408,8 +421,13 @@ module ctg_tb;
   endtask
 
   task automatic write_threshold(input int field, input logic [31:0] value, output int id);
+    int read_id;
     bus.push(bus.word_cycle(field_address(field), 1'b1, value), id);
     written = with_field(written, field, value);
+    if (busy_sampling) begin
+      bus.push(bus.word_cycle(ADDR_STATUS, 1'b0, 32'd0), read_id);
+      busy_reads.push_back(read_id);
+    end
   endtask
 
   // A set of threshold writes, in one of several transfer patterns when the
@@ -488,7 +506,19 @@ module ctg_tb;
       bus.result(status_id, status);
       if (status[0] !== 1'b1) note_error("THRESH_BUSY is not high right after a threshold write");
     end
+    while (busy_reads.size() > 0) begin
+      bus.result(busy_reads.pop_front(), status);
+      if (status[0] !== 1'b1) note_error("THRESH_BUSY is low in the transfer after a threshold write");
+    end
     wait_status_clear(0, "THRESH_BUSY");
+
+    // with no write since, THRESH_BUSY stays low
+    if (busy_sampling) begin
+      repeat (3) begin
+        bus.read(ADDR_STATUS, status);
+        if (status[0] !== 1'b0) note_error("THRESH_BUSY rose again with no threshold write");
+      end
+    end
     if (written !== want) note_error($sformatf("threshold model %s differs from %s", set_text(written), set_text(want)));
     bus.release_bus();
     thresholds_ready = position + 1;
@@ -541,8 +571,15 @@ module ctg_tb;
 
   // THRESHOLD AND BUS-RESET SCHEDULE
   task automatic bus_thread();
+    int last_row;
     for (int position = 0; position < schedule_length; position++) begin
       while (source.starts_accepted < position) bus_idle_step();
+
+      // the next set may be written while the strip before it sends its last row
+      if (position > 0 && random_range(1, 100) <= late_percent) begin
+        last_row = (source.strip_rows[schedule[position-1]] - 1) * GROUPS_PER_ROW;
+        while (source.starts_accepted == position && source.beats_into_strip < last_row) bus_idle_step();
+      end
       if (bus_reset_kind[position] != 0) bus_reset(position, bus_reset_kind[position]);
       if (thresholds_ready <= position) program_position(position);
     end
@@ -560,6 +597,7 @@ module ctg_tb;
     #(period_ns * random_range(1, 99) / 100.0);
     rst_n = 1'b0;
     if (kind == RESET_MID) $display("rst_n asserted at %0t ns in the middle of a strip", $realtime);
+    else if (kind == RESET_ROW_END) $display("rst_n asserted at %0t ns just after a row", $realtime);
     else if (kind == RESET_FLUSH) $display("rst_n asserted at %0t ns while a strip is closed", $realtime);
     else $display("rst_n asserted at %0t ns while a closed strip waits on tmpl_tready", $realtime);
     repeat (4) @(posedge clk);
@@ -574,11 +612,11 @@ module ctg_tb;
     repeat (low_edges) @(posedge clk);
     #(period_ns * random_range(1, 99) / 100.0);
     rst_n = 1'b1;
-    if (kind != RESET_MID) source.hold = 1'b0;
+    if (kind == RESET_FLUSH || kind == RESET_STALLED) source.hold = 1'b0;
 
     // first hclk cycle after the release
     @(posedge hclk);
-    if (kind == RESET_MID) begin
+    if (kind == RESET_MID || kind == RESET_ROW_END) begin
       request_snapshot();
       read_counts();
       for (int index = 0; index < CASE_COUNTS; index++) expected_counts[index] = 32'd0;
@@ -602,7 +640,7 @@ module ctg_tb;
     int remaining;
     int target;
     for (int position = 0; position < schedule_length; position++) begin
-      if (core_reset_kind[position] == RESET_MID) begin
+      if (core_reset_kind[position] == RESET_MID || core_reset_kind[position] == RESET_ROW_END) begin
         while (source.starts_accepted <= position) @(posedge clk);
         // the next strip's thresholds are written before the reset
         while ((sink.completed_total + sink.lost_total < position
@@ -611,8 +649,12 @@ module ctg_tb;
           @(posedge clk);
         remaining = source.strip_rows[schedule[position]] * GROUPS_PER_ROW - source.beats_into_strip;
         target = source.beats_into_strip + random_range(1, remaining > 80 ? remaining - 64 : 1);
+
+        // merge-split closes a row some 20 beats into the row after next
+        if (core_reset_kind[position] == RESET_ROW_END)
+          target = GROUPS_PER_ROW * random_range(2, source.strip_rows[schedule[position]] - 1) + random_range(18, 23);
         while (source.beats_into_strip < target && source.starts_accepted == position + 1) @(posedge clk);
-        core_reset(RESET_MID);
+        core_reset(core_reset_kind[position]);
       end
       if (core_reset_kind[position] == RESET_FLUSH || core_reset_kind[position] == RESET_STALLED) begin
         while (holding_position != position + 1) @(posedge clk);
@@ -731,12 +773,12 @@ module ctg_tb;
     join_none
 
     if (order == "core_first") begin
-      // the clk side runs long before the register file leaves reset
+      // the clk side runs long before the register file leaves reset, so no set can arrive
+      source.forbid_ready = 1'b1;
       repeat (8) @(posedge clk);
       #(period_ns * random_range(1, 99) / 100.0);
       rst_n = 1'b1;
       repeat (12) @(posedge clk);
-      source.forbid_ready = 1'b1;
       stray_done = 1'b0;
       fork
         begin
@@ -789,10 +831,20 @@ module ctg_tb;
       @(posedge clk);
       #(period_ns * random_range(1, 99) / 100.0);
       rst_n = 1'b1;
-      repeat (2) @(posedge clk);
+
+      // the clk side leaves reset two to three edges after the pin, and a set can only
+      // arrive after that
+      repeat (3) @(posedge clk);
       source.forbid_ready = 1'b0;
-      wait_status_clear(0, "THRESH_BUSY");
-      bus.release_bus();
+
+      // The first strip follows at once: pix_tready alone must hold its start beat until
+      // the set written during the reset has arrived.
+      fork
+        begin
+          wait_status_clear(0, "THRESH_BUSY");
+          bus.release_bus();
+        end
+      join_none
       thresholds_ready = 1;
     end else begin
       repeat (3) @(posedge hclk);
@@ -985,6 +1037,11 @@ module ctg_tb;
     compare_counts("requested snapshot at the end", 0, COUNT_REGISTERS - 1, 1'b0, 1'b1);
     bus.release_bus();
 
+    // At the design density, with tmpl_tready high and no gap in the pixel stream, a row
+    // takes 256 clocks.
+    if (no_stall && source.stalls_exact != 0)
+      note_error($sformatf("pix_tready stalled the stream for %0d clk cycles", source.stalls_exact));
+
     // nothing follows the last strip
     records = sink.records_taken;
     repeat (500) @(posedge clk);
@@ -1011,21 +1068,30 @@ module ctg_tb;
       "workload": begin
         case_name = "workload";
         print_figure = 1'b1;
+        no_stall = 1'b1;
         bus.junk_idle = 1'b0;
         source.junk_idle = 1'b0;
       end
+      // Gaps between strips that end the zero pass of the last row early, just at its end
+      // and after it
       "pixel_gaps": begin
         case_name = "small";
-        passes = 2;
+        passes = 4;
         source.valid_percent = 75;
         source.gap_max = 6;
         source.row_gap_percent = 10;
         source.row_gap_max = 300;
         strip_gap[1] = 0;
-        strip_gap[2] = 40;
-        strip_gap[3] = 300;
-        strip_gap[4] = 1000;
-        strip_gap[5] = random_range(1, 600);
+        strip_gap[2] = 1;
+        strip_gap[3] = 2;
+        strip_gap[4] = 40;
+        strip_gap[5] = 255;
+        strip_gap[6] = 256;
+        strip_gap[7] = 257;
+        strip_gap[8] = 300;
+        strip_gap[9] = 1000;
+        strip_gap[10] = random_range(1, 600);
+        strip_gap[11] = random_range(1, 600);
       end
       "template_stalls": begin
         case_name = "workload";
@@ -1060,7 +1126,12 @@ module ctg_tb;
       end
       "thresholds": begin
         case_name = "thresholds";
+        passes = 2;
         junk_thresholds = 1'b1;
+        busy_sampling = 1'b1;
+        late_percent = 50;
+        strip_gap[4] = 1000;
+        strip_gap[6] = 300;
         source.valid_percent = 75;
         source.gap_max = 8;
         sink.ready_percent = 60;
@@ -1077,7 +1148,7 @@ module ctg_tb;
       // set that is lost or replaced by the defaults shows in the records.
       "core_reset": begin
         case_name = "thresholds";
-        passes = 2;
+        passes = 3;
         source.valid_percent = 95;
         source.gap_max = 3;
         sink.ready_percent = 90;
@@ -1086,7 +1157,12 @@ module ctg_tb;
         core_reset_kind[3] = RESET_FLUSH;
         strip_gap[4] = -1;
         core_reset_kind[4] = RESET_MID;
+        core_reset_kind[5] = RESET_ROW_END;
         core_reset_kind[6] = RESET_MID;
+        core_reset_kind[7] = RESET_ROW_END;
+        core_reset_kind[8] = RESET_ROW_END;
+        core_reset_kind[9] = RESET_ROW_END;
+        core_reset_kind[10] = RESET_ROW_END;
       end
       "bus_reset": begin
         case_name = "thresholds";
@@ -1110,6 +1186,8 @@ module ctg_tb;
         case_name = "small";
         protocol_run = 1'b1;
         varied_bus = 1'b1;
+        junk_thresholds = 1'b1;
+        busy_sampling = 1'b1;
         source.valid_percent = 90;
         source.gap_max = 4;
         sink.ready_percent = 85;

@@ -17,6 +17,9 @@ module ctg_tb_pix_source
 
   localparam int MAX_BEATS = 32768;
   localparam int MAX_STRIPS = 64;
+  localparam int MAX_HINTS = 4096;
+  localparam logic [7:0] HINT_GAP = 8'd1;
+  localparam logic [7:0] HINT_TEMPLATE_STALL = 8'd2;
   localparam realtime DRIVE_DELAY = 1.0;
   // Edges after the rst_n pin rises during which the block may still be in
   // reset (synchronizer plus the edge that releases the flops)
@@ -33,6 +36,14 @@ module ctg_tb_pix_source
   int strip_rows [MAX_STRIPS];
   int strip_first_beat [MAX_STRIPS];
 
+  // CASE HINTS
+  // A case may ask for idle clocks before one of its beats, or for tmpl_tready
+  // to stay low for a while once one of its beats is accepted.
+  logic [63:0] hint_words [0:MAX_HINTS];
+  int gap_before [int];
+  int stall_after [int];
+  int stall_request = 0;                 // clocks of tmpl_tready low asked for at the last edge
+
   // STREAM SHAPE
   int valid_percent = 100;               // chance that a beat follows without a gap
   int gap_max = 1;
@@ -46,6 +57,7 @@ module ctg_tb_pix_source
   // OFFER STATE
   bit offered_in_strip = 1'b0;           // offered beat belongs to a case strip
   int offered_case = 0;
+  int offered_beat = -1;                 // index in the case's beat list
 
   // STATISTICS
   longint cycle = 0;
@@ -111,6 +123,25 @@ module ctg_tb_pix_source
       note_error($sformatf("%s is shorter than its strip list", path));
       ok = 1'b0;
     end
+
+    for (int index = 0; index <= MAX_HINTS; index++) hint_words[index] = 64'd0;
+    gap_before.delete();
+    stall_after.delete();
+    path = {folder, "/hints.hex"};
+    $readmemh(path, hint_words);
+    for (int index = 0; index < MAX_HINTS && hint_words[index] !== 64'd0; index++) begin
+      if ($isunknown(hint_words[index]) || hint_words[index][55:32] >= 24'(MAX_BEATS)) begin
+        note_error($sformatf("%s has a bad line %0d", path, index));
+        ok = 1'b0;
+      end else if (hint_words[index][63:56] == HINT_GAP) begin
+        gap_before[int'(hint_words[index][55:32])] = int'(hint_words[index][31:0]);
+      end else if (hint_words[index][63:56] == HINT_TEMPLATE_STALL) begin
+        stall_after[int'(hint_words[index][55:32])] = int'(hint_words[index][31:0]);
+      end else begin
+        note_error($sformatf("%s has an unknown hint on line %0d", path, index));
+        ok = 1'b0;
+      end
+    end
   endtask
 
   // DRIVING
@@ -145,7 +176,7 @@ module ctg_tb_pix_source
   endtask
 
   task automatic offer(input logic [BEAT_BITS-1:0] data, input logic [1:0] user, input logic last,
-                       input bit in_strip, input int case_index);
+                       input bit in_strip, input int case_index, input int beat_index);
     #(DRIVE_DELAY);
     pix_tdata = data;
     pix_tuser = user;
@@ -153,6 +184,7 @@ module ctg_tb_pix_source
     pix_tvalid = 1'b1;
     offered_in_strip = in_strip;
     offered_case = case_index;
+    offered_beat = beat_index;
     do @(posedge clk); while (pix_tready !== 1'b1);
   endtask
 
@@ -166,14 +198,15 @@ module ctg_tb_pix_source
       if (beat > 0 && random_range(1, 100) > valid_percent) idle(random_range(1, gap_max));
       if (beat > 0 && beat % GROUPS_PER_ROW == 0 && random_range(1, 100) <= row_gap_percent)
         idle(random_range(1, row_gap_max));
+      if (gap_before.exists(first + beat)) idle(gap_before[first + beat]);
       user = {beat == total - 1, beat == 0};
-      offer(beats[first + beat], user, beat % GROUPS_PER_ROW == GROUPS_PER_ROW - 1, 1'b1, case_index);
+      offer(beats[first + beat], user, beat % GROUPS_PER_ROW == GROUPS_PER_ROW - 1, 1'b1, case_index, first + beat);
     end
   endtask
 
   // A beat outside any strip, which the block accepts and discards
   task automatic send_stray(input logic last);
-    offer(random_beat(), 2'b00, last, 1'b0, 0);
+    offer(random_beat(), 2'b00, last, 1'b0, 0, -1);
     idle(1);
   endtask
 
@@ -209,6 +242,7 @@ module ctg_tb_pix_source
     if (pix_tvalid === 1'b1 && pix_tready === 1'b1) begin
       accepted++;
       if (offered_in_strip) begin
+        if (stall_after.exists(offered_beat)) stall_request = stall_after[offered_beat];
         strip_beats_accepted++;
         beats_into_strip++;
         if (first_accept_cycle < 0) first_accept_cycle = cycle;

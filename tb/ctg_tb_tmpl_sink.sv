@@ -117,6 +117,12 @@ module ctg_tb_tmpl_sink
     end
   endtask
 
+  // tmpl_tready low for a number of clocks from the next edge on
+  task automatic stall(input int count);
+    if (count > stretch_left) stretch_left = count;
+    burst_left = 0;
+  endtask
+
   // The block's reset loses every strip whose last record has not been taken
   task automatic discard();
     lost_total += open_strips.size();
