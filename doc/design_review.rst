@@ -122,17 +122,17 @@ Second review
      - serious
      - Reload fills every slot ahead of a waiting candidate that needs a free slot, and no record can retire before it moves, so the stream stops for good
      - Reload only records within column reach of the oldest undecided candidate (or of the NMS column when none is queued), and only while two slots are free
-     - ``dense`` and ``high`` at the base ``SLOTS``; window occupancy bound in doc/plan.rst
+     - ``corners`` and both ``power_up`` runs: records at columns 100 to 146 and a candidate that agrees with none, with the template stream stalled for 4,000 clocks, at ``SLOTS`` = 20; window occupancy bound in doc/plan.rst
    * - SR2
      - serious
      - The start tag reached the NMS with the next strip's first beat, so the previous strip's last row was judged with the new set, and NMS and merge-split could take different sets
      - All four thresholds captured when stage 1 accepts the start beat and carried with the strip; each stage applies the set of the row it judges
-     - ``thresholds`` under random back-pressure on both streams
+     - ``thresholds``: half the sets written during strip A's last row, with gaps of 0, 300 and 1,000 clocks before B and back-pressure on both streams
    * - SR3
      - serious
      - A gap between strips that ends the zero pass part-way judged the last row's first groups twice or not at all
      - The zero pass writes nothing and keeps the last position judged; the next strip's first-row pass makes only the judgements left
-     - ``pixel_gaps``: gaps of 0, 40, 300 and 1000 clocks between strips
+     - ``pixel_gaps``: gaps of 0, 1, 2, 40, 255, 256, 257, 300 and 1,000 clocks between strips
    * - SR4
      - serious
      - ``rst_n`` released before ``hresetn`` lets the first strip run with thresholds never loaded
