@@ -6,7 +6,7 @@ SIGNOFF_CONFIG = signoff/ctg.toml
 SIGNOFF_OUT = build/signoff
 LAYOUT_NETLIST = $(BUILD)/4_groute.v
 
-.PHONY: cases model-check bench function early netlist equiv ci loop-timing
+.PHONY: cases model-check bench function early netlist equiv ci loop-timing equiv-final signoff
 
 # MODEL AND CASES
 cases:
@@ -113,3 +113,21 @@ reset-check-bad: $(SCAN_NETLIST)
 loop-timing: $(BUILD)/3_place.odb
 	$(call run,loop_timing,$(FLOW_ENV) FLOW_DB=$(BUILD)/3_place.odb CLK_PERIOD=9.615 $(PNR) flow/loop_timing.tcl)
 	@grep -E "Startpoint|Endpoint|data arrival|slack" $(BUILD)/logs/loop_timing.log
+
+# SIGN-OFF
+# Rebuilds the level to GDS and its views, runs the whole sign-off, then our
+# own checks on the final layout, and fails at the end if anything missed.
+FINAL_NETLIST = $(BUILD)/views_out/ctg.v
+
+equiv-final: views
+	$(EQUIV_LAYOUT) $(FINAL_NETLIST) $(BUILD)/equiv_final $(THREADS)
+
+signoff:
+	$(MAKE) gds views
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/ctg || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) equiv-final || status=1; \
+	$(MAKE) SCAN_NETLIST=$(FINAL_NETLIST) scan-shift reset-check || status=1; \
+	exit $$status
