@@ -238,3 +238,25 @@ The arrangements tried and their global-route results are in the run record
 of the floorplan (runs/). Global route of the finished floorplan leaves 4
 tracks of overflow, all on edges where the router still finds free physical
 tracks.
+
+Clock tree
+----------
+
+``clk`` enters at the north-east corner, and the heavy loads (input, lanes,
+line buffers, NMS, FIFO) stand in the west half of the band, up to about
+3 mm of Manhattan path from the pin. The SRAM clock pins sit on the same
+tree as the registers, and ``hclk`` has its own small tree at the AHB-Lite
+slave. Our own clock report measures, at every corner and over every sink,
+the insertion delay (at most 4.5 ns), the skew (at most 0.6 ns) and the
+spread of the port registers about their clock's mean arrival (within
+0.25 ns), because the neighbours exchange data with the block
+system-synchronously.
+
+The tree is built by the tree builder with a skew bound. A scripted trunk of
+large buffers from the pin toward the centroid of the west loads was tried
+and gave 7.25 ns of insertion and 2.5 ns of skew, because the builder does not
+balance the clock-gated branches once their nets are named to it, so it is
+not used yet. The first routed layout misses all three limits at the slow
+corner (5.13 ns, 1.29 ns and 0.50 ns). The trunk from the pin to the band
+costs about 1.7 ns, and each FIFO row's clock gate drives its 115 flops with
+no tree below it. The run records give the budget that would meet the limits.
