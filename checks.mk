@@ -39,7 +39,8 @@ equiv: $(LAYOUT_NETLIST)
 # The function checks, the flow at full size as far as it goes, the early run
 # on the placed design, the floorplan check and its refusal of a bad input,
 # equivalence of the last netlist, and the scan shift and reset checks on it
-# with their refusal of broken copies.
+# with their refusal of broken copies. Then detailed routing, judged by the
+# sign-off command's routing and slack checks against signoff/pending.
 ci:
 	$(MAKE) model-check
 	$(MAKE) function
@@ -48,6 +49,8 @@ ci:
 	$(MAKE) check-floorplan check-floorplan-bad
 	$(MAKE) equiv
 	$(MAKE) scan-shift scan-shift-bad reset-check reset-check-bad
+	$(MAKE) final
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,routing,slack --out $(SIGNOFF_OUT)/route
 
 # SCAN SHIFT AND RESET ON THE LAYOUT NETLIST
 # SCAN_NETLIST may name a later netlist of the same layout. The cells run
