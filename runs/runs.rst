@@ -2,8 +2,11 @@ Runs
 ====
 
 One row per run that decided something. Timing is at ss_100C_1v60 in mode
-``func`` with ideal clocks until the clock tree is built; hold is not timed
-before the tree. Records of the runs are beside this file.
+``func`` with ideal clocks until the clock tree is built and on extracted
+parasitics after routing; hold is not timed before the tree. DRC counts the
+router's markers before sign-off and the kit's deck at sign-off. R03 ran on
+a scratch copy of the R02 placement while the back-end stages were written,
+and R04 is an analysis of R05's layout with no run of its own. Records of the runs are beside this file.
 
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================
 Run   Commit   Stage        WNS (ns)   TNS (ns)  Hold   Overflow  DRC    Core (mm2)  Record
@@ -13,4 +16,6 @@ R02   546d29a  placement    +0.46      0         --     --        --     4.707  
 R02   546d29a  global route -0.91      -6.5      --     15,914    --     4.707       r02_floorplan_routability.rst
 R02   528949d  placement    -0.09      -0.09     --     --        --     4.897       r02_floorplan_routability.rst
 R02   528949d  global route -0.33      -1.59     --     4         --     4.897       r02_floorplan_routability.rst
+R03   (dev)    route        -2.82      -1444     +0.003 620       0      4.897       r03_backend.rst
+R05   486e9f9  sign-off     -2.22      -898.2    -0.28  580       32     4.897       r05_first_signoff.rst
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================

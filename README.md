@@ -17,30 +17,36 @@ latest measured figure and the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput (`bench_row_cycles`) | at most 256 clocks per strip row | 256 | bench `+test=workload`, commit 618289d |
-| Size | about 85,000 cells, 12 macros | 88,626 synthesized cells at `SLOTS` = 20 (86,337 before the FIFO grew to 128 entries) | R01 and R02 |
-| Outline | 1.4:1, 56% utilization, within 7 mm2 | 4.897 mm2 core, 54.1% at floorplan, 56.0% placed | R02, commit 528949d |
-| Setup at 10 ns, placed | WNS no worse than -0.5 ns before the tree | -0.09 ns (ideal clocks), -0.33 ns with global-route wires | R02, commit 528949d |
-| Merge-split loop, placed | derated arrival at most 8.3 ns | 7.23 ns (7.91 ns worst into the slots); all merge-split paths +0.19 ns at 9.615 ns | `make loop-timing`, commit 444d1bd; R02 |
-| Global route | no overflow | 4 tracks of overflow (open) | R02, commit 528949d |
-| Coverage | 90% lines and branches | 100% lines, 99.8% branches | `signoff --only coverage,mutants`, commit 618289d |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 15 of 20 | the same run |
-| Clock tree | insertion at most 4.5 ns, skew at most 0.6 ns | not built yet | |
-| Static IR drop | at most 3% per rail | not run yet | |
-| Sign-off at 100 MHz and 104 MHz | SIGNOFF PASS | not run yet | |
+| Throughput (`bench_row_cycles`) | at most 256 clocks per strip row | 256 | bench `+test=workload`, R05 (commit 486e9f9) |
+| Size | about 85,000 cells, 12 macros | 88,626 synthesized cells at `SLOTS` = 20, 12 macros | R01, R05 |
+| Outline | 1.4:1, 56% utilization, within 7 mm2 | 4.897 mm2 core (4.99 mm2 die); 54.1% at floorplan, 56.0% placed, 60.4% finished (open) | R02, R05 |
+| Setup at 10 ns, ss_100C_1v60 | no negative slack | -2.22 ns, 1,347 ends (open) | sign-off, R05 |
+| Hold, every corner | no negative slack | -0.28 ns at ss, -0.10 ns at ff (open) | sign-off, R05 |
+| Merge-split loop, placed | derated arrival at most 8.3 ns | 7.23 ns (7.91 ns worst into the slots) | `make loop-timing`, commit 444d1bd |
+| Clock tree, clk | insertion at most 4.5 ns, skew at most 0.6 ns, port registers within 0.25 ns | 5.13 ns, 1.29 ns, 0.50 ns at ss (open) | `make clock-report`, R05 |
+| Static IR drop | at most 3% per rail | 0.62% (11.2 mV), an estimate on the SRAMs' typical views | sign-off, R05 |
+| Power at tt | recorded | 271.7 mW, an estimate | sign-off, R05 |
+| Routing | no router marker, no DRC | 0 router markers; 32 npc.2 markers in the kit's deck (open) | sign-off, R05 |
+| LVS, equivalence, gate-level simulation | pass | pass | sign-off, R05 |
+| Coverage | 90% lines and branches | 100% lines, 99.8% branches | sign-off, R05 |
+| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 18 of 20 | sign-off, R05 |
+| Scan shift, reset check | every chain, no unknown output | 16 of 16 chains, none | `make scan-shift reset-check` on the routed netlist, R05 |
+| Sign-off at 100 MHz and 104 MHz | SIGNOFF PASS | FAIL at 100 MHz (24 checks pass, 6 fail); 104 MHz not started | R05 |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/interface.rst), the reference model and its
 cases, the full-size RTL of every unit, the self-checking testbench with its
-twelve runs, constraints for both modes, and the flow through global route
-with its own floorplan and scan check. The early sign-off run on the placed
-design passes.
+twelve runs, constraints for both modes, and the flow from synthesis to GDS
+and hand-off views, with our own floorplan, clock, scan-shift and reset
+checks. The first whole sign-off passes the function, logic, placement,
+grid, routing, power, IR-drop and LVS checks.
 
-Open: global route leaves 4 tracks of overflow at the specified 56%
-utilization, and clock tree, detailed routing, GDS, the whole sign-off, power
-and IR drop and the 104 MHz ECO have not been run. signoff/pending lists every
-miss with its figure.
+Open: setup and hold slack, clock-tree insertion, skew and slew, electrical
+limits, antennas on port nets, one DRC rule and the finished utilization.
+signoff/pending lists each with its figure, and runs/r04_routed_timing.rst
+gives the diagnosis and the next changes. The RTL is not frozen yet, and the
+104 MHz ECO has not started.
 
 ## Use
 
