@@ -57,11 +57,19 @@ The test command, which CI runs through `.ci/run`:
 It runs the model's own check, the function sign-off (lock, design, bench,
 coverage, mutants), the layout flow at full size through global route, the
 early sign-off run on the placed design, the floorplan and scan check with its
-refusal of a broken input, and equivalence of the last layout netlist with the
-RTL. Other targets: `make cases` (regenerates tests/cases from the model),
-`make synth`, `make floorplan`, `make place`, `make groute`, `make picture`,
-`make bench`, `make early`, `make equiv`. `THREADS` sets the thread count of
-every tool run (default 4).
+refusal of a broken input, equivalence of the global-route netlist with the
+RTL, the scan shift and reset checks with their refusal of broken copies, and
+then detailed routing, judged by the sign-off command's routing and slack
+checks against signoff/pending. `make signoff` rebuilds the level to GDS and
+its views, runs the whole sign-off and then our own checks on the final
+layout (floorplan, clock report, equivalence, scan shift, reset check).
+
+Other targets: `make cases` (regenerates tests/cases from the model),
+`make synth`, `floorplan`, `pdn`, `place`, `groute`, `cts`, `repair`,
+`route`, `final`, `gds`, `views`, `picture`, `bench`, `early`, `equiv`,
+`loop-timing`, `clock-report`. `THREADS` sets the thread count of every tool
+run (default 4), and a stage runs again only when the content of its inputs
+changes.
 
 The project needs the sign-off command `signoff` installed on the machine; only
 its SIGNOFF PASS counts as signed off. The synthesis, place-and-route,
