@@ -134,3 +134,10 @@ signoff:
 	$(MAKE) equiv-final || status=1; \
 	$(MAKE) SCAN_NETLIST=$(FINAL_NETLIST) scan-shift reset-check || status=1; \
 	exit $$status
+
+# README PICTURE
+# The committed picture is the placed design reduced to 400 pixels wide.
+CONVERT ?= /usr/bin/convert
+
+doc-picture: $(BUILD)/place.png
+	$(CONVERT) $(BUILD)/place.png -resize 400x -colors 64 -strip doc/layout.png

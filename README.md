@@ -13,7 +13,7 @@ on the frozen routed database, for 104 MHz.
 ![Placed design](doc/layout.png)
 
 The picture is the placed design of run R02 (commit 528949d), drawn by
-`make picture` and reduced to 400 pixels wide.
+`make picture` and reduced to 400 pixels wide by `make doc-picture`.
 
 The block is **not signed off**. The table gives each target against the
 latest measured figure and the run that made it.
