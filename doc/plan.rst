@@ -55,9 +55,12 @@ takes 256 clocks when neither stream stalls. Three rules keep it there:
 With N candidates in a row, the row needs 2N reloads, 2N list writes, N
 templates and N decisions, each at most one a clock, plus a few clocks to
 turn the banks round. Rows of up to about 120 candidates therefore pass
-without a stall. The design density is one cluster per 12 square pixels, or
-about 85 candidates in a 1,024-pixel row, which leaves 30% of the list
-bandwidth spare. Denser rows, a clump larger than the window or a stalled
+without a stall. The design density is about 85 candidates in a 1,024-pixel
+row, which leaves 30% of the list bandwidth spare. Note that clusters drawn
+at one per 12 square pixels give only about 65 maxima a row in our pixel
+model, because close clusters share a maximum or lose it to a brighter
+neighbour, so the workload draws about one cluster per 7 square pixels to
+reach 85 candidates a row. Denser rows, a clump larger than the window or a stalled
 template stream stall the pixel stream through ``pix_tready``, and nothing
 is lost.
 
