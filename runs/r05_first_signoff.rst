@@ -37,7 +37,9 @@ clocks      fail    clock-pin slew 373 ps at tt (limit 150 ps), port skew 0.503 
                     (limit 0.5 ns)
 electrical  fail    slew 2.18 ns at ss on 4,388 pins, capacitance on 10 pins,
                     108 ports without a buffer
-record      error   no row in runs/signoff.csv yet
+record      error   no row in runs/signoff.csv yet; a second whole run of the
+                    same layout with ``--record`` wrote it and gave the same
+                    figures
 =========== ======= ==============================================================
 
 Our own checks on the same layout:
