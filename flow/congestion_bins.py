@@ -9,6 +9,7 @@ import zlib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
+from floorplan import rst_table  # noqa: E402
 
 # A free span under this width, between macros or a macro and the core edge,
 # is a channel; wider free area is open area.
@@ -124,15 +125,6 @@ def free_area(regions, step):
             x += step
         y += step
     return area
-
-
-def rst_table(header, body):
-    widths = [max(len(str(row[i])) for row in [header] + body) for i in range(len(header))]
-    rule = "  ".join("=" * w for w in widths)
-    lines = [rule, "  ".join(str(h).ljust(w) for h, w in zip(header, widths)).rstrip(), rule]
-    lines += ["  ".join(str(c).ljust(w) for c, w in zip(row, widths)).rstrip() for row in body]
-    lines.append(rule)
-    return "\n".join(lines)
 
 
 # PICTURE
