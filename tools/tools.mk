@@ -14,6 +14,10 @@ SYNTH = env SYNTH_RTL='$(RTL_FILES)' SYNTH_TOP='$(SYNTH_TOP)' SYNTH_SDC='$(SYNTH
 # $(PNR) flow/STAGE.tcl runs one script in batch; settings go by environment.
 PNR = laypnr -exit -no_splash -threads $(THREADS)
 
+# Steps that need the tool's own commands: one file a hook, sourced by the
+# flow's stages through FLOW_HOOKS.
+PNR_HOOKS = tools/hooks
+
 # Static timing in a session of its own takes the same command.
 STA = $(PNR)
 
