@@ -23,8 +23,8 @@ VIEWS = $(foreach m,$(MACROS),$(BUILD)/views/$(m).lef $(BUILD)/views/$(m)_TT_1p8
 OPENROAD ?= openroad
 PYTHON ?= python3
 
-FLOW_ENV = FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(FUNC_SDC)
-COMMON = flow/settings.tcl flow/libraries.tcl $(VIEWS)
+FLOW_ENV = FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(FUNC_SDC) FLOW_HOOKS=$(PNR_HOOKS)
+COMMON = flow/settings.tcl flow/libraries.tcl flow/hooks.tcl $(wildcard $(PNR_HOOKS)/*.tcl) $(VIEWS)
 
 # $(call stamp,command): hash of the prerequisites' content and the command
 define stamp
@@ -44,7 +44,7 @@ define run
 	fi
 endef
 
-.PHONY: synth floorplan pdn place groute congestion picture check-floorplan check-floorplan-bad clean FORCE
+.PHONY: synth floorplan pdn place groute congestion picture check-floorplan check-floorplan-bad check-utilization clean FORCE
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/ctg.v
@@ -141,6 +141,11 @@ CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --cell
 check-floorplan: $(BUILD)/3_place.odb
 	$(CHECK) --floorplan $(BUILD)/1_floorplan.def --placed $(BUILD)/3_place.def \
 	  $(if $(wildcard $(BUILD)/4_groute.def),--later $(BUILD)/4_groute.def)
+
+# The finished layout against the utilization target.
+check-utilization: $(BUILD)/6_final.odb
+	$(CHECK) --floorplan $(BUILD)/1_floorplan.def --placed $(BUILD)/3_place.def \
+	  --finished $(BUILD)/6_final.def
 
 # The check must refuse a placed design with one macro turned to an
 # orientation that the grid cannot reach.

@@ -39,8 +39,9 @@ equiv: $(LAYOUT_NETLIST)
 # The function checks, the flow at full size as far as it goes, the early run
 # on the placed design, the floorplan check and its refusal of a bad input,
 # equivalence of the last netlist, and the scan shift and reset checks on it
-# with their refusal of broken copies. Then detailed routing, judged by the
-# sign-off command's routing and slack checks against signoff/pending.
+# with their refusal of broken copies. Then detailed routing, the finished
+# layout's utilization, and the sign-off command's routing and slack checks
+# against signoff/pending.
 ci:
 	$(MAKE) model-check
 	$(MAKE) function
@@ -50,6 +51,7 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) scan-shift scan-shift-bad reset-check reset-check-bad
 	$(MAKE) final
+	$(MAKE) check-utilization
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,routing,slack --out $(SIGNOFF_OUT)/route
 
 # SCAN SHIFT AND RESET ON THE LAYOUT NETLIST
@@ -129,7 +131,7 @@ signoff:
 	$(MAKE) gds views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/ctg || status=1; \
-	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-floorplan check-utilization || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) equiv-final || status=1; \
 	$(MAKE) SCAN_NETLIST=$(FINAL_NETLIST) scan-shift reset-check || status=1; \

@@ -53,12 +53,14 @@ set_max_delay 19.0 -ignore_clock_latency -from [get_ports hresetn] -to [get_cloc
 set_input_delay {*}$at_clk 0.0 [get_ports rst_n]
 
 # Scan chains
-# Nothing outside uses them in this mode, so they keep the tester's shift budget.
-set_input_delay {*}$at_clk -max 8.0 $clk_scan_inputs
+# Nothing outside uses them in this mode. The tester takes 20% of the
+# period outside, as in shift mode, which is 2 ns of the core clock and
+# 4 ns of the bus clock.
+set_input_delay {*}$at_clk -max 2.0 $clk_scan_inputs
 set_input_delay {*}$at_clk -min 0.0 $clk_scan_inputs
-set_output_delay {*}$at_clk -max 8.0 $clk_scan_outputs
+set_output_delay {*}$at_clk -max 2.0 $clk_scan_outputs
 set_output_delay {*}$at_clk -min 0.0 $clk_scan_outputs
-set_input_delay {*}$at_hclk -max 8.0 $hclk_scan_inputs
+set_input_delay {*}$at_hclk -max 4.0 $hclk_scan_inputs
 set_input_delay {*}$at_hclk -min 0.0 $hclk_scan_inputs
-set_output_delay {*}$at_hclk -max 8.0 $hclk_scan_outputs
+set_output_delay {*}$at_hclk -max 4.0 $hclk_scan_outputs
 set_output_delay {*}$at_hclk -min 0.0 $hclk_scan_outputs

@@ -1,6 +1,7 @@
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set build $::env(FLOW_BUILD)
 set views $build/views
+source flow/hooks.tcl
 
 read_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 read_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
@@ -28,53 +29,14 @@ dict for {scene cells} $timing_corners {
 }
 
 # WIRE ESTIMATES
-# Resistance (kohm/um) and capacitance (pF/um) for sky130A's Calibre rules:
-# max with ss, nominal with tt and min with ff, as sign-off pairs them. The
-# resistance is the rules' own at minimum width. The capacitance was fitted
-# to an extracted route of this block, because the LEF's values give about
-# half of it, and a tree built on them read 5.75 ns of insertion and 1.46 ns
-# of skew once extracted. Clock wires take the resistance of met3 and met4,
-# where the long nets of the tree run.
-set wire_rc {
-  ss_100C_1v60 {
-    met1 {1.665e-3 2.773e-4} met2 {1.665e-3 1.649e-4} met3 {2.322e-4 2.621e-4} met4 {2.322e-4 2.094e-4}
-    signal {9.91e-4 2.258e-4} clock {2.322e-4 2.408e-4}
-  }
-  tt_025C_1v80 {
-    met1 {1.238e-3 2.460e-4} met2 {1.238e-3 1.445e-4} met3 {1.709e-4 2.363e-4} met4 {1.709e-4 1.927e-4}
-    signal {7.36e-4 2.024e-4} clock {1.709e-4 2.150e-4}
-  }
-  ff_n40C_1v95 {
-    met1 {9.367e-4 2.118e-4} met2 {9.367e-4 1.320e-4} met3 {1.270e-4 2.013e-4} met4 {1.270e-4 1.697e-4}
-    signal {5.57e-4 1.770e-4} clock {1.270e-4 1.861e-4}
-  }
-}
-# The fitted values are the ones that extraction confirms, but on the current
-# floorplan the repair that they call for overflows global route, so the
-# stages still take the LEF's values unless WIRE_ESTIMATES is "fitted".
-set wire_estimates lef
-if {[info exists ::env(WIRE_ESTIMATES)] && $::env(WIRE_ESTIMATES) ne ""} {
-  set wire_estimates $::env(WIRE_ESTIMATES)
-}
-if {$wire_estimates eq "fitted"} {
-  dict for {scene cells} $timing_corners {
-    if {[llength $timing_corners] > 2} {
-      set scene_options [list -corner $scene]
-    }
-    set values [dict get $wire_rc $cells]
-    foreach layer {met1 met2 met3 met4} {
-      lassign [dict get $values $layer] resistance capacitance
-      set_layer_rc {*}$scene_options -layer $layer -resistance $resistance -capacitance $capacitance
-    }
-    foreach kind {signal clock} {
-      lassign [dict get $values $kind] resistance capacitance
-      set_wire_rc {*}$scene_options -$kind -resistance $resistance -capacitance $capacitance
-    }
-  }
-} else {
-  set_wire_rc -signal -layer met2
-  set_wire_rc -clock -layer met4
-}
+# The LEF's values stand until the hook replaces them with estimates that
+# foretell extraction.
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -layer met4
+flow_hook estimates
+
+# CELLS BARRED FROM THE LAYOUT
+set_dont_use $dont_use_cells
 
 # Worst and total slack of setup and hold in each scene.
 proc report_scene_slack {} {

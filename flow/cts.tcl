@@ -8,19 +8,21 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 # CLOCK TREES
-# The builder trades skew for setup slack unless it is bounded, and the
-# bound leaves half of the 0.6 ns allowed for routing and the other corners.
-# Inverters join the large buffers because they take about half a buffer's
-# delay at ss, which cut the insertion delay from 7.6 to 5.1 ns. Clock nets
-# get no non-default rule, which is known to stop timing repair after the
-# tree (ODB-0445) and global routing (GRT-0183) on this kit.
+# The skew bound leaves half of the 0.6 ns allowed for routing and the other
+# corners. Inverters join the large buffers because they take about half a
+# buffer's delay at ss, which cut the insertion delay from 7.6 to 5.1 ns.
+# The smallest inverter slowed the upper levels. The sink slew aim keeps the
+# clock pins under the 150 ps limit at tt. Clock nets get no non-default
+# rule, which is known to stop timing repair after the tree (ODB-0445) and
+# global routing (GRT-0183) on this kit.
 set cts_max_skew 0.3
-set clock_cells {
-  sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16
+set cts_max_sink_slew 0.22
+set cts_root_cell sky130_fd_sc_hd__clkbuf_16
+set cts_cells {
+  sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16
 }
 set_placement_padding -masters $tie_cell -left 1 -right 1
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $clock_cells \
-  -max_skew $cts_max_skew -apply_ndr none
+flow_hook clock_tree
 
 # LEGALIZATION
 detailed_placement

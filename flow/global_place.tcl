@@ -5,6 +5,7 @@ read_db $build/2_pdn.odb
 read_sdc $::env(FLOW_SDC)
 set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met4
+flow_hook estimates
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL PLACEMENT

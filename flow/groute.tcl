@@ -5,6 +5,7 @@ read_db $build/3_place.odb
 read_sdc $::env(FLOW_SDC)
 set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met4
+flow_hook estimates
 
 # LAYERS
 # Signals stay on met1 to met4, since met5 carries the grid. The reductions

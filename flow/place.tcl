@@ -5,6 +5,7 @@ read_db $build/3_1_global.odb
 read_sdc $::env(FLOW_SDC)
 set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met4
+flow_hook estimates
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # SCAN CHAINS
@@ -54,13 +55,21 @@ foreach chain $scan_chains {
   puts "scan chain $scan_in -> $scan_out: [llength $flops] flops on $domain"
 }
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own at its pin. The buffer pass
+# skips inputs under case analysis, so those take one by hand.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+foreach name $case_ports {
+  insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects [get_ports $name]] \
+    -buffer_name ${name}_port -net_name ${name}_buffered
+}
+
 # REPAIR
-# The scan enable is held at 0 by case analysis, so it is buffered only on
-# request; each tie output gets a tie cell of its own next to its load.
+# Each tie output gets a tie cell of its own next to its load.
 estimate_parasitics -placement
 repair_tie_fanout -separation $tie_separation $tie_cell/LO
 repair_tie_fanout -separation $tie_separation $tie_cell/HI
-repair_design -case_ports
+flow_hook repair_design
 
 # LEGALIZATION
 # The density caps over the channels served the global placement. Taps

@@ -14,15 +14,13 @@ set_propagated_clock [all_clocks]
 report_scene_slack
 
 # ELECTRICAL REPAIR
-# The scan enable is under case analysis in the constraints, so its tree
-# is rebuilt only on request.
-repair_design -case_ports
+flow_hook repair_design
 
 # TIMING REPAIR
-# Hold is repaired with the ff corner loaded beside ss, and the margin
-# covers the step from estimates to extracted wires.
+# Hold is repaired with the ff corner loaded beside ss. The estimates
+# foretell extraction, so the margins cover only what routing detours add.
 set setup_margin 0.1
-set hold_margin 0.15
+set hold_margin 0.05
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

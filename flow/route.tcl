@@ -60,6 +60,14 @@ while {[check_antennas] > 0 && $rounds < 2} {
   detailed_route {*}$route_options
   incr rounds
 }
+
+# REPAIR AFTER ROUTING
+# What the estimates missed is repaired on the extracted wires.
+set routed_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set routed_rounds 3
+set routed_setup_margin 0.05
+set routed_hold_margin 0.03
+flow_hook routed_repair
 check_antennas -report_file $build/5_route_antennas.rpt
 
 write_db $build/5_route.odb

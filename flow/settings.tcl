@@ -8,14 +8,18 @@ set line_buffer_pattern u_line_buffer.*
 set cand_list_macro sky130_sram_2kbyte_1rw1r_32x512_8
 set cand_list_pattern u_merge_split.*
 set tie_cell sky130_fd_sc_hd__conb_1
+# and2_0 abutting o21ai_0, buf_1 or clkbuf_1 breaks the deck's npc.2 rule, and
+# every one of the first sign-off's 32 markers lay at one of them.
+set dont_use_cells {sky130_fd_sc_hd__and2_0}
 
 # FLOORPLAN
 set utilization 0.56
 set utilization_tolerance 0.02
-# The outline is sized for the finished cell area: the synthesized area
-# grown by the placement's buffers and the clock tree. The floorplan itself
-# must stay within the tolerance, which bounds the growth at 1.037.
-set area_growth 1.035
+# The outline is sized for the finished cell area, which the tolerance
+# bounds: the netlist's area with scan and taps grown by the port and repair
+# buffers, the clock tree and the hold buffers. On wire estimates that
+# foretell extraction the finished layout reached 1.25 times the netlist.
+set area_growth 1.27
 set aspect_ratio 1.4
 set core_margin_x 10.12
 set core_margin_y 10.88
@@ -78,6 +82,8 @@ set scan_chain_domains {
 }
 set scan_enable scan_en
 set tie_separation 5
+set port_buffer_cell sky130_fd_sc_hd__buf_4
+set case_ports {scan_en test_mode}
 
 # GLOBAL ROUTE
 set signal_layers met1-met4

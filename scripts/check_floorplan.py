@@ -388,6 +388,7 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--later", nargs="*", default=[])
+    parser.add_argument("--finished")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--cell-lef", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
@@ -401,12 +402,23 @@ def main():
     tolerance = 100 * float(settings["utilization_tolerance"])
     row_height = float(settings["row_height"])
 
+    # The outline is sized for the finished cells, so the floorplan holds the
+    # netlist's cells at the target over the growth that the settings allow.
+    growth = float(settings["area_growth"])
     floorplan = Layout(args.floorplan)
     value, count, std_area, core_area, macro_area = utilization(floorplan, cells, row_height)
-    report.result(f"utilization at the floorplan within {target:.0f} +/- {tolerance:.0f}%",
-                  abs(value - target) <= tolerance,
+    report.result(f"utilization at the floorplan within ({target:.0f} +/- {tolerance:.0f}%) / {growth:.3f}",
+                  abs(value * growth - target) <= tolerance,
                   f"{value:.2f}% ({count} cells with taps, {std_area / 1e6:.4f} mm2, over "
-                  f"{(core_area - macro_area) / 1e6:.4f} mm2 of core less macros)")
+                  f"{(core_area - macro_area) / 1e6:.4f} mm2 of core less macros), "
+                  f"{value * growth:.2f}% when grown")
+    if args.finished:
+        netlist_area = std_area
+        value, count, std_area, *_ = utilization(Layout(args.finished), cells, row_height)
+        report.result(f"utilization of the finished layout within {target:.0f} +/- {tolerance:.0f}%",
+                      abs(value - target) <= tolerance,
+                      f"{value:.2f}% ({count} cells with taps, {std_area / 1e6:.4f} mm2, "
+                      f"{std_area / netlist_area:.3f} times the floorplan's cells)")
 
     placed = Layout(args.placed)
     for path, layout in [(args.placed, placed)] + [(p, Layout(p)) for p in args.later]:

@@ -31,12 +31,12 @@ stage = "layout"
 reason = "scan flops and chains are added in the layout; the RTL ties scan_out low"
 
 # PORTS
-# The scan ports carry nothing in mission mode, where scan_en is 0; they keep the tester's shift budget there too.
+# The scan ports carry nothing in mission mode, where scan_en is 0. The tester takes 20% of the period outside, as in shift mode.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 8.0]
-output_ns = [0.0, 8.0]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 # The SRAM views set 0.04 ns on their address pins, which no cell meets; the constraints hold them to the design's own limit.
 [[timing.macro_pin]]
