@@ -19,7 +19,8 @@ Unit                       Work
 ``ctg_line_buffer``        Eight 256x32 macros: writes the new row, reads rows y-1 and y-2,
                            runs the zero pass that closes a strip
 ``ctg_nms``                3x3 maxima of the centre row, qualification, edge flag
-``ctg_cand_fifo``          Up to 2 candidates a beat in, 1 item a clock out, stop request
+``ctg_cand_fifo``          Up to 2 candidates a beat in, 1 item a clock out of a head register
+                           loaded a clock ahead, stop request, four clock gates a storage row
 ``ctg_subpixel``           Quadratic fit on x and y, one pipelined divider per axis
 ``ctg_merge_split``        Slot window, compare-ahead decision loop, reload and retirement
 ``ctg_slot`` x SLOTS       One window record and its compare against the next candidate

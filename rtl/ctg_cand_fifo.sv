@@ -62,6 +62,7 @@ module ctg_cand_fifo
 
   localparam int ROWS = DEPTH / 2;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int GATE_GROUPS = 4;
   localparam int ENTRY_WIDTH = 4 + COLUMN_BITS + SUM_BITS + SIGNATURE_BITS + PURITY_BITS
                              + 4 * SUM_BITS + RADIUS_BITS + AGREE_BITS;
 
@@ -117,25 +118,53 @@ module ctg_cand_fifo
     end
   end
 
+  // Each quarter of a row has a gate of its own. A single gate for the row would need a deep
+  // clock subtree below it, because the bits of a row are spread across the FIFO.
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     for (genvar row = 0; row < ROWS; row++) begin : g_row
-      logic row_clk;
-      logic [ENTRY_WIDTH-1:0] entry;
+      logic row_write;
 
-      ctg_clock_gate u_row_gate (
-        .clk(clk),
-        .enable(bank_write[bank] && bank_row[bank][row]),
-        .scan_en(scan_en),
-        .gated_clk(row_clk)
-      );
+      assign row_write = bank_write[bank] && bank_row[bank][row];
 
-      always_ff @(posedge row_clk) begin
-        entry <= bank_data[bank];
+      for (genvar group = 0; group < GATE_GROUPS; group++) begin : g_group
+        localparam int LOW = group * ENTRY_WIDTH / GATE_GROUPS;
+        localparam int HIGH = (group + 1) * ENTRY_WIDTH / GATE_GROUPS - 1;
+
+        logic group_clk;
+        logic [HIGH:LOW] entry;
+
+        ctg_clock_gate u_row_gate (
+          .clk(clk),
+          .enable(row_write),
+          .scan_en(scan_en),
+          .gated_clk(group_clk)
+        );
+
+        always_ff @(posedge group_clk) begin
+          entry <= bank_data[bank][HIGH:LOW];
+        end
+
+        assign storage[bank][row][HIGH:LOW] = entry;
       end
-
-      assign storage[bank][row] = entry;
     end
   end
+
+  // READ MUX
+  // read_row and read_bank point one entry past the head. The mux then has a whole clock
+  // before the head register takes its output.
+  logic [1:0][ENTRY_WIDTH-1:0] bank_read;
+  logic [ENTRY_WIDTH-1:0] read_entry;
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_read[bank] = '0;
+      for (int row = 0; row < ROWS; row++) begin
+        bank_read[bank] = bank_read[bank] | (storage[bank][row] & {ENTRY_WIDTH{read_row[row]}});
+      end
+    end
+  end
+
+  assign read_entry = bank_read[read_bank];
 
   // HEAD ENTRY
   logic [ENTRY_WIDTH-1:0] head;
@@ -154,18 +183,6 @@ module ctg_cand_fifo
   logic [RADIUS_BITS-1:0] head_merge_radius;
   logic [AGREE_BITS-1:0] head_agree_min;
 
-  logic [1:0][ENTRY_WIDTH-1:0] bank_head;
-
-  always_comb begin
-    for (int bank = 0; bank < 2; bank++) begin
-      bank_head[bank] = '0;
-      for (int row = 0; row < ROWS; row++) begin
-        bank_head[bank] = bank_head[bank] | (storage[bank][row] & {ENTRY_WIDTH{read_row[row]}});
-      end
-    end
-  end
-
-  assign head = bank_head[read_bank];
   assign {head_candidate, head_strip_start, head_row_close, head_strip_end, head_column, head_sum,
           head_signature, head_purity, head_left_sum, head_right_sum, head_up_sum, head_down_sum,
           head_merge_radius, head_agree_min} = head;
@@ -199,6 +216,31 @@ module ctg_cand_fifo
   assign load = !queue_valid || queue_ready;
   assign pop = load && (count != '0) && head_done;
 
+  // HEAD REGISTER
+  // head is a copy of the entry at the read position. It is loaded when the head moves on
+  // and when slot 0 writes into an empty FIFO. At a count of 0 or 1, slot 0 writes the entry
+  // that a load at the same edge takes, before the mux can show it. head then takes the slot.
+  logic head_load;
+  logic head_bypass;
+  logic [ENTRY_WIDTH-1:0] head_next;
+
+  assign head_load = pop || (slot_valid[0] && (count == '0));
+  assign head_bypass = slot_valid[0] && (count <= COUNT_BITS'(1));
+  assign head_next = head_bypass ? slot_entry[0] : read_entry;
+
+  logic head_clk;
+
+  ctg_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .scan_en(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= head_next;
+  end
+
   // POINTERS AND COUNT
   logic [1:0] write_count;
   logic [COUNT_BITS-1:0] count_next;
@@ -211,7 +253,7 @@ module ctg_cand_fifo
       write_row <= ROWS'(1);
       write_bank <= 1'b0;
       read_row <= ROWS'(1);
-      read_bank <= 1'b0;
+      read_bank <= 1'b1;
       count <= '0;
       phase <= '0;
       rx_stop <= 1'b0;
@@ -304,5 +346,20 @@ module ctg_cand_fifo
   assign unreset = (rst_n !== 1'b1);
 
   never_overflows : assert property (@(posedge clk) disable iff (unreset) count + COUNT_BITS'(write_count) <= COUNT_BITS'(DEPTH) + COUNT_BITS'(pop));
+
+  // Stored entry at the read position
+  logic [ROWS-1:0] stored_row;
+  logic [ENTRY_WIDTH-1:0] stored_head;
+
+  assign stored_row = read_bank ? read_row : {read_row[0], read_row[ROWS-1:1]};
+
+  always_comb begin
+    stored_head = '0;
+    for (int row = 0; row < ROWS; row++) begin
+      stored_head = stored_head | (storage[!read_bank][row] & {ENTRY_WIDTH{stored_row[row]}});
+    end
+  end
+
+  head_matches_storage : assert property (@(posedge clk) disable iff (unreset) (count != '0) |-> (head === stored_head));
 
 endmodule
