@@ -11,6 +11,8 @@ include tools/tools.mk
 BUILD ?= build/ctg
 NETLIST ?= $(SYNTH_DIR)/ctg.v
 FUNC_SDC ?= constraints/ctg_func.sdc
+LAYOUT_SDC ?= constraints/ctg_layout.sdc
+FLOW_SDCS = $(LAYOUT_SDC) $(FUNC_SDC) constraints/ctg_common.sdc
 DESIGN_RTL = $(or $(RTL_FILES),$(wildcard rtl/*.sv))
 KIT = $(PDK_ROOT)/sky130A/libs.ref
 CELL_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -19,11 +21,12 @@ TECH_LEF = $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 MACRO_LIBS = $(foreach m,$(MACROS),$(KIT)/sky130_sram_macros/lib/$(m)_TT_1p8V_25C.lib)
 MACRO_LEFS = $(foreach m,$(MACROS),$(KIT)/sky130_sram_macros/lef/$(m).lef)
-VIEWS = $(foreach m,$(MACROS),$(BUILD)/views/$(m).lef $(BUILD)/views/$(m)_TT_1p8V_25C.lib)
+VIEWS = $(foreach m,$(MACROS),$(BUILD)/views/$(m).lef $(BUILD)/views/$(m)_TT_1p8V_25C.lib) \
+  $(BUILD)/views/sky130_fd_sc_hd.lef
 OPENROAD ?= openroad
 PYTHON ?= python3
 
-FLOW_ENV = FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(FUNC_SDC) FLOW_HOOKS=$(PNR_HOOKS)
+FLOW_ENV = FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(LAYOUT_SDC) FLOW_HOOKS=$(PNR_HOOKS)
 COMMON = flow/settings.tcl flow/libraries.tcl flow/hooks.tcl $(wildcard $(PNR_HOOKS)/*.tcl) $(VIEWS)
 
 # $(call stamp,command): hash of the prerequisites' content and the command
@@ -56,11 +59,12 @@ $(SYNTH_DIR)/ctg.v: $(SYNTH_DIR)/.inputs
 	$(SYNTH)
 
 # MACRO VIEWS
-$(BUILD)/views/.inputs: $(MACRO_LIBS) $(MACRO_LEFS) flow/macro_views.py FORCE
+$(BUILD)/views/.inputs: $(MACRO_LIBS) $(MACRO_LEFS) $(CELL_LEF) flow/macro_views.py FORCE
 	$(call stamp,views)
 
 $(VIEWS) &: $(BUILD)/views/.inputs
-	$(PYTHON) flow/macro_views.py --liberty $(MACRO_LIBS) --lef $(MACRO_LEFS) --out $(BUILD)/views
+	$(PYTHON) flow/macro_views.py --liberty $(MACRO_LIBS) --lef $(MACRO_LEFS) --cell-lef $(CELL_LEF) \
+	  --out $(BUILD)/views
 
 # FLOORPLAN
 floorplan: $(BUILD)/1_floorplan.odb
@@ -90,13 +94,13 @@ LOOP_PERIOD ?= 9.615
 LOOP_SCOPE ?= u_merge_split.*
 place: $(BUILD)/3_place.odb
 
-$(BUILD)/.global: $(BUILD)/2_pdn.odb $(FUNC_SDC) $(COMMON) flow/global_place.tcl FORCE
+$(BUILD)/.global: $(BUILD)/2_pdn.odb $(FLOW_SDCS) $(COMMON) flow/global_place.tcl FORCE
 	$(call stamp,$(PNR))
 
 $(BUILD)/3_1_global.odb: $(BUILD)/.global
 	$(call run,3_1_global,$(FLOW_ENV) $(PNR) flow/global_place.tcl)
 
-$(BUILD)/.place: $(BUILD)/3_1_global.odb $(FUNC_SDC) $(COMMON) $(DESIGN_RTL) flow/scan_stitch.py \
+$(BUILD)/.place: $(BUILD)/3_1_global.odb $(FLOW_SDCS) $(COMMON) $(DESIGN_RTL) flow/scan_stitch.py \
     flow/netlist.py flow/place.tcl flow/timing.tcl FORCE
 	$(call stamp,$(PNR) $(LOOP_PERIOD) $(LOOP_SCOPE))
 
@@ -111,7 +115,7 @@ $(BUILD)/3_place.odb: $(BUILD)/.place
 # GLOBAL ROUTE
 groute: $(BUILD)/4_groute.odb
 
-$(BUILD)/.groute: $(BUILD)/3_place.odb $(FUNC_SDC) $(COMMON) flow/groute.tcl FORCE
+$(BUILD)/.groute: $(BUILD)/3_place.odb $(FLOW_SDCS) $(COMMON) flow/groute.tcl FORCE
 	$(call stamp,$(PNR))
 
 $(BUILD)/4_groute.odb: $(BUILD)/.groute

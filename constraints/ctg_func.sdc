@@ -12,10 +12,13 @@ set_clock_uncertainty -setup 0.60 [get_clocks hclk]
 set_clock_uncertainty -hold 0.05 [get_clocks hclk]
 
 # MODE
-# Mission mode holds scan shift off.
-set_case_analysis 0 [get_ports scan_en]
-# Mission mode leaves the synchronized resets to their synchronizers.
-set_case_analysis 0 [get_ports test_mode]
+# The layout constraints leave both test ports free (layout_test_ports).
+if {![info exists ::layout_test_ports]} {
+  # Mission mode holds scan shift off.
+  set_case_analysis 0 [get_ports scan_en]
+  # Mission mode leaves the synchronized resets to their synchronizers.
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 source [file join [file dirname [info script]] ctg_common.sdc]
 

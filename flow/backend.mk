@@ -14,7 +14,7 @@ HANDOFF = $(VIEWS_OUT)/ctg.lef $(VIEWS_OUT)/ctg.v $(VIEWS_OUT)/ctg.sdc \
 # CLOCK TREE
 cts: $(BUILD)/4_1_cts.odb
 
-$(BUILD)/.cts: $(BUILD)/3_place.odb $(FUNC_SDC) $(BACKEND) flow/cts.tcl FORCE
+$(BUILD)/.cts: $(BUILD)/3_place.odb $(FLOW_SDCS) $(BACKEND) flow/cts.tcl FORCE
 	$(call stamp,$(PNR))
 
 $(BUILD)/4_1_cts.odb: $(BUILD)/.cts
@@ -23,7 +23,7 @@ $(BUILD)/4_1_cts.odb: $(BUILD)/.cts
 # TIMING REPAIR
 repair: $(BUILD)/4_2_repair.odb
 
-$(BUILD)/.repair: $(BUILD)/4_1_cts.odb $(FUNC_SDC) $(BACKEND) flow/repair.tcl FORCE
+$(BUILD)/.repair: $(BUILD)/4_1_cts.odb $(FLOW_SDCS) $(BACKEND) flow/repair.tcl FORCE
 	$(call stamp,$(PNR))
 
 $(BUILD)/4_2_repair.odb: $(BUILD)/.repair
@@ -32,7 +32,7 @@ $(BUILD)/4_2_repair.odb: $(BUILD)/.repair
 # ROUTING
 route: $(BUILD)/5_route.odb
 
-$(BUILD)/.route: $(BUILD)/4_2_repair.odb $(FUNC_SDC) $(BACKEND) flow/route.tcl FORCE
+$(BUILD)/.route: $(BUILD)/4_2_repair.odb $(FLOW_SDCS) $(BACKEND) flow/route.tcl FORCE
 	$(call stamp,$(PNR))
 
 $(BUILD)/5_route.odb: $(BUILD)/.route
@@ -55,22 +55,22 @@ $(BUILD)/.gds: $(BUILD)/6_final.odb $(TECH_LEF) $(CELL_LEF) $(VIEWS) $(CELL_GDS)
 
 $(BUILD)/6_final.gds: $(BUILD)/.gds
 	$(call run,6_gds,$(GDS_PYTHON) flow/gds.py --def $(BUILD)/6_final.def --top ctg --layer-map $(LAYER_MAP) \
-	  --lef $(TECH_LEF) $(CELL_LEF) $(filter %.lef,$(VIEWS)) --gds $(CELL_GDS) $(MACRO_GDS) --out $@)
+	  --lef $(TECH_LEF) $(filter %.lef,$(VIEWS)) --gds $(CELL_GDS) $(MACRO_GDS) --out $@)
 
 # HAND-OFF VIEWS
 # One session a corner: with several loaded, the fast model would take the
-# slow corner's clock-to-output.
+# slow corner's clock-to-output. The views take the func constraints.
 views: $(HANDOFF)
 
-$(BUILD)/.views: $(BUILD)/6_final.odb $(FUNC_SDC) $(BACKEND) flow/views.tcl FORCE
+$(BUILD)/.views: $(BUILD)/6_final.odb $(FLOW_SDCS) $(BACKEND) flow/views.tcl FORCE
 	$(call stamp,$(PNR) $(CORNERS))
 
 $(VIEWS_OUT)/ctg_ss_100C_1v60.lib $(VIEWS_OUT)/ctg_ss_100C_1v60.spef $(VIEWS_OUT)/ctg.lef $(VIEWS_OUT)/ctg.v \
     $(VIEWS_OUT)/ctg.sdc &: $(BUILD)/.views
-	$(call run,views_ss_100C_1v60,$(FLOW_ENV) VIEW_CORNER=ss_100C_1v60 $(PNR) flow/views.tcl)
+	$(call run,views_ss_100C_1v60,$(FLOW_ENV) FLOW_SDC=$(FUNC_SDC) VIEW_CORNER=ss_100C_1v60 $(PNR) flow/views.tcl)
 
 $(VIEWS_OUT)/ctg_%.lib $(VIEWS_OUT)/ctg_%.spef &: $(BUILD)/.views
-	$(call run,views_$*,$(FLOW_ENV) VIEW_CORNER=$* $(PNR) flow/views.tcl)
+	$(call run,views_$*,$(FLOW_ENV) FLOW_SDC=$(FUNC_SDC) VIEW_CORNER=$* $(PNR) flow/views.tcl)
 
 # CLOCK TREE CHECK
 # Each corner in a session of its own, on the final database with its

@@ -4,7 +4,7 @@ set views $build/views
 source flow/hooks.tcl
 
 read_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-read_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+read_lef $views/sky130_fd_sc_hd.lef
 read_lef $views/$line_buffer_macro.lef
 read_lef $views/$cand_list_macro.lef
 

@@ -11,12 +11,13 @@ estimate_parasitics -placement
 # The skew bound leaves half of the 0.6 ns allowed for routing and the other
 # corners. Inverters join the large buffers because they take about half a
 # buffer's delay at ss, which cut the insertion delay from 7.6 to 5.1 ns.
-# The smallest inverter slowed the upper levels. The sink slew aim keeps the
-# clock pins under the 150 ps limit at tt. Clock nets get no non-default
+# The smallest inverter slowed the upper levels. A sink slew aim of 0.18 ns
+# at ss took the routed skew from 0.63 to 0.51 ns for 0.09 ns more insertion,
+# where a skew bound of 0.25 ns cost 0.7 ns of insertion. Clock nets get no non-default
 # rule, which is known to stop timing repair after the tree (ODB-0445) and
 # global routing (GRT-0183) on this kit.
 set cts_max_skew 0.3
-set cts_max_sink_slew 0.22
+set cts_max_sink_slew 0.18
 set cts_root_cell sky130_fd_sc_hd__clkbuf_16
 set cts_cells {
   sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16

@@ -3,7 +3,7 @@ set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set build $::env(FLOW_BUILD)
 
 read_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-read_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+read_lef $build/views/sky130_fd_sc_hd.lef
 read_lef $build/views/$line_buffer_macro.lef
 read_lef $build/views/$cand_list_macro.lef
 read_def $::env(PICTURE_DEF)

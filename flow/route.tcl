@@ -25,7 +25,7 @@ estimate_parasitics -global_routing
 report_scene_slack
 set setup_margin 0.1
 set hold_margin 0.05
-repair_design
+flow_hook repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
@@ -68,6 +68,15 @@ set routed_rounds 3
 set routed_setup_margin 0.05
 set routed_hold_margin 0.03
 flow_hook routed_repair
+
+# ANTENNAS AFTER REPAIR
+# The nets that the repair rerouted may break the rules again.
+set rounds 0
+while {[check_antennas] > 0 && $rounds < 2} {
+  repair_antennas $diode_cell -ratio_margin 30
+  detailed_route {*}$route_options
+  incr rounds
+}
 check_antennas -report_file $build/5_route_antennas.rpt
 
 write_db $build/5_route.odb

@@ -9,8 +9,10 @@ set cand_list_macro sky130_sram_2kbyte_1rw1r_32x512_8
 set cand_list_pattern u_merge_split.*
 set tie_cell sky130_fd_sc_hd__conb_1
 # and2_0 abutting o21ai_0, buf_1 or clkbuf_1 breaks the deck's npc.2 rule, and
-# every one of the first sign-off's 32 markers lay at one of them.
-set dont_use_cells {sky130_fd_sc_hd__and2_0}
+# every one of the first sign-off's 32 markers lay at one of them. The small
+# clock gates took 0.65 ns at ss where the RTL's sdlclkp_4 takes 0.42 ns, and
+# the tree's gate copies and the repairs chose them.
+set dont_use_cells {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2}
 
 # FLOORPLAN
 set utilization 0.56

@@ -2,10 +2,14 @@ include = "signoff/ctg.limits.toml"
 design = "design.json"
 patience = 3
 
+# A trial layout in another build folder: -D build=FOLDER
+[vars]
+build = "build/ctg"
+
 [files]
 synth = "build/ctg/synth/ctg.v"
-def = "build/ctg/6_final.def"
-gds = "build/ctg/6_final.gds"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
 
 # MODES
 [[mode]]
@@ -17,11 +21,14 @@ name = "shift"
 sdc = ["constraints/ctg_shift.sdc"]
 
 # MACROS
+# The flow's run-time copies of the SRAM LEFs give each input a gate area, so that antennas into the macros are judged.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # SCAN
 [[inserted]]
