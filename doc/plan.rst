@@ -263,3 +263,11 @@ not used yet. The first routed layout misses all three limits at the slow
 corner (5.13 ns, 1.29 ns and 0.50 ns). The trunk from the pin to the band
 costs about 1.7 ns, and each FIFO row's clock gate drives its 115 flops with
 no tree below it. The run records give the budget that would meet the limits.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c28bc32; its last RTL change is c9d3a5d (the
+candidate FIFO's registered head entry and four clock gates a storage row).
+From here an RTL change needs a reason from a report, a review finding or a
+failing test, given in its commit.

@@ -45,11 +45,23 @@ and hand-off views, with our own floorplan, clock, scan-shift and reset
 checks. The first whole sign-off passes the function, logic, placement,
 grid, routing, power, IR-drop and LVS checks.
 
-Open: setup and hold slack, clock-tree insertion, skew and slew, electrical
-limits, antennas on port nets, one DRC rule and the finished utilization.
-signoff/pending lists each with its figure, and runs/r04_routed_timing.rst
-gives the diagnosis and the next changes. The RTL is not frozen yet, and the
-104 MHz ECO has not started.
+RTL freeze: the RTL is frozen at commit c28bc32 (last RTL change c9d3a5d,
+the candidate FIFO's registered head and row gate groups). From here an RTL
+change needs a reason from a report, a review finding or a failing test.
+
+Run R12 (commit 3c2cef9, 4 threads, `signoff run --only
+lock,routing,slack,electrical,antenna,clocks,macros`): setup +0.416 ns,
+hold +0.058 ns, no antenna net, every electrical and clock item met, 0
+router markers; each former pending row for these now fails only as
+"nothing fails under the pending row", so the rows are removed. Own checks
+on R12: finished utilization 54.11% (56 +/- 2%), clk insertion 4.381 ns and
+skew 0.483 ns at ss, port spread -0.142 ns.
+
+Open: the whole sign-off of the R12 layout has not been run, so DRC
+(1 npc.2 marker on R06), power, IR drop and LVS of this layout are not
+measured; the record check's figures (runs/signoff.csv) date from R05.
+The 104 MHz ECO has not started. The table above still gives the R05
+figures where no later run measured them.
 
 ## Use
 
