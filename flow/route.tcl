@@ -48,18 +48,24 @@ check_antennas
 estimate_parasitics -global_routing
 report_scene_slack
 
+# Up to two rounds of diode repair and detailed routing while the router's
+# antenna check finds a net over the rule.
+proc repair_routed_antennas {diode_cell route_options} {
+  set rounds 0
+  while {[check_antennas] > 0 && $rounds < 2} {
+    repair_antennas $diode_cell -ratio_margin 30
+    detailed_route {*}$route_options
+    incr rounds
+  }
+}
+
 # DETAILED ROUTE
 # Long nets that the router detours can break the antenna rules again, so
 # up to two more rounds of repair and routing follow.
 set route_options [list -output_drc $build/5_route_drc.rpt -bottom_routing_layer met1 \
   -top_routing_layer met4 -verbose 1]
 detailed_route {*}$route_options
-set rounds 0
-while {[check_antennas] > 0 && $rounds < 2} {
-  repair_antennas $diode_cell -ratio_margin 30
-  detailed_route {*}$route_options
-  incr rounds
-}
+repair_routed_antennas $diode_cell $route_options
 
 # REPAIR AFTER ROUTING
 # What the estimates missed is repaired on the extracted wires.
@@ -71,12 +77,7 @@ flow_hook routed_repair
 
 # ANTENNAS AFTER REPAIR
 # The nets that the repair rerouted may break the rules again.
-set rounds 0
-while {[check_antennas] > 0 && $rounds < 2} {
-  repair_antennas $diode_cell -ratio_margin 30
-  detailed_route {*}$route_options
-  incr rounds
-}
+repair_routed_antennas $diode_cell $route_options
 check_antennas -report_file $build/5_route_antennas.rpt
 
 write_db $build/5_route.odb
