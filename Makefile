@@ -47,7 +47,7 @@ define run
 	fi
 endef
 
-.PHONY: synth floorplan pdn place groute congestion picture check-floorplan check-floorplan-bad check-utilization clean FORCE
+.PHONY: synth floorplan pdn place groute congestion picture final-picture check-floorplan check-floorplan-bad check-utilization clean FORCE
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/ctg.v
@@ -136,6 +136,13 @@ picture: $(BUILD)/place.png
 
 $(BUILD)/place.png: $(BUILD)/3_place.odb flow/picture.tcl
 	$(call run,picture,FLOW_BUILD=$(BUILD) PICTURE_DEF=$(BUILD)/3_place.def PICTURE_PNG=$@ \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl)
+
+# The routed picture: the finished layout with its wires.
+final-picture: $(BUILD)/final.png
+
+$(BUILD)/final.png: $(BUILD)/6_final.odb flow/picture.tcl
+	$(call run,final_picture,FLOW_BUILD=$(BUILD) PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=$@ PICTURE_NETS=1 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl)
 
 # OWN CHECK

@@ -138,8 +138,8 @@ signoff:
 	exit $$status
 
 # README PICTURE
-# The committed picture is the placed design reduced to 400 pixels wide.
+# The committed picture is the finished layout reduced to 400 pixels wide.
 CONVERT ?= /usr/bin/convert
 
-doc-picture: $(BUILD)/place.png
-	$(CONVERT) $(BUILD)/place.png -resize 400x -colors 64 -strip doc/layout.png
+doc-picture: $(BUILD)/final.png
+	$(CONVERT) $(BUILD)/final.png -resize 400x -colors 64 -strip doc/layout.png

@@ -10,6 +10,8 @@ read_def $::env(PICTURE_DEF)
 
 gui::set_display_controls "Instances/StdCells/*" visible true
 gui::set_display_controls "Shape Types/Pins" visible true
-gui::set_display_controls "Nets/*" visible false
+# The routed picture (PICTURE_NETS=1) shows the signal and clock wires too.
+set show_nets [expr {[info exists ::env(PICTURE_NETS)] ? "true" : "false"}]
+gui::set_display_controls "Nets/*" visible $show_nets
 gui::set_display_controls "Misc/Instances/*" visible false
 save_image -width 1600 $::env(PICTURE_PNG)
