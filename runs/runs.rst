@@ -6,7 +6,11 @@ One row per run that decided something. Timing is at ss_100C_1v60 in mode
 parasitics after routing; hold is not timed before the tree. DRC counts the
 router's markers before sign-off and the kit's deck at sign-off. R03 ran on
 a scratch copy of the R02 placement while the back-end stages were written,
-and R04 is an analysis of R05's layout with no run of its own. Records of the runs are beside this file.
+and R04 is an analysis of R05's layout with no run of its own; R07 to R11
+were trial builds, recorded in the R12 record. Overflow is left out where
+the run's log was not kept. Records of the runs are beside this file.
+signoff.csv is generated: the sign-off command's ``--record`` wrote it from
+run R12, and the record check compares later runs with it.
 
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================
 Run   Commit   Stage        WNS (ns)   TNS (ns)  Hold   Overflow  DRC    Core (mm2)  Record
@@ -18,4 +22,6 @@ R02   528949d  placement    -0.09      -0.09     --     --        --     4.897  
 R02   528949d  global route -0.33      -1.59     --     4         --     4.897       r02_floorplan_routability.rst
 R03   (dev)    route        -2.82      -1444     +0.003 620       0      4.897       r03_backend.rst
 R05   486e9f9  sign-off     -2.22      -898.2    -0.28  580       32     4.897       r05_first_signoff.rst
+R06   c28bc32  sign-off     +0.919     0         +0.085 --        1      5.440       r06_estimates.rst
+R12   3c2cef9  sign-off     +0.416     0         +0.058 46        0      5.440       r12_clean_signoff.rst
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================

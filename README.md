@@ -10,31 +10,35 @@ slave sets the thresholds and reads the counts. It is one flat sky130hd level
 with twelve SRAM macros, built for 100 MHz at ss_100C_1v60 and, by timing ECO
 on the frozen routed database, for 104 MHz.
 
-![Placed design](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture is the placed design of run R02 (commit 528949d), drawn by
-`make picture` and reduced to 400 pixels wide by `make doc-picture`.
+The picture is the finished layout of run R12 (commit 3c2cef9), drawn by
+`make final-picture` and reduced to 400 pixels wide by `make doc-picture`.
 
-The block is **not signed off**. The table gives each target against the
-latest measured figure and the run that made it.
+The block is **not signed off** at 100 MHz: the whole sign-off of run R12
+passed 27 checks and failed only on a pending row that no longer had a
+failure under it (below), and the confirming run without that row had not
+ended when this was written. The table gives each target against the latest
+measured figure and the run that made it (runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput (`bench_row_cycles`) | at most 256 clocks per strip row | 256 | bench `+test=workload`, R05 (commit 486e9f9) |
-| Size | about 85,000 cells, 12 macros | 88,626 synthesized cells at `SLOTS` = 20, 12 macros | R01, R05 |
-| Outline | 1.4:1, 56% utilization, within 7 mm2 | 4.897 mm2 core (4.99 mm2 die); 54.1% at floorplan, 56.0% placed, 60.4% finished (open) | R02, R05 |
-| Setup at 10 ns, ss_100C_1v60 | no negative slack | -2.22 ns, 1,347 ends (open) | sign-off, R05 |
-| Hold, every corner | no negative slack | -0.28 ns at ss, -0.10 ns at ff (open) | sign-off, R05 |
+| Throughput (`bench_row_cycles`) | at most 256 clocks per strip row | 256 | sign-off bench `+test=workload`, R12 (commit 3c2cef9) |
+| Size | about 85,000 cells, 12 macros | 89,559 synthesized cells at `SLOTS` = 20, 12 macros | sign-off, R12 |
+| Outline | 1.4:1, 56% utilization, within 7 mm2 | 5.440 mm2 core (5.539 mm2 die); 44.4% at the floorplan (56.4% grown by 1.27), 54.1% finished | sign-off and `make check-utilization`, R12 |
+| Setup at 10 ns, ss_100C_1v60 | no negative slack | +0.416 ns | sign-off, R12 |
+| Hold, every corner | no negative slack | +0.058 ns | sign-off, R12 |
 | Merge-split loop, placed | derated arrival at most 8.3 ns | 7.23 ns (7.91 ns worst into the slots) | `make loop-timing`, commit 444d1bd |
-| Clock tree, clk | insertion at most 4.5 ns, skew at most 0.6 ns, port registers within 0.25 ns | 5.13 ns, 1.29 ns, 0.50 ns at ss (open) | `make clock-report`, R05 |
-| Static IR drop | at most 3% per rail | 0.62% (11.2 mV), an estimate on the SRAMs' typical views | sign-off, R05 |
-| Power at tt | recorded | 271.7 mW, an estimate | sign-off, R05 |
-| Routing | no router marker, no DRC | 0 router markers; 32 npc.2 markers in the kit's deck (open) | sign-off, R05 |
-| LVS, equivalence, gate-level simulation | pass | pass | sign-off, R05 |
-| Coverage | 90% lines and branches | 100% lines, 99.8% branches | sign-off, R05 |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 18 of 20 | sign-off, R05 |
-| Scan shift, reset check | every chain, no unknown output | 16 of 16 chains, none | `make scan-shift reset-check` on the routed netlist, R05 |
-| Sign-off at 100 MHz and 104 MHz | SIGNOFF PASS | not signed off at 100 MHz: 24 checks pass and antenna, drc, slack, clocks and electrical fail, each listed in signoff/pending; 104 MHz not started | R05 |
+| Clock tree, clk | insertion at most 4.5 ns, skew at most 0.6 ns, port registers within 0.25 ns | 4.381 ns, 0.483 ns, -0.142 ns at ss; met at tt and ff | `make clock-report`, R12 |
+| Static IR drop | at most 3% per rail | 0.59% worst rail, an estimate on the SRAMs' typical views | sign-off, R12 |
+| Power at tt | recorded | 293.0 mW, an estimate | sign-off, R12 |
+| Routing | no router marker, no DRC | 0 router markers, 0 markers in the kit's deck, 0 antenna nets | sign-off, R12 |
+| LVS, gate-level simulation, sign-off equivalence | pass | pass | sign-off, R12 |
+| Own equivalence of the finished netlist | pass | **fails**: inconclusive, 608 registers without partner (the tree's clock-gate copies) | `make equiv-final`, R12 layout |
+| Coverage | 90% lines and branches | 100% lines, 99.8% branches | sign-off, R12 |
+| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 18 of 20 | sign-off, R12 |
+| Scan shift, reset check | every chain, no unknown output | 16 of 16 chains, no unknown output, on the finished netlist of the R12 layout | `make scan-shift reset-check` |
+| Sign-off at 100 MHz and 104 MHz | SIGNOFF PASS | 100 MHz: SIGNOFF FAIL on R12 only for the stale npc.2 pending row, since removed; 104 MHz not started | R12 |
 
 ## What is closed and what is open
 
@@ -42,26 +46,26 @@ Closed: the specification (doc/interface.rst), the reference model and its
 cases, the full-size RTL of every unit, the self-checking testbench with its
 twelve runs, constraints for both modes, and the flow from synthesis to GDS
 and hand-off views, with our own floorplan, clock, scan-shift and reset
-checks. The first whole sign-off passes the function, logic, placement,
-grid, routing, power, IR-drop and LVS checks.
+checks. On run R12 every check of the sign-off command passes: function,
+coverage, mutants, gate-level simulation, equivalence, logic, placement,
+grid, routing, antennas, DRC, LVS, slack, clocks, electrical limits, power
+and IR drop.
 
 RTL freeze: the RTL is frozen at commit c28bc32 (last RTL change c9d3a5d,
 the candidate FIFO's registered head and row gate groups). From here an RTL
 change needs a reason from a report, a review finding or a failing test.
 
-Run R12 (commit 3c2cef9, 4 threads, `signoff run --only
-lock,routing,slack,electrical,antenna,clocks,macros`): setup +0.416 ns,
-hold +0.058 ns, no antenna net, every electrical and clock item met, 0
-router markers; each former pending row for these now fails only as
-"nothing fails under the pending row", so the rows are removed. Own checks
-on R12: finished utilization 54.11% (56 +/- 2%), clk insertion 4.381 ns and
-skew 0.483 ns at ss, port spread -0.142 ns.
-
-Open: the whole sign-off of the R12 layout has not been run, so DRC
-(1 npc.2 marker on R06), power, IR drop and LVS of this layout are not
-measured; the record check's figures (runs/signoff.csv) date from R05.
-The 104 MHz ECO has not started. The table above still gives the R05
-figures where no later run measured them.
+Open:
+- `make equiv-final`, our own equivalence of the finished netlist with the
+  RTL, is inconclusive since the clock tree copies clock gates (608
+  registers without partner); the sign-off command's own equivalence
+  passes. `make signoff` fails on it until the check is taught the copies.
+- Detailed routing starts with 46 tracks of global-route overflow, all on
+  edges with free physical tracks; the router and the deck end clean.
+- The npc.2 marker of R06 was never traced to its cells; R12 has none.
+- SIGNOFF PASS has not been seen: the run after the pending row's removal
+  had not ended when this was written.
+- The 104 MHz ECO has not started.
 
 ## Use
 
