@@ -62,6 +62,9 @@ Whole ``signoff run signoff/ctg.toml --record`` on the build of commit
 npc.2 row, since the kit's deck found no marker ("nothing fails under the
 pending row"). The row was removed, and the command's ``--record`` wrote
 runs/signoff.csv from this run. Excerpt in runs/excerpts/r12_signoff.txt.
+A second whole run on the same build with the row removed (commit 923f6ac)
+gave SIGNOFF PASS with 29 checks, the record check among them; lock was not
+applicable in that checkout (runs/excerpts/r12_signoff_pass.txt).
 
 ===================================== =============== ===============
 Figure                                R06             R12

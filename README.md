@@ -15,10 +15,11 @@ on the frozen routed database, for 104 MHz.
 The picture is the finished layout of run R12 (commit 3c2cef9), drawn by
 `make final-picture` and reduced to 400 pixels wide by `make doc-picture`.
 
-The block is **not signed off** at 100 MHz: the whole sign-off of run R12
-passed 27 checks and failed only on a pending row that no longer had a
-failure under it (below), and the confirming run without that row had not
-ended when this was written. The table gives each target against the latest
+At 100 MHz the sign-off command gives **SIGNOFF PASS** on run R12 (commit
+3c2cef9 layout, whole run with signoff/pending at commit 923f6ac, 29 checks
+pass; excerpt in runs/excerpts/r12_signoff_pass.txt). The lock check was
+not applicable in that run's checkout. Our own equivalence of the finished
+netlist still fails (below), and 104 MHz is not started. The table gives each target against the latest
 measured figure and the run that made it (runs/runs.rst).
 
 | Target | Specification | Measured | Run |
@@ -38,7 +39,7 @@ measured figure and the run that made it (runs/runs.rst).
 | Coverage | 90% lines and branches | 100% lines, 99.8% branches | sign-off, R12 |
 | Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 18 of 20 | sign-off, R12 |
 | Scan shift, reset check | every chain, no unknown output | 16 of 16 chains, no unknown output, on the finished netlist of the R12 layout | `make scan-shift reset-check` |
-| Sign-off at 100 MHz and 104 MHz | SIGNOFF PASS | 100 MHz: SIGNOFF FAIL on R12 only for the stale npc.2 pending row, since removed; 104 MHz not started | R12 |
+| Sign-off at 100 MHz and 104 MHz | SIGNOFF PASS | 100 MHz: SIGNOFF PASS, 29 checks; 104 MHz not started | R12, pending at 923f6ac |
 
 ## What is closed and what is open
 
@@ -63,8 +64,6 @@ Open:
 - Detailed routing starts with 46 tracks of global-route overflow, all on
   edges with free physical tracks; the router and the deck end clean.
 - The npc.2 marker of R06 was never traced to its cells; R12 has none.
-- SIGNOFF PASS has not been seen: the run after the pending row's removal
-  had not ended when this was written.
 - The 104 MHz ECO has not started.
 
 ## Use
