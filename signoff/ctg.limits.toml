@@ -66,3 +66,10 @@ output_ns = [0.0, 8.0]
 [[goal]]
 figure = "bench_row_cycles"
 max = 256.0
+
+# OUTLINE
+# The 1.4:1 die that holds the macros and the finished standard cells of the
+# frozen RTL at 56% utilization, with the core margins.
+[[goal]]
+figure = "die_area_um2"
+max = 5.45e6
