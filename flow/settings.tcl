@@ -16,12 +16,14 @@ set dont_use_cells {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__sdlclkp_1 sky130_fd
 
 # FLOORPLAN
 set utilization 0.56
-set utilization_tolerance 0.02
-# The outline is sized for the finished cell area, which the tolerance
-# bounds: the netlist's area with scan and taps grown by the port and repair
-# buffers, the clock tree and the hold buffers. On wire estimates that
-# foretell extraction the finished layout reached 1.25 times the netlist.
-set area_growth 1.27
+# The utilization is specified to the whole point, so the finished layout
+# is held within one point of it.
+set utilization_tolerance 0.01
+# The outline is sized for the finished cell area: the netlist's area with
+# scan and taps, grown by the port and repair buffers, the clock tree and
+# the hold buffers. Run R12 measured a growth of 1.219 on wire estimates
+# that foretell extraction.
+set area_growth 1.219
 set aspect_ratio 1.4
 set core_margin_x 10.12
 set core_margin_y 10.88
