@@ -47,11 +47,11 @@ row carries columns ``4g`` to ``4g+3``. Pixel ``p`` of the beat (column
 sequencing cycle ``c`` (0 to 4) and channel ``k`` (0 to 3) is the unsigned
 10-bit field at bit offset ``10(4c+k)``.
 
-The block counts beats itself. ``pix_tlast`` must be high exactly on beat 255
-of each row, ``pix_tuser[0]`` only on beat 0 of a strip's first row and
-``pix_tuser[1]`` only on beat 255 of its last row. The result of a stream that
-breaks these rules is not specified, except that the block recovers at the
-next accepted start-of-strip beat.
+The block counts beats itself, so every row ends after its 256th beat.
+``pix_tlast`` must be high exactly on beat 255 of each row, ``pix_tuser[0]``
+only on beat 0 of a strip's first row and ``pix_tuser[1]`` only on beat 255 of
+its last row. `Streams against the rules`_ gives the outcome of a stream that
+breaks them.
 
 ``pix_tready`` is low while the ``clk`` domain is in reset and, after reset
 ends, until one complete threshold set has arrived from the AHB-Lite side (see
@@ -267,6 +267,39 @@ Read after write, same register                     Returns the written (saturat
 taken                                               at least those of the strip's end.
 Count read while a snapshot is in transfer          Returns the previous snapshot; a snapshot is never seen in
                                                     part.
+=================================================== ==============================================================
+
+Streams against the rules
+-------------------------
+
+An accepted start-of-strip beat always starts a new strip, and the records of
+that strip are exact whatever came before it. The table gives what the
+integrator sees of the strip that breaks the rules. A strip's beats are
+numbered from its start-of-strip beat, 256 to a row.
+
+=================================================== ==============================================================
+Case                                                Outcome
+=================================================== ==============================================================
+``pix_tuser[0]`` after ``n`` complete rows of a     The strip in progress ends with its ``n`` complete rows. Its
+strip and ``b`` beats of the next (``n`` at least   records are sent before those of the new strip, with
+1, ``b`` from 0 to 255)                             ``tmpl_tlast`` on the last one, or as the all-zero record if
+                                                    it has no template. Row ``n-1`` is judged with the ``b`` beats
+                                                    of the unfinished row below it and zeros below its other
+                                                    columns. The unfinished row gives no maximum. The counts move
+                                                    for the maxima of the ``n`` rows and the records sent.
+``pix_tuser[0]`` in the first row of a strip        The strip in progress sends nothing, not even the all-zero
+                                                    record, and moves no count.
+``pix_tlast`` high on a beat other than 255 of a    The records and ``tmpl_tlast`` are those of the stream with
+row, or low on beat 255                             ``pix_tlast`` in place. ``ROWS`` counts the accepted beats with
+                                                    ``pix_tlast`` high, so it is one higher for each extra
+                                                    ``pix_tlast`` and one lower for each missing one.
+``pix_tuser[1]`` on a beat other than 255 of a row  No effect.
+``pix_tuser[1]`` missing from the last row          The strip ends at the next accepted start-of-strip beat
+                                                    (``b`` = 0 above), with the records it would have had. These
+                                                    and its ``tmpl_tlast`` wait until then.
+``pix_tuser[1]`` on beat 255 of an earlier row      The strip ends after that row. The beats that follow, up to
+                                                    the next start-of-strip beat, are discarded, and only ``ROWS``
+                                                    counts them.
 =================================================== ==============================================================
 
 Resets alone

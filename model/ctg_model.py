@@ -257,20 +257,27 @@ def merge_records(candidates, thresholds, trace=None):
 
 # STRIP
 
-def run_strip(values, thresholds=Thresholds(), trace=None):
-    """Templates and counts of one strip of (rows, 1024, 5, 4) pixel values."""
+def run_strip(values, thresholds=Thresholds(), trace=None, judged_rows=None):
+    """Templates and counts of one strip of (rows, 1024, 5, 4) pixel values.
+
+    With judged_rows, maxima are taken from that many rows only, and the rows below them
+    serve as neighbours.
+    """
     values = np.asarray(values, dtype=np.int64)
     rows = values.shape[0]
     if values.shape[1:] != (STRIP_WIDTH, CYCLES, CHANNELS) or not 1 <= rows <= 1024:
         raise ValueError(f"bad strip shape {values.shape}")
     if values.min() < 0 or values.max() > VALUE_MAX:
         raise ValueError("pixel value outside 10 bits")
+    if judged_rows is None:
+        judged_rows = rows
 
     sums, signatures, purities = pixel_features(values)
     mask = find_maxima(sums)
+    mask[judged_rows:] = False
     padded = np.zeros((rows + 2, STRIP_WIDTH + 2), dtype=np.int64)
     padded[1:-1, 1:-1] = sums
-    result = StripResult(rows=rows)
+    result = StripResult(rows=judged_rows)
 
     for row, column in zip(*np.nonzero(mask)):
         row = int(row)
@@ -303,6 +310,40 @@ def run_strip(values, thresholds=Thresholds(), trace=None):
     return result
 
 
+# STREAM FAULTS
+
+def run_sent_strip(values, thresholds=Thresholds(), cut=None, tlast_flips=()):
+    """Templates and counts of a strip as sent, against the stream rules where asked.
+
+    cut is the number of beats sent before the next start-of-strip beat. The complete rows
+    are judged with the beats of the unfinished row below them and zeros for the rest, and
+    the unfinished row gives no maximum. A strip cut in its first row gives nothing.
+    tlast_flips are beats whose pix_tlast is inverted, which moves ROWS alone.
+    """
+    values = np.asarray(values, dtype=np.int64)
+    rows = values.shape[0]
+    sent = rows * BEATS_PER_ROW if cut is None else cut
+    if not 0 <= sent <= rows * BEATS_PER_ROW:
+        raise ValueError(f"cut at beat {cut} outside a strip of {rows} rows")
+
+    complete, beats = divmod(sent, BEATS_PER_ROW)
+    if complete == 0:
+        result = StripResult(rows=0)
+    elif complete == rows:
+        result = run_strip(values, thresholds)
+    else:
+        judged = np.zeros((complete + 1,) + values.shape[1:], dtype=np.int64)
+        judged[:complete] = values[:complete]
+        judged[complete, :PIXELS_PER_BEAT * beats] = values[complete, :PIXELS_PER_BEAT * beats]
+        result = run_strip(judged, thresholds, judged_rows=complete)
+
+    for beat in tlast_flips:
+        if not 0 <= beat < sent:
+            raise ValueError(f"pix_tlast flip at beat {beat} is not sent")
+        result.rows += -1 if beat % BEATS_PER_ROW == BEATS_PER_ROW - 1 else 1
+    return result
+
+
 # BEAT ENCODING
 
 def encode_beats(values):
@@ -328,6 +369,11 @@ def decode_beat(word):
 
 
 # CASE FILES
+
+# Hints to the testbench: idle clocks before a beat, tmpl_tready low once a beat is taken,
+# the next strip started in place of a beat, or pix_tlast inverted on a beat
+HINT_KINDS = {"gap": 1, "template_stall": 2, "cut": 3, "tlast": 4}
+
 
 def pack_strip_word(rows, thresholds):
     return (
@@ -384,14 +430,37 @@ def load_case(folder):
     return loaded
 
 
+def load_faults(folder, strips):
+    """Cut and pix_tlast flips of each strip of a case, from its hints, in beats of the strip."""
+    faults = [{"cut": None, "tlast_flips": []} for _ in strips]
+    last_beats = np.cumsum([values.shape[0] * BEATS_PER_ROW for values, _ in strips])
+    for word in read_hex(pathlib.Path(folder) / "hints.hex"):
+        if word == 0:
+            break
+        kind = word >> 56
+        beat = (word >> 32) & 0xFFFFFF
+        if kind not in (HINT_KINDS["cut"], HINT_KINDS["tlast"]):
+            continue
+        strip = int(np.searchsorted(last_beats, beat, side="right"))
+        if strip >= len(strips):
+            raise ValueError(f"{folder}: hint at beat {beat} is past the last strip")
+        beat -= int(last_beats[strip]) - strips[strip][0].shape[0] * BEATS_PER_ROW
+        if kind == HINT_KINDS["cut"]:
+            faults[strip]["cut"] = beat
+        else:
+            faults[strip]["tlast_flips"].append(beat)
+    return faults
+
+
 def compare_case(folder):
     """Rerun the model on the stimulus files of a case and compare the expected files."""
     folder = pathlib.Path(folder)
     strips = load_case(folder)
+    faults = load_faults(folder, strips)
     templates = []
     counts = []
     for index, (values, thresholds) in enumerate(strips):
-        result = run_strip(values, thresholds)
+        result = run_sent_strip(values, thresholds, **faults[index])
         templates += [index << 64 | word for word in result.template_words()]
         counts += list(result.counts().values())
     templates.append((1 << 80) - 1)
@@ -589,6 +658,32 @@ def check_edges(checker):
                   {"rows": 2, "candidates": 0, "rejected": 0, "merged": 0, "edge": 0, "templates": 0})
 
 
+def check_stream_faults(checker):
+    # Row 1 holds two maxima. The unfinished row 2 has a brighter pixel under the left one
+    # and its beats stop before the right one.
+    strip = empty_strip(4)
+    put_level(strip, 1, 10, 20)
+    put_level(strip, 1, 40, 20)
+    put_level(strip, 2, 10, 30)
+    put_level(strip, 2, 40, 30)
+    whole = run_strip(strip, Thresholds(50, 0, 24, 4))
+    checker.equal("uncut maxima", [(row, column) for row, column, _ in whole.maxima], [(2, 10), (2, 40)])
+
+    cut = run_sent_strip(strip, Thresholds(50, 0, 24, 4), cut=2 * BEATS_PER_ROW + 5)
+    checker.equal("cut maxima", [(row, column) for row, column, _ in cut.maxima], [(1, 40)])
+    checker.equal("cut counts", cut.counts(),
+                  {"rows": 2, "candidates": 1, "rejected": 0, "merged": 0, "edge": 0, "templates": 1})
+
+    at_row_end = run_sent_strip(strip, Thresholds(50, 0, 24, 4), cut=2 * BEATS_PER_ROW)
+    checker.equal("cut at a row end", [(row, column) for row, column, _ in at_row_end.maxima], [(1, 10), (1, 40)])
+    checker.equal("cut in the first row", run_sent_strip(strip, cut=BEATS_PER_ROW - 1).counts(),
+                  {"rows": 0, "candidates": 0, "rejected": 0, "merged": 0, "edge": 0, "templates": 0})
+
+    flipped = run_sent_strip(strip, Thresholds(50, 0, 24, 4), tlast_flips=[3, BEATS_PER_ROW - 1, 300])
+    checker.equal("tlast flips keep the records", flipped.template_words(), whole.template_words())
+    checker.equal("tlast flips move ROWS", flipped.rows, 5)
+
+
 def check_encoding(checker):
     strip = empty_strip(1)
     strip[0, 0, 0, 0] = 1
@@ -613,6 +708,7 @@ def check():
     check_merge_choice(checker)
     check_plateaus(checker)
     check_edges(checker)
+    check_stream_faults(checker)
     check_encoding(checker)
     print(f"{checker.passes} passed, {checker.failures} failed")
     return checker.failures == 0

@@ -20,6 +20,8 @@ module ctg_tb_pix_source
   localparam int MAX_HINTS = 4096;
   localparam logic [7:0] HINT_GAP = 8'd1;
   localparam logic [7:0] HINT_TEMPLATE_STALL = 8'd2;
+  localparam logic [7:0] HINT_CUT = 8'd3;
+  localparam logic [7:0] HINT_TLAST = 8'd4;
   localparam realtime DRIVE_DELAY = 1.0;
   // Edges after the rst_n pin rises during which the block may still be in
   // reset (synchronizer plus the edge that releases the flops)
@@ -38,10 +40,14 @@ module ctg_tb_pix_source
 
   // CASE HINTS
   // A case may ask for idle clocks before one of its beats, or for tmpl_tready
-  // to stay low for a while once one of its beats is accepted.
+  // to stay low for a while once one of its beats is accepted. It may also break
+  // the stream rules, with the next strip's start beat in place of a beat or with
+  // pix_tlast inverted on a beat.
   logic [63:0] hint_words [0:MAX_HINTS];
   int gap_before [int];
   int stall_after [int];
+  bit cut_at [int];
+  bit tlast_flip [int];
   int stall_request = 0;                 // clocks of tmpl_tready low asked for at the last edge
 
   // STREAM SHAPE
@@ -127,6 +133,8 @@ module ctg_tb_pix_source
     for (int index = 0; index <= MAX_HINTS; index++) hint_words[index] = 64'd0;
     gap_before.delete();
     stall_after.delete();
+    cut_at.delete();
+    tlast_flip.delete();
     path = {folder, "/hints.hex"};
     $readmemh(path, hint_words);
     for (int index = 0; index < MAX_HINTS && hint_words[index] !== 64'd0; index++) begin
@@ -137,6 +145,10 @@ module ctg_tb_pix_source
         gap_before[int'(hint_words[index][55:32])] = int'(hint_words[index][31:0]);
       end else if (hint_words[index][63:56] == HINT_TEMPLATE_STALL) begin
         stall_after[int'(hint_words[index][55:32])] = int'(hint_words[index][31:0]);
+      end else if (hint_words[index][63:56] == HINT_CUT) begin
+        cut_at[int'(hint_words[index][55:32])] = 1'b1;
+      end else if (hint_words[index][63:56] == HINT_TLAST) begin
+        tlast_flip[int'(hint_words[index][55:32])] = 1'b1;
       end else begin
         note_error($sformatf("%s has an unknown hint on line %0d", path, index));
         ok = 1'b0;
@@ -188,19 +200,23 @@ module ctg_tb_pix_source
     do @(posedge clk); while (pix_tready !== 1'b1);
   endtask
 
+  // A cut strip ends at its cut beat, which is not sent.
   task automatic send_strip(input int case_index);
     int first;
     int total;
     logic [1:0] user;
+    logic last;
     first = strip_first_beat[case_index];
     total = strip_rows[case_index] * GROUPS_PER_ROW;
     for (int beat = 0; beat < total; beat++) begin
+      if (cut_at.exists(first + beat)) break;
       if (beat > 0 && random_range(1, 100) > valid_percent) idle(random_range(1, gap_max));
       if (beat > 0 && beat % GROUPS_PER_ROW == 0 && random_range(1, 100) <= row_gap_percent)
         idle(random_range(1, row_gap_max));
       if (gap_before.exists(first + beat)) idle(gap_before[first + beat]);
       user = {beat == total - 1, beat == 0};
-      offer(beats[first + beat], user, beat % GROUPS_PER_ROW == GROUPS_PER_ROW - 1, 1'b1, case_index, first + beat);
+      last = (beat % GROUPS_PER_ROW == GROUPS_PER_ROW - 1) ^ tlast_flip.exists(first + beat);
+      offer(beats[first + beat], user, last, 1'b1, case_index, first + beat);
     end
   endtask
 
