@@ -165,6 +165,7 @@ module ctg
   logic window_valid;
   logic [COLUMN_BITS-3:0] window_group;
   logic window_skip;
+  logic window_hold;
   logic [PIXELS_PER_BEAT-1:0][SUM_BITS-1:0] window_up_sum;
   logic [PIXELS_PER_BEAT-1:0][ENTRY_BITS-1:0] window_centre_entry;
   logic [PIXELS_PER_BEAT-1:0][SUM_BITS-1:0] window_down_sum;
@@ -193,6 +194,7 @@ module ctg
     .window_valid            (window_valid),
     .window_group            (window_group),
     .window_skip             (window_skip),
+    .window_hold             (window_hold),
     .window_up_sum           (window_up_sum),
     .window_centre_entry     (window_centre_entry),
     .window_down_sum         (window_down_sum),
@@ -233,6 +235,7 @@ module ctg
     .window_valid            (window_valid),
     .window_group            (window_group),
     .window_skip             (window_skip),
+    .window_hold             (window_hold),
     .window_up_sum           (window_up_sum),
     .window_centre_entry     (window_centre_entry),
     .window_down_sum         (window_down_sum),

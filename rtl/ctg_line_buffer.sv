@@ -21,6 +21,7 @@ module ctg_line_buffer
   output logic window_valid,
   output logic [COLUMN_BITS-3:0] window_group,
   output logic window_skip,                                  // judgement made already
+  output logic window_hold,                                  // keep the history
   output logic [PIXELS_PER_BEAT-1:0][SUM_BITS-1:0] window_up_sum,
   output logic [PIXELS_PER_BEAT-1:0][ENTRY_BITS-1:0] window_centre_entry,
   output logic [PIXELS_PER_BEAT-1:0][SUM_BITS-1:0] window_down_sum,
@@ -96,6 +97,7 @@ module ctg_line_buffer
   logic zero_active;
   logic [STEP_BITS-1:0] zero_position;
   logic [STEP_BITS-1:0] skip_limit;                          // positions below it are judged
+  logic [GROUP_BITS-1:0] hold_limit;                         // groups below it are overwritten
 
   // STEP DECODE
   logic step_real;
@@ -105,8 +107,10 @@ module ctg_line_buffer
   logic [GROUP_BITS-1:0] step_group;
   logic [STEP_BITS-1:0] step_position;
   logic step_skip;
+  logic step_hold;
   logic [STEP_BITS-1:0] cut_limit;
   logic [STEP_BITS-1:0] skip_bound;
+  logic [GROUP_BITS-1:0] hold_bound;
   logic [ROW_BITS-1:0] row_now;
   logic [SUM_BITS-1:0] intensity_min_now;
   logic [PURITY_BITS-1:0] purity_min_now;
@@ -128,6 +132,12 @@ module ctg_line_buffer
   assign cut_limit = {1'b0, beat_group};
   assign skip_bound = (step_real && beat_start && (cut_limit > skip_limit)) ? cut_limit : skip_limit;
   assign step_skip = step_position < skip_bound;
+
+  // After a start beat that cuts a row short, row y-2 is overwritten below the cut by the
+  // unfinished row. Steps at those groups leave the NMS history alone, so the last group
+  // sent before the cut is judged with its own rows above and below.
+  assign hold_bound = (step_real && beat_start && (beat_group > hold_limit)) ? beat_group : hold_limit;
+  assign step_hold = step_real && (step_group < hold_bound);
 
   // The set is taken from the lane stream when the delayed start beat arrives.
   // It is still the strip's own set then, because the next start is a row away.
@@ -159,6 +169,7 @@ module ctg_line_buffer
       zero_active <= 1'b0;
       zero_position <= '0;
       skip_limit <= '0;
+      hold_limit <= '0;
     end else if (step_real) begin
       beat_group <= beat_last ? '0 : step_group + 1'b1;
       incoming_row <= beat_last ? row_now + 1'b1 : row_now;
@@ -169,6 +180,7 @@ module ctg_line_buffer
       zero_active <= beat_last && beat_end;
       zero_position <= '0;
       skip_limit <= skip_bound;
+      hold_limit <= hold_bound;
       if (beat_start) begin
         centre_last <= 1'b1;
       end
@@ -183,6 +195,7 @@ module ctg_line_buffer
         centre_merge_radius <= merge_radius_now;
         centre_agree_min <= agree_min_now;
         skip_limit <= (skip_bound == STEP_BITS'(ZERO_STEPS)) ? STEP_BITS'(1) : '0;
+        hold_limit <= '0;
       end
     end else if (step_zero) begin
       zero_position <= zero_position + 1'b1;
@@ -228,11 +241,13 @@ module ctg_line_buffer
   logic read_step;
   logic read_real;
   logic read_skip;
+  logic read_hold;
   logic [GROUP_BITS-1:0] read_group;
   logic [TAG_BITS-1:0] write_tags;
   logic [TAG_BITS-1:0] read_tags;
   logic write_step;
   logic write_skip;
+  logic write_hold;
   logic read_bank;
   logic [PIXELS_PER_BEAT-1:0][SUM_BITS-1:0] read_sum;
 
@@ -257,11 +272,13 @@ module ctg_line_buffer
       write_entry[lane] <= lane_entry[lane];
     end
     write_skip <= step_skip;
+    write_hold <= step_hold;
     write_tags <= {centre_valid, centre_first, step_centre_last, centre_row, centre_intensity_min,
                    centre_purity_min, centre_merge_radius, centre_agree_min};
     read_bank <= write_row_bank;
     read_group <= write_group;
     read_skip <= write_skip;
+    read_hold <= write_hold;
     read_tags <= write_tags;
     for (int lane = 0; lane < PIXELS_PER_BEAT; lane++) begin
       read_sum[lane] <= write_entry[lane][ENTRY_SUM_LSB+:SUM_BITS];
@@ -281,6 +298,7 @@ module ctg_line_buffer
   always_ff @(posedge clk) begin
     window_group <= read_group;
     window_skip <= read_skip;
+    window_hold <= read_hold;
     {window_centre_valid, window_centre_first, window_centre_last, window_centre_row,
      window_intensity_min, window_purity_min, window_merge_radius, window_agree_min} <= read_tags;
     for (int lane = 0; lane < PIXELS_PER_BEAT; lane++) begin

@@ -10,6 +10,7 @@ module ctg_nms
   input  logic window_valid,
   input  logic [COLUMN_BITS-3:0] window_group,
   input  logic window_skip,
+  input  logic window_hold,
   input  logic [PIXELS_PER_BEAT-1:0][SUM_BITS-1:0] window_up_sum,
   input  logic [PIXELS_PER_BEAT-1:0][ENTRY_BITS-1:0] window_centre_entry,
   input  logic [PIXELS_PER_BEAT-1:0][SUM_BITS-1:0] window_down_sum,
@@ -99,13 +100,15 @@ module ctg_nms
 
   // Group 0 judges group 255 of the row before, with zeros on its right and that row's tags.
   logic wrap;
+  logic history_load;
 
   assign wrap = (window_group == '0);
+  assign history_load = window_valid && !window_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_valid <= 1'b0;
-    end else if (window_valid) begin
+    end else if (history_load) begin
       previous_valid <= window_centre_valid;
     end
   end
@@ -114,7 +117,7 @@ module ctg_nms
 
   ctg_clock_gate u_history_gate (
     .clk(clk),
-    .enable(window_valid),
+    .enable(history_load),
     .scan_en(scan_en),
     .gated_clk(history_clk)
   );

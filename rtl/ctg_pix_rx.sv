@@ -38,20 +38,41 @@ module ctg_pix_rx
 );
 
   localparam int SET_BITS = SUM_BITS + PURITY_BITS + RADIUS_BITS + AGREE_BITS;
+  localparam int GROUP_BITS = COLUMN_BITS - 2;
 
   // ACCEPT
   logic accept;
-  logic started;
+  logic started;                                 // a start beat since reset
+  logic strip_open;
   logic keep;
 
   assign accept = pix_tvalid & pix_tready;
-  assign keep = accept & (started | pix_tuser[0]);
+  assign keep = accept & (strip_open | pix_tuser[0]);
+
+  // ROW FRAMING
+  // Rows are framed by the beat count, not by pix_tlast, which only feeds the row count.
+  // An end beat on a row's last beat closes the strip, and later beats wait for a start.
+  logic [GROUP_BITS-1:0] group;                  // group of the next kept beat
+  logic row_end;
+
+  assign row_end = ~pix_tuser[0] & (group == '1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started <= 1'b0;
-    end else if (accept & pix_tuser[0]) begin
-      started <= 1'b1;
+      strip_open <= 1'b0;
+      group <= '0;
+    end else begin
+      if (accept & pix_tuser[0]) begin
+        started <= 1'b1;
+        strip_open <= 1'b1;
+      end else if (keep & row_end & pix_tuser[1]) begin
+        strip_open <= 1'b0;
+      end
+
+      if (keep) begin
+        group <= pix_tuser[0] ? GROUP_BITS'(1) : group + 1'b1;
+      end
     end
   end
 
@@ -91,13 +112,13 @@ module ctg_pix_rx
 
   always_ff @(posedge entry0_clk) begin
     entry0_data <= pix_tdata;
-    entry0_flags <= {pix_tlast, pix_tuser[1], pix_tuser[0]};
+    entry0_flags <= {row_end, pix_tuser[1], pix_tuser[0]};
     entry0_set <= {thr_intensity_min, thr_purity_min, thr_merge_radius, thr_agree_min};
   end
 
   always_ff @(posedge entry1_clk) begin
     entry1_data <= pix_tdata;
-    entry1_flags <= {pix_tlast, pix_tuser[1], pix_tuser[0]};
+    entry1_flags <= {row_end, pix_tuser[1], pix_tuser[0]};
     entry1_set <= {thr_intensity_min, thr_purity_min, thr_merge_radius, thr_agree_min};
   end
 
@@ -172,7 +193,7 @@ module ctg_pix_rx
       event_row <= 1'b0;
       event_stall <= 1'b0;
     end else begin
-      event_row <= keep & pix_tlast;
+      event_row <= accept & (started | pix_tuser[0]) & pix_tlast;
       event_stall <= pix_tvalid & ~pix_tready;
     end
   end
