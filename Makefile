@@ -88,6 +88,15 @@ $(BUILD)/.pdn: $(BUILD)/1_floorplan.odb $(COMMON) flow/pdn.tcl FORCE
 $(BUILD)/2_pdn.odb: $(BUILD)/.pdn
 	$(call run,2_pdn,$(FLOW_ENV) $(PNR) flow/pdn.tcl)
 
+# FEED POINTS
+# The sign-off configuration takes the PDN stage's feed points, one at each
+# end of every met5 strap. Run this after every change of the outline or the
+# grid, and commit the configuration with the new points.
+.PHONY: power-sources
+
+power-sources: $(BUILD)/2_pdn.odb
+	$(PYTHON) scripts/power_sources.py --points $(BUILD)/power_sources.txt --config $(SIGNOFF_CONFIG)
+
 # PLACEMENT
 # The merge-split decision loop is also timed at the 104 MHz stepping's period.
 LOOP_PERIOD ?= 9.615
@@ -168,6 +177,32 @@ check-floorplan-bad: $(BUILD)/3_place.odb
 	  echo "check-floorplan-bad: the check passed a macro turned to E"; exit 1; \
 	else \
 	  echo "check-floorplan-bad: the check refused the broken copy, as it must"; \
+	fi
+
+# The feed points of the sign-off configuration against the met5 strap ends
+# of the finished layout.
+POWER_CHECK = $(PYTHON) scripts/check_power_sources.py --def $(BUILD)/6_final.def
+POWER_BAD_LOG = $(BUILD)/logs/check_power_sources_bad.log
+.PHONY: check-power-sources check-power-sources-bad
+
+check-power-sources: $(BUILD)/6_final.odb
+	$(POWER_CHECK) --config $(SIGNOFF_CONFIG)
+
+# The check must refuse a copy of the configuration without its last VGND
+# point, which leaves exactly one strap end unfed.
+check-power-sources-bad: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/bad $(BUILD)/logs
+	sed -E '/^sources\.VGND = /s/, \[[^]]*\]\]$$/]/' $(SIGNOFF_CONFIG) > $(BUILD)/bad/ctg.toml
+	@if cmp -s $(SIGNOFF_CONFIG) $(BUILD)/bad/ctg.toml; then \
+	  echo "check-power-sources-bad: the copy still has every VGND point"; exit 1; \
+	elif $(POWER_CHECK) --config $(BUILD)/bad/ctg.toml > $(POWER_BAD_LOG) 2>&1; then \
+	  echo "check-power-sources-bad: the check passed a strap end without a point"; exit 1; \
+	elif ! grep -q 'FAIL, 1 strap end without a point, 0 points on no strap end, 0 points on the wrong net' \
+	    $(POWER_BAD_LOG); then \
+	  cat $(POWER_BAD_LOG); echo "check-power-sources-bad: the check failed, but not on the dropped point"; exit 1; \
+	else \
+	  grep -E 'FAIL|no point' $(POWER_BAD_LOG); \
+	  echo "check-power-sources-bad: the check refused the broken copy, as it must"; \
 	fi
 
 clean:
