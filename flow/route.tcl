@@ -29,12 +29,13 @@ flow_hook repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
-# The nets that legalization moves are routed again, and only those.
-global_route -start_incremental
+# Repair and legalization change nets all over the band, and an incremental
+# route keeps the overflow of the routes that it does not touch, so the
+# whole design is routed again.
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build/5_1_groute_congestion.rpt
+global_route -verbose -congestion_report_file $build/5_1_groute_congestion.rpt
 
 # ANTENNAS
 # The SRAM views give every input a gate area, so nets into the macros are

@@ -94,5 +94,7 @@ set signal_layers met1-met4
 set clock_layers met3-met4
 # Lighter than the usual 0.45 on met1 and 0.35 on met2: the walls' channels
 # are short of vertical tracks, and with those values the same placement
-# overflowed twice as much.
-set layer_adjustments {met1 0.3 met2 0.2 met3 0.1 met4 0.1}
+# overflowed twice as much. Met3 and met4 hold no standard-cell pins, and the grid's
+# via stacks are taken off their capacity already, so they keep every track:
+# with 0.1 the same routes overflowed by one track on 36 edges, against 4.
+set layer_adjustments {met1 0.3 met2 0.2 met3 0.0 met4 0.0}
