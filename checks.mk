@@ -133,6 +133,7 @@ signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/ctg || status=1; \
 	$(MAKE) check-floorplan check-utilization || status=1; \
 	$(MAKE) clock-report || status=1; \
+	$(MAKE) clock-spacing || status=1; \
 	$(MAKE) equiv-final || status=1; \
 	$(MAKE) SCAN_NETLIST=$(FINAL_NETLIST) scan-shift reset-check || status=1; \
 	exit $$status

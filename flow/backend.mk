@@ -9,7 +9,7 @@ VIEWS_OUT = $(BUILD)/views_out
 HANDOFF = $(VIEWS_OUT)/ctg.lef $(VIEWS_OUT)/ctg.v $(VIEWS_OUT)/ctg.sdc \
   $(foreach c,$(CORNERS),$(VIEWS_OUT)/ctg_$(c).lib $(VIEWS_OUT)/ctg_$(c).spef)
 
-.PHONY: cts repair route final gds views clock-report clock-report-bad
+.PHONY: cts repair route final gds views clock-report clock-report-bad clock-spacing clock-spacing-bad
 
 # CLOCK TREE
 cts: $(BUILD)/4_1_cts.odb
@@ -105,4 +105,27 @@ clock-report-bad: $(HANDOFF)
 	else \
 	  grep MISSED $(BUILD)/logs/clock_report_bad.log; \
 	  echo "clock-report-bad: the check refused limits of 0.01 ns, as it must"; \
+	fi
+
+# CLOCK NET SPACING
+# The upper levels of the tree carry the route stage's rule, whose spacing
+# their routed wires must keep from every other signal and clock net.
+CLOCK_RULE ?= clock_upper
+CLOCK_SPACING = $(PYTHON) scripts/clock_spacing.py --tech-lef $(TECH_LEF) --rule $(CLOCK_RULE)
+
+clock-spacing: $(BUILD)/6_final.odb
+	$(CLOCK_SPACING) --def $(BUILD)/6_final.def
+
+# The check must refuse a copy with a wire of another net beside the longest
+# ruled wire, at the layer's own spacing.
+clock-spacing-bad: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/bad $(BUILD)/logs
+	$(CLOCK_SPACING) --def $(BUILD)/6_final.def --plant $(BUILD)/bad/6_final_spacing.def
+	@if $(CLOCK_SPACING) --def $(BUILD)/bad/6_final_spacing.def > $(BUILD)/logs/clock_spacing_bad.log 2>&1; then \
+	  echo "clock-spacing-bad: the check passed a wire at the layer's own spacing"; exit 1; \
+	elif ! grep -qE '^  met[0-9] wire .*: 0\.300 um from' $(BUILD)/logs/clock_spacing_bad.log; then \
+	  cat $(BUILD)/logs/clock_spacing_bad.log; echo "clock-spacing-bad: the check failed without naming the wire"; exit 1; \
+	else \
+	  grep -E '^  met[0-9] wire .*: 0\.300 um from|^clock spacing' $(BUILD)/logs/clock_spacing_bad.log; \
+	  echo "clock-spacing-bad: the check refused the broken copy, as it must"; \
 	fi

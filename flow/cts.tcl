@@ -13,9 +13,9 @@ estimate_parasitics -placement
 # buffer's delay at ss, which cut the insertion delay from 7.6 to 5.1 ns.
 # The smallest inverter slowed the upper levels. A sink slew aim of 0.18 ns
 # at ss took the routed skew from 0.63 to 0.51 ns for 0.09 ns more insertion,
-# where a skew bound of 0.25 ns cost 0.7 ns of insertion. Clock nets get no non-default
-# rule, which is known to stop timing repair after the tree (ODB-0445) and
-# global routing (GRT-0183) on this kit.
+# where a skew bound of 0.25 ns cost 0.7 ns of insertion. The tree is built
+# without a non-default rule, and the route stage gives one to its upper
+# levels once timing repair is done.
 set cts_max_skew 0.3
 set cts_max_sink_slew 0.18
 set cts_root_cell sky130_fd_sc_hd__clkbuf_16

@@ -7,6 +7,33 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# CLOCK NET RULE
+# The upper levels of the tree, every clock net whose loads are all tree
+# buffers, inverters or clock gates, get twice the spacing on the clock
+# layers. The rule is given here rather than by the tree builder, whose own
+# choice covered only the 22 nets nearest the roots.
+set clock_rule clock_upper
+create_ndr -name $clock_rule -spacing {met3:met4 *2}
+set ruled_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set upper 1
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && ![regexp {__(clkbuf|clkinv|sdlclkp|dlclkp)_} $master]} {
+      set upper 0
+      break
+    }
+  }
+  if {$upper} {
+    assign_ndr -ndr $clock_rule -net [$net getName]
+    incr ruled_nets
+  }
+}
+puts "clock nets with rule $clock_rule: $ruled_nets"
+
 # GLOBAL ROUTE
 # Layers and reductions as in the judging global route. Met5 carries the
 # grid alone.
