@@ -264,6 +264,18 @@ corner (5.13 ns, 1.29 ns and 0.50 ns). The trunk from the pin to the band
 costs about 1.7 ns, and each FIFO row's clock gate drives its 115 flops with
 no tree below it. The run records give the budget that would meet the limits.
 
+The upper levels of the tree are routed with twice the spacing on met3 and
+met4 (rule ``clock_upper``), to keep switching neighbours off the long trunk
+wires. A clock net carries the rule when all of its loads are tree buffers,
+inverters or clock gates, so the leaf nets into registers and SRAMs keep the
+default rule. The tree is built without a rule, and the route stage assigns
+it after timing repair, ahead of its global route. In run R13 this gave 2,290
+of the 5,316 clock nets the rule, with 272 mm of ruled wire on met3 and met4,
+and the router kept 0.600 um or more from every other signal and clock net.
+The cost is global-route overflow before detailed routing (194 tracks against
+46) and seven times the CPU time of detailed routing. ``make clock-spacing``
+measures the routed rule on the finished layout.
+
 RTL freeze
 ----------
 

@@ -24,4 +24,5 @@ R03   (dev)    route        -2.82      -1444     +0.003 620       0      4.897  
 R05   486e9f9  sign-off     -2.22      -898.2    -0.28  580       32     4.897       r05_first_signoff.rst
 R06   c28bc32  sign-off     +0.919     0         +0.085 --        1      5.440       r06_estimates.rst
 R12   3c2cef9  sign-off     +0.416     0         +0.058 46        0      5.440       r12_clean_signoff.rst
+R13   7c64236  route        +0.235     0         +0.071 194       0      5.440       r13_clock_rule.rst
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================

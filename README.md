@@ -80,14 +80,15 @@ RTL, the scan shift and reset checks with their refusal of broken copies, and
 then detailed routing, judged by the sign-off command's routing and slack
 checks against signoff/pending. `make signoff` rebuilds the level to GDS and
 its views, runs the whole sign-off and then our own checks on the final
-layout (floorplan, clock report, equivalence, scan shift, reset check).
+layout (floorplan, clock report, clock net spacing, equivalence, scan shift,
+reset check).
 
 Other targets: `make cases` (regenerates tests/cases from the model),
 `make synth`, `floorplan`, `pdn`, `place`, `groute`, `cts`, `repair`,
 `route`, `final`, `gds`, `views`, `picture`, `bench`, `early`, `equiv`,
-`loop-timing`, `clock-report`. `THREADS` sets the thread count of every tool
-run (default 4), and a stage runs again only when the content of its inputs
-changes.
+`loop-timing`, `clock-report`, `clock-spacing`. `THREADS` sets the thread
+count of every tool run (default 4), and a stage runs again only when the
+content of its inputs changes.
 
 The project needs the sign-off command `signoff` installed on the machine; only
 its SIGNOFF PASS counts as signed off. The synthesis, place-and-route,
