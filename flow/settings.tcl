@@ -21,9 +21,10 @@ set utilization 0.56
 set utilization_tolerance 0.01
 # The outline is sized for the finished cell area: the netlist's area with
 # scan and taps, grown by the port and repair buffers, the clock tree and
-# the hold buffers. Run R12 measured a growth of 1.219 on wire estimates
-# that foretell extraction.
-set area_growth 1.219
+# the hold buffers. The finished layouts measured a growth of 1.219 (R12),
+# 1.230 (R13) and 1.241 (R16). The die area goal of 5.45 mm2 allows at most
+# 1.229, which holds R16's cells within the band.
+set area_growth 1.229
 set aspect_ratio 1.4
 set core_margin_x 10.12
 set core_margin_y 10.88
