@@ -295,8 +295,9 @@ row, or low on beat 255                             ``pix_tlast`` in place. ``RO
                                                     ``pix_tlast`` and one lower for each missing one.
 ``pix_tuser[1]`` on a beat other than 255 of a row  No effect.
 ``pix_tuser[1]`` missing from the last row          The strip ends at the next accepted start-of-strip beat
-                                                    (``b`` = 0 above), with the records it would have had. These
-                                                    and its ``tmpl_tlast`` wait until then.
+                                                    (``b`` = 0 above), with the records it would have had. Its
+                                                    ``tmpl_tlast`` and the records of its last row wait until
+                                                    then, and records of earlier rows can be sent sooner.
 ``pix_tuser[1]`` on beat 255 of an earlier row      The strip ends after that row. The beats that follow, up to
                                                     the next start-of-strip beat, are discarded, and only ``ROWS``
                                                     counts them.

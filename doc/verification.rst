@@ -25,10 +25,9 @@ Run                                      Case         What it covers
                                                       double matches, the reload-deadlock strip, empty strips
 ``thresholds``                           thresholds   A set for each strip, written during the strip before, under
                                                       back-pressure
-``high``                                 high         About 120 candidates a row. Then, at that density, a strip cut by
-                                                      the next start beat 100 beats into its fourth row, one cut a beat
-                                                      into its third, one with ``pix_tlast`` high twice in mid-row
-                                                      and low once on beat 255, and a whole strip
+``high``                                 high         About 120 candidates a row. Then, at that density and in
+                                                      mid-traffic, the streams against the rules listed below, and
+                                                      whole strips after them
 ``core_reset``                           thresholds   ``rst_n`` alone in mid-traffic and at row ends, outputs only on
                                                       ``clk`` edges, an access in the first clock after reset
 ``bus_reset``                            thresholds   ``hresetn`` alone in mid-traffic, a write and a read in the first
@@ -39,62 +38,74 @@ Run                                      Case         What it covers
                                                       back-to-back write and read, saturation, counts
 ======================================== ============ ===============================================================
 
+Streams against the rules
+-------------------------
+
+The ``high`` case follows its 16-row strip with nine short strips at the
+same density, which break the stream rules one at a time. Strips are counted
+from 0 in the case, and beats and rows from the strip's start beat. The model
+gives each strip the outcome that the interface specification's section
+"Streams against the rules" states, and the testbench sends the faults from
+the case's hints.
+
+=================================================== ==========================================================
+Case                                                Strips of ``high``
+=================================================== ==========================================================
+``pix_tuser[0]`` after ``n`` rows and ``b`` beats   Strip 1 with ``n`` = 3 and ``b`` = 100, strip 2 with
+                                                    ``n`` = 2 and ``b`` = 1, and strip 7 with ``n`` = 2 and
+                                                    ``b`` = 0, through its missing end
+``pix_tuser[0]`` in the first row of a strip        Strip 8, cut 100 beats in, which sends nothing
+``pix_tlast`` on a beat other than 255, or missing  Strip 3, high on beat 77 of row 1 and beat 3 of row 3 and
+                                                    low on beat 255 of row 2, and strip 6, high on beat 60 of
+                                                    a discarded row
+``pix_tuser[1]`` on a beat other than 255           Strip 5, on the start beat, beat 100 of row 1 and beat 254
+                                                    of the last row
+``pix_tuser[1]`` missing from the last row          Strip 7, two rows long, followed by a pause of 1,500
+                                                    clocks before the next start beat
+``pix_tuser[1]`` on beat 255 of an earlier row      Strip 6, which ends after row 1 of 3, so row 2 is
+                                                    discarded and counted only in ``ROWS``
+=================================================== ==========================================================
+
+Strips 4 and 9 are whole, and strip 9 closes the case, so every broken strip
+has a strip after it.
+
+A strip that sends nothing has a single line in the expected list whose
+record field is all ones, which no record can be because ``x`` never reaches
+16,383. The template sink counts such a strip complete when a record of the
+strip after it arrives, and fails the run if it sends anything, the all-zero
+record included. The sink also fails a run when ``tmpl_tlast`` of a strip
+that ends at the next start beat (a cut strip, or one without
+``pix_tuser[1]``) comes before a later strip has started. Both checks were
+seen to fail once on a bad input, in a scratch build. With whole strip 4
+marked as sending nothing, the run failed on "strip 4 must send nothing",
+and with strip 7 given its ``pix_tuser[1]`` back while the sink still
+expected it to wait, on "strip 7: tlast came before the next start beat".
+
 Results
 -------
 
 The figures are from ``signoff run signoff/ctg.toml --only
-lock,design,bench,coverage,mutants`` on commit db8764a of the tests.
+lock,design,bench,coverage,mutants`` on the working tree over commit 43dc5af,
+with the tests above.
 
 =============================== =================== =========================
 Check                           Bar                 Result
 =============================== =================== =========================
-Bench                           every run passes    12 of 12, 11.4 s together
+Bench                           every run passes    12 of 12, 27.0 s together
 ``bench_row_cycles``            at most 256         256
-Lines covered                   90%                 100%
-Branches covered                90%                 99.8%
+Lines covered                   90%                 100% (1,040 of 1,040)
+Branches covered                90%                 100% (432 of 432)
 Mutants caught                  26 of 30            29 of 30
 Control mutants caught          14 of 20            18 of 20
 =============================== =================== =========================
 
-With the broken streams added to ``high``, ``signoff run signoff/ctg.toml
---only lock,design,bench,coverage`` on the working tree gives:
-
-=============================== =================== =========================
-Check                           Bar                 Result
-=============================== =================== =========================
-Bench                           every run passes    11 of 12, ``high`` fails
-``bench_row_cycles``            at most 256         256
-Lines and branches covered      90%                 not measured, the check
-                                                    stops on the failed run
-=============================== =================== =========================
-
-The mutants were not judged either, because every run must pass without a
-mutant first.
+Mutant 106, ``row_end`` inverted in the strip close of ``ctg_pix_rx.sv``
+(line 69), survived every run before the strips above were added. It is now
+caught by ``high``, where the end beat in mid-row closes strip 5 early and
+its records no longer match the model's.
 
 Known gaps
 ----------
-
-* ``high`` fails on the strip cut 100 beats into its fourth row, at one
-  record. At 54,635 ns the block sent ``0dde50c59007d8d6`` (column 397,
-  ``y`` = 31) where the model expects ``0dde50c5900818d6`` (``y`` = 32).
-  Column 397 lies in group 99, the last beat sent of the unfinished row. The
-  block judged that group of row 2 after the start beat, with zeros below it
-  and with the unfinished row's pixel (sum 1,129) in place of row 1's (sum
-  1,374) above it, because the unfinished row had already overwritten row 1
-  in the line buffer. Every other record of the strip, and the whole strip
-  cut one beat into a row, match the model.
-* ``high`` fails on the strip with ``pix_tlast`` out of place. The block ends
-  a row on ``pix_tlast`` rather than on its own beat count, so the beats after
-  the early ``pix_tlast`` become the next row, and the row with ``pix_tlast``
-  missing runs into the one after it. Of 515 records, 389 were sent and 342 of
-  them are not in the model's set, the first at 67,255 ns (``8defc89930013fef``,
-  column 1023 with the edge flag, where the model has the same sum and calls at
-  column 311). ``tmpl_tlast`` came on the 389th record, and the whole strip
-  after it matched the model. ``ROWS`` matched, so it counts ``pix_tlast``
-  beats as specified. ``CANDIDATES`` and ``TEMPLATES`` ended at 3,329
-  against 3,455, ``REJECTED`` at 504 against 510 and ``EDGE`` at 18 against 14.
-* The specified outcomes of ``pix_tuser[1]`` out of place and of a start beat
-  in a strip's first row are not run.
 
 * Three mutants survive, and we found no test that can reach them:
 
@@ -111,12 +122,18 @@ Known gaps
     shrinks to one ``hclk`` pulse, which still spans two ``clk`` edges at the
     specified clocks, so ``STATUS.THRESH_BUSY`` falls at most one ``clk``
     period early and no AHB-Lite read can see it.
-* The branch of ``ctg_line_buffer.sv`` line 129, a start beat that closes an
-  unfinished strip, is reached twice by ``high`` in a line and expression
-  coverage build of the bench. The sign-off coverage check has not confirmed
-  it, because it does not run while ``high`` fails. The same build never saw
-  the read dropped at line 206, where a read meets the write of the beat
-  before it.
+* The broken streams run only in ``high``, with ``tmpl_tready`` high and no
+  pixel gaps but the one pause. They are not combined with back-pressure or
+  resets, and a cut on beat 255 of a row and an end beat on the first row's
+  last beat are not run.
+* For a strip without ``pix_tuser[1]`` the sink checks the timing of
+  ``tmpl_tlast`` only. That the records of its last row also wait for the
+  next start beat is not checked.
+* The read dropped at ``ctg_line_buffer.sv`` line 219, where a read meets
+  the write of the beat before it, is reached 26 times over the twelve runs
+  in a line and expression coverage build of the bench, by ``pixel_gaps``,
+  ``corners``, ``thresholds``, ``core_reset`` and both ``power_up`` runs,
+  and never by ``high``. Every one of those runs passes.
 * Zero-delay simulation cannot show a torn capture in a handshake. The
   handshake data registers load only under a synchronized request, which the
   sign-off crossing check holds to its structure.

@@ -32,6 +32,9 @@ SIGNATURE_MASK = (1 << 10) - 1
 PURITY_MASK = (1 << 7) - 1
 MERGES_MAX = 7
 
+# Record field of the expected line of a strip that sends nothing. No record has x = 16383.
+SENDS_NOTHING = (1 << 64) - 1
+
 # THRESHOLD RANGES
 INTENSITY_MAX = (1 << 15) - 1
 PURITY_MAX = 127
@@ -104,6 +107,7 @@ class StripResult:
     rejected: int = 0
     merged: int = 0
     edge: int = 0
+    silent: bool = False  # no record at all, not even the all-zero one
 
     def counts(self):
         return {
@@ -117,6 +121,10 @@ class StripResult:
 
     def template_words(self):
         return sorted(record.pack() for record in self.templates)
+
+    def expected_words(self):
+        """Record fields of the strip's lines in templates.hex."""
+        return [SENDS_NOTHING] if self.silent else self.template_words()
 
 
 # PIXEL FUNCTION
@@ -312,23 +320,32 @@ def run_strip(values, thresholds=Thresholds(), trace=None, judged_rows=None):
 
 # STREAM FAULTS
 
-def run_sent_strip(values, thresholds=Thresholds(), cut=None, tlast_flips=()):
+def run_sent_strip(values, thresholds=Thresholds(), cut=None, tlast_flips=(), end_flips=()):
     """Templates and counts of a strip as sent, against the stream rules where asked.
 
     cut is the number of beats sent before the next start-of-strip beat. The complete rows
     are judged with the beats of the unfinished row below them and zeros for the rest, and
-    the unfinished row gives no maximum. A strip cut in its first row gives nothing.
-    tlast_flips are beats whose pix_tlast is inverted, which moves ROWS alone.
+    the unfinished row gives no maximum. A strip cut in its first row sends nothing.
+    tlast_flips are beats whose pix_tlast is inverted, which moves ROWS alone. end_flips
+    are beats whose pix_tuser[1] is inverted. The strip ends after the first row whose
+    last beat carries pix_tuser[1], and the beats after it count only in ROWS. A strip
+    with no such row ends at the next start beat.
     """
     values = np.asarray(values, dtype=np.int64)
     rows = values.shape[0]
     sent = rows * BEATS_PER_ROW if cut is None else cut
     if not 0 <= sent <= rows * BEATS_PER_ROW:
         raise ValueError(f"cut at beat {cut} outside a strip of {rows} rows")
+    for beat in end_flips:
+        if not 0 <= beat < sent:
+            raise ValueError(f"pix_tuser[1] flip at beat {beat} is not sent")
 
+    closing = closing_beat(rows, cut, end_flips)
     complete, beats = divmod(sent, BEATS_PER_ROW)
-    if complete == 0:
-        result = StripResult(rows=0)
+    if closing is not None:
+        result = run_strip(values[:closing // BEATS_PER_ROW + 1], thresholds)
+    elif complete == 0:
+        result = StripResult(rows=0, silent=True)
     elif complete == rows:
         result = run_strip(values, thresholds)
     else:
@@ -336,12 +353,21 @@ def run_sent_strip(values, thresholds=Thresholds(), cut=None, tlast_flips=()):
         judged[:complete] = values[:complete]
         judged[complete, :PIXELS_PER_BEAT * beats] = values[complete, :PIXELS_PER_BEAT * beats]
         result = run_strip(judged, thresholds, judged_rows=complete)
+    result.rows = complete
 
     for beat in tlast_flips:
         if not 0 <= beat < sent:
             raise ValueError(f"pix_tlast flip at beat {beat} is not sent")
         result.rows += -1 if beat % BEATS_PER_ROW == BEATS_PER_ROW - 1 else 1
     return result
+
+
+def closing_beat(rows, cut=None, end_flips=()):
+    """The first row end sent with pix_tuser[1], or None for a strip that waits for the next start beat."""
+    sent = rows * BEATS_PER_ROW if cut is None else cut
+    ends = set(end_flips) ^ ({rows * BEATS_PER_ROW - 1} if cut is None else set())
+    row_ends = [beat for beat in ends if beat % BEATS_PER_ROW == BEATS_PER_ROW - 1 and beat < sent]
+    return min(row_ends) if row_ends else None
 
 
 # BEAT ENCODING
@@ -371,8 +397,8 @@ def decode_beat(word):
 # CASE FILES
 
 # Hints to the testbench: idle clocks before a beat, tmpl_tready low once a beat is taken,
-# the next strip started in place of a beat, or pix_tlast inverted on a beat
-HINT_KINDS = {"gap": 1, "template_stall": 2, "cut": 3, "tlast": 4}
+# the next strip started in place of a beat, or pix_tlast or pix_tuser[1] inverted on a beat
+HINT_KINDS = {"gap": 1, "template_stall": 2, "cut": 3, "tlast": 4, "end": 5}
 
 
 def pack_strip_word(rows, thresholds):
@@ -431,15 +457,15 @@ def load_case(folder):
 
 
 def load_faults(folder, strips):
-    """Cut and pix_tlast flips of each strip of a case, from its hints, in beats of the strip."""
-    faults = [{"cut": None, "tlast_flips": []} for _ in strips]
+    """Cut and flips of each strip of a case, from its hints, in beats of the strip."""
+    faults = [{"cut": None, "tlast_flips": [], "end_flips": []} for _ in strips]
     last_beats = np.cumsum([values.shape[0] * BEATS_PER_ROW for values, _ in strips])
     for word in read_hex(pathlib.Path(folder) / "hints.hex"):
         if word == 0:
             break
         kind = word >> 56
         beat = (word >> 32) & 0xFFFFFF
-        if kind not in (HINT_KINDS["cut"], HINT_KINDS["tlast"]):
+        if kind not in (HINT_KINDS["cut"], HINT_KINDS["tlast"], HINT_KINDS["end"]):
             continue
         strip = int(np.searchsorted(last_beats, beat, side="right"))
         if strip >= len(strips):
@@ -447,8 +473,10 @@ def load_faults(folder, strips):
         beat -= int(last_beats[strip]) - strips[strip][0].shape[0] * BEATS_PER_ROW
         if kind == HINT_KINDS["cut"]:
             faults[strip]["cut"] = beat
-        else:
+        elif kind == HINT_KINDS["tlast"]:
             faults[strip]["tlast_flips"].append(beat)
+        else:
+            faults[strip]["end_flips"].append(beat)
     return faults
 
 
@@ -461,7 +489,7 @@ def compare_case(folder):
     counts = []
     for index, (values, thresholds) in enumerate(strips):
         result = run_sent_strip(values, thresholds, **faults[index])
-        templates += [index << 64 | word for word in result.template_words()]
+        templates += [index << 64 | word for word in result.expected_words()]
         counts += list(result.counts().values())
     templates.append((1 << 80) - 1)
 
@@ -473,7 +501,7 @@ def compare_case(folder):
         print(f"FAIL {folder.name}: counts differ")
         ok = False
     if ok:
-        print(f"{folder.name}: {len(strips)} strips, {len(templates) - 1} templates match")
+        print(f"{folder.name}: {len(strips)} strips, {len(templates) - 1} expected lines match")
     return ok
 
 
@@ -682,6 +710,21 @@ def check_stream_faults(checker):
     flipped = run_sent_strip(strip, Thresholds(50, 0, 24, 4), tlast_flips=[3, BEATS_PER_ROW - 1, 300])
     checker.equal("tlast flips keep the records", flipped.template_words(), whole.template_words())
     checker.equal("tlast flips move ROWS", flipped.rows, 5)
+
+    # pix_tuser[1] out of place
+    checker.equal("end beside a row end", run_sent_strip(strip, Thresholds(50, 0, 24, 4), end_flips=[0, 300]).counts(),
+                  whole.counts())
+    early = run_sent_strip(strip, Thresholds(50, 0, 24, 4), end_flips=[2 * BEATS_PER_ROW - 1])
+    checker.equal("early end maxima", [(row, column) for row, column, _ in early.maxima], [(1, 10), (1, 40)])
+    checker.equal("early end counts", early.counts(),
+                  {"rows": 4, "candidates": 2, "rejected": 0, "merged": 0, "edge": 0, "templates": 2})
+    missing = run_sent_strip(strip, Thresholds(50, 0, 24, 4), end_flips=[4 * BEATS_PER_ROW - 1])
+    checker.equal("missing end keeps the records", missing.template_words(), whole.template_words())
+    checker.equal("missing end waits", (closing_beat(4, end_flips=[4 * BEATS_PER_ROW - 1]), closing_beat(4)),
+                  (None, 4 * BEATS_PER_ROW - 1))
+    silent = run_sent_strip(strip, cut=100)
+    checker.equal("cut in the first row sends nothing", (silent.silent, silent.expected_words()), (True, [SENDS_NOTHING]))
+    checker.equal("empty strip has no expected line", run_strip(empty_strip(2)).expected_words(), [])
 
 
 def check_encoding(checker):

@@ -15,6 +15,7 @@ from ctg_model import (
     HINT_KINDS,
     VALUE_MAX,
     Thresholds,
+    closing_beat,
     compare_case,
     encode_beats,
     pack_strip_word,
@@ -564,7 +565,7 @@ def case_high():
     # Each row holds about 144 clusters, each 2.6 px or more from the next
     tile.lattice(0, 16, 0, STRIP_WIDTH, 16, 114, 43, 5, (300, 900))
     tile.noise(2)
-    return [(tile.values(), Thresholds())] + broken_strips()
+    return [(tile.values(), Thresholds())] + broken_strips() + end_strips()
 
 
 def broken_strips():
@@ -586,6 +587,32 @@ def broken_strips():
         (values[4:7], Thresholds(), cut_early),
         (values[7:11], Thresholds(), flips),
         (values[11:14], Thresholds()),
+    ]
+
+
+def end_strips():
+    """Strips with pix_tuser[1] out of place, at the high density, and one cut in its first row.
+
+    The first has pix_tuser[1] on its start beat, in mid-row and on the beat before its
+    last, none of which ends it. The second ends after its second row, and its third row,
+    with pix_tlast high once more in mid-row, is discarded. The third has no pix_tuser[1],
+    so it ends at the start beat of the fourth, which comes after a pause. The fifth cuts
+    the fourth 100 beats in.
+    """
+    tile = Tile(11, seed=507)
+    tile.lattice(0, 11, 0, STRIP_WIDTH, 16, 114, 43, 5, (300, 900))
+    tile.noise(2)
+    values = tile.values()
+    beside = [("end", 0, 0), ("end", BEATS_PER_ROW + 100, 0), ("end", 3 * BEATS_PER_ROW - 2, 0)]
+    early = [("end", 2 * BEATS_PER_ROW - 1, 0), ("tlast", 2 * BEATS_PER_ROW + 60, 0)]
+    missing = [("end", 2 * BEATS_PER_ROW - 1, 0)]
+    first_row = [("gap", 0, 1500), ("cut", 100, 0)]
+    return [
+        (values[0:3], Thresholds(), beside),
+        (values[3:6], Thresholds(), early),
+        (values[6:8], Thresholds(), missing),
+        (values[8:9], Thresholds(), first_row),
+        (values[9:11], Thresholds()),
     ]
 
 
@@ -734,13 +761,20 @@ def write_case(folder, strips):
     for index, (values, thresholds, *hints) in enumerate(strips):
         hints = hints[0] if hints else ()
         cuts = [beat for kind, beat, _ in hints if kind == "cut"]
+        cut = cuts[0] if cuts else None
         flips = [beat for kind, beat, _ in hints if kind == "tlast"]
-        result = run_sent_strip(values, thresholds, cut=cuts[0] if cuts else None, tlast_flips=flips)
+        end_flips = [beat for kind, beat, _ in hints if kind == "end"]
+        result = run_sent_strip(values, thresholds, cut=cut, tlast_flips=flips, end_flips=end_flips)
         results.append(result)
+
+        # A strip that waits for the next start beat would hang the testbench at the end
+        if index == len(strips) - 1 and closing_beat(values.shape[0], cut, end_flips) is None:
+            raise ValueError(f"{folder.name}: the last strip does not end on its own")
+
         first_beat = len(beat_lines)
         strip_lines.append(f"{pack_strip_word(values.shape[0], thresholds):016x}")
         beat_lines += encode_beats(values)
-        template_lines += [f"{index:04x}{word:016x}" for word in result.template_words()]
+        template_lines += [f"{index:04x}{word:016x}" for word in result.expected_words()]
         count_lines += [f"{count:08x}" for count in result.counts().values()]
         for kind, beat, clocks in hints:
             hint_lines.append(f"{HINT_KINDS[kind]:02x}{first_beat + beat:06x}{clocks:08x}")
@@ -760,6 +794,9 @@ def report(name, strips, results):
     print(f"{name}")
     print("  strip rows  thresholds         maxima  cand  per row (min-max)  rej  merged  edge  tmpl")
     for index, ((values, thresholds, *_), result) in enumerate(zip(strips, results)):
+        if result.silent:
+            print(f"  {index:5d}    0  sends nothing")
+            continue
         per_row = np.bincount([row for row, _, _ in result.candidates], minlength=result.rows)
         setting = f"{thresholds.intensity_min}/{thresholds.purity_min}/{thresholds.merge_radius}/{thresholds.agree_min}"
         counts = result.counts()

@@ -351,6 +351,7 @@ module ctg_tb;
     if (!ok) finish_run(1'b1);
     sink.load(folder, strip_count, ok);
     if (!ok) finish_run(1'b1);
+    for (int strip = 0; strip < strip_count; strip++) sink.waits_for_start[strip] = source.closing_beat(strip) < 0;
   endtask
 
   // BUS HELPERS

@@ -22,6 +22,7 @@ module ctg_tb_pix_source
   localparam logic [7:0] HINT_TEMPLATE_STALL = 8'd2;
   localparam logic [7:0] HINT_CUT = 8'd3;
   localparam logic [7:0] HINT_TLAST = 8'd4;
+  localparam logic [7:0] HINT_END = 8'd5;
   localparam realtime DRIVE_DELAY = 1.0;
   // Edges after the rst_n pin rises during which the block may still be in
   // reset (synchronizer plus the edge that releases the flops)
@@ -42,12 +43,13 @@ module ctg_tb_pix_source
   // A case may ask for idle clocks before one of its beats, or for tmpl_tready
   // to stay low for a while once one of its beats is accepted. It may also break
   // the stream rules, with the next strip's start beat in place of a beat or with
-  // pix_tlast inverted on a beat.
+  // pix_tlast or pix_tuser[1] inverted on a beat.
   logic [63:0] hint_words [0:MAX_HINTS];
   int gap_before [int];
   int stall_after [int];
   bit cut_at [int];
   bit tlast_flip [int];
+  bit end_flip [int];
   int stall_request = 0;                 // clocks of tmpl_tready low asked for at the last edge
 
   // STREAM SHAPE
@@ -135,6 +137,7 @@ module ctg_tb_pix_source
     stall_after.delete();
     cut_at.delete();
     tlast_flip.delete();
+    end_flip.delete();
     path = {folder, "/hints.hex"};
     $readmemh(path, hint_words);
     for (int index = 0; index < MAX_HINTS && hint_words[index] !== 64'd0; index++) begin
@@ -149,6 +152,8 @@ module ctg_tb_pix_source
         cut_at[int'(hint_words[index][55:32])] = 1'b1;
       end else if (hint_words[index][63:56] == HINT_TLAST) begin
         tlast_flip[int'(hint_words[index][55:32])] = 1'b1;
+      end else if (hint_words[index][63:56] == HINT_END) begin
+        end_flip[int'(hint_words[index][55:32])] = 1'b1;
       end else begin
         note_error($sformatf("%s has an unknown hint on line %0d", path, index));
         ok = 1'b0;
@@ -214,11 +219,36 @@ module ctg_tb_pix_source
       if (beat > 0 && beat % GROUPS_PER_ROW == 0 && random_range(1, 100) <= row_gap_percent)
         idle(random_range(1, row_gap_max));
       if (gap_before.exists(first + beat)) idle(gap_before[first + beat]);
-      user = {beat == total - 1, beat == 0};
+      user = {(beat == total - 1) ^ end_flip.exists(first + beat), beat == 0};
       last = (beat % GROUPS_PER_ROW == GROUPS_PER_ROW - 1) ^ tlast_flip.exists(first + beat);
       offer(beats[first + beat], user, last, 1'b1, case_index, first + beat);
     end
   endtask
+
+  // STRIP ENDS
+  function automatic int sent_beats(input int case_index);
+    int total;
+    total = strip_rows[case_index] * GROUPS_PER_ROW;
+    for (int beat = 0; beat < total; beat++) begin
+      if (cut_at.exists(strip_first_beat[case_index] + beat)) return beat;
+    end
+    return total;
+  endfunction
+
+  // The first row end sent with pix_tuser[1] closes the strip. Without one, the
+  // strip waits for the next start beat, and -1 is returned.
+  function automatic int closing_beat(input int case_index);
+    int first;
+    int total;
+    int sent;
+    first = strip_first_beat[case_index];
+    total = strip_rows[case_index] * GROUPS_PER_ROW;
+    sent = sent_beats(case_index);
+    for (int beat = GROUPS_PER_ROW - 1; beat < sent; beat += GROUPS_PER_ROW) begin
+      if ((beat == total - 1) ^ end_flip.exists(first + beat)) return beat;
+    end
+    return -1;
+  endfunction
 
   // A beat outside any strip, which the block accepts and discards
   task automatic send_stray(input logic last);

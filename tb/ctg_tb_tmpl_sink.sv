@@ -18,6 +18,7 @@ module ctg_tb_tmpl_sink
   localparam int MAX_STRIPS = 64;
   localparam realtime DRIVE_DELAY = 1.0;
   localparam logic [79:0] TEMPLATE_END = '1;
+  localparam logic [RECORD_BITS-1:0] SENDS_NOTHING = '1;   // no record has x = 16383
 
   int errors = 0;
   int seed = 1;
@@ -27,6 +28,8 @@ module ctg_tb_tmpl_sink
   logic [79:0] template_words [0:MAX_TEMPLATES];
   int expected_first [MAX_STRIPS];
   int expected_count [MAX_STRIPS];
+  bit silent [MAX_STRIPS];               // sends nothing, not even the all-zero record
+  bit waits_for_start [MAX_STRIPS];      // ends at the next start beat, set by the caller
 
   // READY SHAPE
   int ready_percent = 100;               // chance of tmpl_tready high in a cycle
@@ -91,6 +94,8 @@ module ctg_tb_tmpl_sink
     for (strip = 0; strip < MAX_STRIPS; strip++) begin
       expected_first[strip] = 0;
       expected_count[strip] = 0;
+      silent[strip] = 1'b0;
+      waits_for_start[strip] = 1'b0;
     end
     path = {folder, "/templates.hex"};
     $readmemh(path, template_words);
@@ -107,8 +112,17 @@ module ctg_tb_tmpl_sink
         ok = 1'b0;
         return;
       end
-      if (expected_count[strip] == 0) expected_first[strip] = index;
-      expected_count[strip]++;
+      if (template_words[index][RECORD_BITS-1:0] == SENDS_NOTHING) begin
+        silent[strip] = 1'b1;
+      end else begin
+        if (expected_count[strip] == 0) expected_first[strip] = index;
+        expected_count[strip]++;
+      end
+      if (silent[strip] && expected_count[strip] > 0) begin
+        note_error($sformatf("%s gives strip %0d records although it sends nothing", path, strip));
+        ok = 1'b0;
+        return;
+      end
       index++;
     end
     if (index == MAX_TEMPLATES) begin
@@ -147,6 +161,15 @@ module ctg_tb_tmpl_sink
     end
   endtask
 
+  function automatic bit expects(input int case_index, input logic [RECORD_BITS-1:0] record);
+    if (silent[case_index]) return 1'b0;
+    if (expected_count[case_index] == 0) return record == '0;
+    for (int index = 0; index < expected_count[case_index]; index++) begin
+      if (template_words[expected_first[case_index] + index][RECORD_BITS-1:0] == record) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   task automatic take(input logic [RECORD_BITS-1:0] record, input logic last);
     records_taken++;
     if (!collecting) begin
@@ -154,11 +177,20 @@ module ctg_tb_tmpl_sink
         note_error($sformatf("record %016h taken while no strip is open", record));
         return;
       end
+
+      // A strip that sends nothing is complete once a record of a later strip arrives
+      while (open_strips.size() > 1 && silent[open_strips[0]] && expects(open_strips[1], record)) begin
+        completed_cases.push_back(open_strips.pop_front());
+        completed_total++;
+        last_end_clean = 1'b0;
+      end
       begin_strip(open_strips[0]);
     end
     collect_received++;
 
-    if (collect_expected == 0) begin
+    if (silent[collect_case]) begin
+      note_error($sformatf("strip %0d must send nothing but sent %016h with tlast %b", collect_case, record, last));
+    end else if (collect_expected == 0) begin
       if (record !== '0 || last !== 1'b1)
         note_error($sformatf("strip %0d has no template but sent %016h with tlast %b", collect_case, record, last));
     end else begin
@@ -177,6 +209,8 @@ module ctg_tb_tmpl_sink
       foreach (remaining[missing]) begin
         if (remaining[missing] > 0) note_error($sformatf("strip %0d: record %016h never came", collect_case, missing));
       end
+      if (waits_for_start[collect_case] && open_strips.size() < 2)
+        note_error($sformatf("strip %0d: tlast came before the next start beat", collect_case));
       void'(open_strips.pop_front());
       completed_cases.push_back(collect_case);
       completed_total++;
