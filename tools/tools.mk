@@ -31,4 +31,9 @@ SIM_VERILATE = poppy verilate
 # eqcheck refuses a path through a link, so the job runs in the real folder:
 # cd $$(realpath build/ctg) && $(EQUIV) --config synth/equiv.yaml
 EQUIV = eqcheck
-EQUIV_LAYOUT = tools/equiv_layout.sh
+# $(EQUIV_LAYOUT) NETLIST DIR THREADS proves a layout netlist against the RTL
+# of RTL_FILES, or of design.json when that is empty.
+EQUIV_LAYOUT = env EQUIV_RTL='$(RTL_FILES)' tools/equiv_layout.sh
+# $(EQUIV_NETLISTS) REFERENCE NETLIST DIR proves a netlist against an earlier
+# one of the same layout, both with their clock trees and scan chains.
+EQUIV_NETLISTS = $(EQUIV_LAYOUT) --threads $(THREADS) --against
