@@ -35,13 +35,61 @@ $(LAYOUT_NETLIST): $(BUILD)/4_groute.odb flow/write_netlist.tcl
 equiv: $(LAYOUT_NETLIST)
 	$(EQUIV_LAYOUT) $(LAYOUT_NETLIST) $(BUILD)/equiv $(THREADS)
 
+# EQUIVALENCE WITH THE CLOCK TREE
+# Every register of the netlist, clock-gate latches included, is paired with
+# one of the reference. The routed netlist is the last of the CI flow. The
+# rounds of a timing ECO prove their netlists against the frozen one with
+# EQUIV_NETLISTS.
+ROUTED_NETLIST ?= $(BUILD)/6_final.v
+EQUIV_BAD_DIR = $(BUILD)/equiv_bad
+EQUIV_BAD_PIN ?= GATE
+EQUIV_BAD_NET ?=
+
+.PHONY: equiv-routed equiv-routed-bad equiv-final-bad equiv-netlists-bad
+
+$(ROUTED_NETLIST): $(BUILD)/6_final.odb flow/write_netlist.tcl
+	$(call run,write_routed_netlist,$(FLOW_ENV) FLOW_DB=$(BUILD)/6_final.odb NETLIST_OUT=$@ $(PNR) flow/write_netlist.tcl)
+
+equiv-routed: $(ROUTED_NETLIST)
+	$(EQUIV_LAYOUT) $(ROUTED_NETLIST) $(BUILD)/equiv_routed $(THREADS)
+
+# $(call equiv_refused,name,netlist,proof): the proof, given a netlist and an
+# output folder, must pass the netlist and fail with a verdict (exit 1 or 2)
+# on a copy that has one clock gate's EQUIV_BAD_PIN on another net.
+# The pass comes first, because a stale RTL would also fail the copy.
+define equiv_refused
+@mkdir -p $(EQUIV_BAD_DIR)/$(1)
+$(PYTHON) tests/equiv/move_gate_pin.py $(2) --pin $(EQUIV_BAD_PIN) $(if $(EQUIV_BAD_NET),--net $(EQUIV_BAD_NET)) \
+  --out $(EQUIV_BAD_DIR)/$(1)/moved.v
+@if ! $(3) $(2) $(EQUIV_BAD_DIR)/$(1)/intact > $(EQUIV_BAD_DIR)/$(1)/intact.log 2>&1; then \
+  tail -20 $(EQUIV_BAD_DIR)/$(1)/intact.log; echo "equiv $(1): the proof fails the netlist itself"; exit 1; \
+elif $(3) $(EQUIV_BAD_DIR)/$(1)/moved.v $(EQUIV_BAD_DIR)/$(1)/proof > $(EQUIV_BAD_DIR)/$(1)/proof.log 2>&1; then \
+  echo "equiv $(1): the proof passed a clock gate with its $(EQUIV_BAD_PIN) pin moved"; exit 1; \
+elif ! grep -qE '^equivalence: .*\(exit [12]\)' $(EQUIV_BAD_DIR)/$(1)/proof.log; then \
+  tail -20 $(EQUIV_BAD_DIR)/$(1)/proof.log; echo "equiv $(1): the proof stopped without a verdict"; exit 1; \
+else \
+  grep -h '^equivalence:' $(EQUIV_BAD_DIR)/$(1)/intact.log $(EQUIV_BAD_DIR)/$(1)/proof.log; \
+  echo "equiv $(1): the proof failed on the broken copy, as it must"; \
+fi
+endef
+
+equiv-routed-bad: $(ROUTED_NETLIST)
+	$(call equiv_refused,routed,$(ROUTED_NETLIST),$(EQUIV_LAYOUT) --threads $(THREADS))
+
+equiv-final-bad:
+	$(call equiv_refused,final,$(FINAL_NETLIST),$(EQUIV_LAYOUT) --threads $(THREADS))
+
+equiv-netlists-bad:
+	$(call equiv_refused,netlists,$(FINAL_NETLIST),$(EQUIV_NETLISTS) $(FINAL_NETLIST))
+
 # CI
 # The function checks, the flow at full size as far as it goes, the early run
 # on the placed design, the floorplan check and its refusal of a bad input,
 # equivalence of the last netlist, and the scan shift and reset checks on it
-# with their refusal of broken copies. Then detailed routing, the finished
-# layout's utilization, and the sign-off command's routing and slack checks
-# against signoff/pending.
+# with their refusal of broken copies. Then detailed routing, equivalence of
+# the routed netlist with its clock tree and its refusal of a broken copy, the
+# finished layout's utilization, and the sign-off command's routing and slack
+# checks against signoff/pending.
 ci:
 	$(MAKE) model-check
 	$(MAKE) function
@@ -51,6 +99,7 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) scan-shift scan-shift-bad reset-check reset-check-bad
 	$(MAKE) final
+	$(MAKE) equiv-routed equiv-routed-bad
 	$(MAKE) check-utilization
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,routing,slack --out $(SIGNOFF_OUT)/route
 
@@ -122,7 +171,10 @@ loop-timing: $(BUILD)/3_place.odb
 # SIGN-OFF
 # Rebuilds the level to GDS and its views, runs the whole sign-off, then our
 # own checks on the final layout, and fails at the end if anything missed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
 FINAL_NETLIST = $(BUILD)/views_out/ctg.v
+SIGNOFF_FLAGS ?=
 
 equiv-final: views
 	$(EQUIV_LAYOUT) $(FINAL_NETLIST) $(BUILD)/equiv_final $(THREADS)
@@ -130,8 +182,9 @@ equiv-final: views
 signoff:
 	$(MAKE) gds views
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/ctg || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ctg || status=1; \
 	$(MAKE) check-floorplan check-utilization || status=1; \
+	$(MAKE) check-power-sources || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) equiv-final || status=1; \
 	$(MAKE) SCAN_NETLIST=$(FINAL_NETLIST) scan-shift reset-check || status=1; \
