@@ -209,3 +209,4 @@ clean:
 	rm -rf $(BUILD)
 include checks.mk
 -include flow/backend.mk
+include eco/eco.mk

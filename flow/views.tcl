@@ -18,10 +18,11 @@ read_spef $out/${design}_$corner.spef
 
 # CONSTRAINTS FOR THE MODEL
 # The model takes a copy of the constraints without set_driving_cell,
-# which would otherwise count the clock port's driver into every arc.
+# which would otherwise count the clock port's driver into every arc. Every
+# file beside the one named is copied, for those that it sources.
 set model_sdc_dir $out/sdc_$corner
 file mkdir $model_sdc_dir
-foreach source [list $::env(FLOW_SDC) [file join [file dirname $::env(FLOW_SDC)] ctg_common.sdc]] {
+foreach source [glob -directory [file dirname $::env(FLOW_SDC)] *.sdc] {
   set file [open $source]
   set text [read $file]
   close $file
