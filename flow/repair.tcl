@@ -22,7 +22,7 @@ flow_hook repair_design
 set setup_margin 0.1
 set hold_margin 0.05
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+flow_hook repair_hold
 
 # LEGALIZATION
 set_placement_padding -masters $tie_cell -left 1 -right 1

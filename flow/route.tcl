@@ -27,7 +27,7 @@ set setup_margin 0.1
 set hold_margin 0.05
 flow_hook repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+flow_hook repair_hold
 
 # Repair and legalization change nets all over the band, and an incremental
 # route keeps the overflow of the routes that it does not touch, so the
