@@ -21,10 +21,13 @@ set utilization 0.56
 set utilization_tolerance 0.01
 # The outline is sized for the finished cell area: the netlist's area with
 # scan and taps, grown by the port and repair buffers, the clock tree and
-# the hold buffers. The finished layouts measured a growth of 1.219 (R12),
-# 1.230 (R13) and 1.241 (R16). The die area goal of 5.45 mm2 allows at most
-# 1.229, which holds R16's cells within the band.
-set area_growth 1.229
+# the hold buffers. R12 measured a growth of 1.219. On the outline for 1.229,
+# the most that the die area goal of 5.45 mm2 allows, the clock tree missed
+# its insertion or skew limit at ss in ten of eleven trials, and the one that
+# met both used clock-gate copies and missed the utilization band (R17,
+# R18). On this outline it met both (R16, R19), and the finished cells grew
+# 1.232 times, 56.96%.
+set area_growth 1.219
 set aspect_ratio 1.4
 set core_margin_x 10.12
 set core_margin_y 10.88
