@@ -203,33 +203,45 @@ Floorplan
 
 Utilization is the standard-cell area (taps, tree and repair buffers
 included, fill and decap excluded) over the core area less the macro area,
-and it is 56% for the finished layout. Our own check measures it at every
-stage, because sign-off's figure counts the macros. The core is therefore the
-macro area plus the finished cell area divided by 0.56. The twelve macros are
-2.66 mm2. The synthesized cells with their scan twins are 1.17 mm2, placement
-adds about 3.5% and the clock tree 2 to 4%. We size the outline for a growth
-of 1.035, which gives a core of 1867.6 x 2622.1 um (4.90 mm2, within the 7
-mm2 allotted), 54.1% at the floorplan and 56.0% after placement. The macros
-are 54% of the core, so the block is macro-dominated and their arrangement
-decides routability.
+and it is 56% for the finished layout. Our own check measures it at the
+floorplan and on the finished layout, because sign-off's figure counts the
+macros, and holds the finished figure within one point of 56%.
+
+The outline is derived from measured growth. The synthesized cells with
+their scan twins are 1.188 mm2 and the taps 0.043 mm2, 1.231 mm2 at the
+floorplan. Port and repair buffers, the clock tree and hold buffers then
+grow that area on the way to the finished layout. R12 measured a growth of
+1.219, so the free core is 1.231 x 1.219 / 0.56 = 2.66 mm2, and with the
+twelve macros (2.664 mm2) the core is 5.327 mm2: 1948.6 x 2733.6 um in a
+1968.8 x 2755.4 um die (5.425 mm2, within the 5.45 mm2 goal) with core
+margins of 10.12 and 10.88 um. The floorplan then stands at 46.2%, and the
+finished layout of R19 at 56.96% (a growth of 1.232).
+
+The largest outline within the goal is sized for 1.229. On it the clock
+tree missed its insertion or skew limit at ss in ten of eleven trials (R17,
+R18), while on the outline for 1.219 it met both in R16 and R19 (4.25 ns
+and 0.55 ns in R19). We keep the smaller outline. Note that the tree's
+insertion moves by up to 0.6 ns between outlines a few microns apart, so
+the margin of 0.25 ns is not a robust one.
 
 * The macros stand in walls along the north and south edges, two macros
   deep. Each wall holds two columns of line buffers at the west (lanes 0 and 1
   north, 2 and 3 south) and one column of candidate-list macros at the east.
   The north-east corner keeps a 40 um corridor for the clock. The middle band
-  carries the data flow from west to east: input and lanes at the west edge,
-  then NMS, FIFO and subpixel, the merge-split block and the template output
-  at the east edge. The AHB-Lite slave sits in the south gap at its pins.
+  (929 um high) carries the data flow from west to east: input and lanes at
+  the west edge, then NMS, FIFO and subpixel, the merge-split block and the
+  template output at the east edge. The AHB-Lite slave sits in the south gap
+  at its pins.
 * The outer line buffer of a column keeps its read port at a capture channel
   on the core edge. The inner one is turned so that its read port faces the
   band. The write ports of a lane's two macros then face each other across the
   row channel and share one write bus. The capture registers stand in a
   region along each macro's read pins.
-* Column channels are sized for the pins on their edges and for the nets that
-  pass them to the outer macros, at 0.5 um a net: 33.8 um at the west edge,
-  55.8 um between the line-buffer columns and about 100 um between line
-  buffers and lists. Soft blockages keep cells out of them and out of a mouth
-  in front of each.
+* Column channels are sized by the floorplan script for the pins on their
+  edges and for the nets that pass them to the outer macros, at 0.5 um a net:
+  33.8 um at the west edge, 55.8 um between the line-buffer columns and 58 um
+  needed between line buffers and lists, where the walls leave 177 to 184 um.
+  Soft blockages keep cells out of each macro's halo.
 * Orientations are R0, MX, MY or R180 only, because the macros' met4 supply
   rings must cross the met5 straps. The outer lists touch the core edge,
   whose port-1 side carries only tied pins.
@@ -237,10 +249,19 @@ decides routability.
   AHB-Lite, scan, ``test_mode`` and ``rst_n`` on the south edge, and ``clk``
   at the north-east corner.
 
-The arrangements tried and their global-route results are in the run record
-of the floorplan (runs/). Global route of the finished floorplan leaves 4
-tracks of overflow, all on edges where the router still finds free physical
-tracks.
+The band holds every unit but the AHB-Lite slave, so its cells stand at 65%
+of its room at the floorplan and about 75% after the repair, against 56% for
+the core. Global routing before detailed routing therefore still overflows
+(R19: 254 tracks on 233 edges, all with free tracks), and the router ends
+without a marker. The overflow lies in the FIFO's part of the band, mostly
+on gcell columns under met4 straps, whose via stacks take horizontal
+tracks, and 30 to 50% of the nets on those edges are clock nets of the FIFO
+row gates, whose registers lie spread along the row's bit columns. The
+flow removed three causes, each shown on the same placement (runs/): the
+clock-gate copies, an incremental global route after repair that kept the
+overflow of untouched routes, and a 10% reduction on met3 and met4. The
+router's last overflow still moves from 31 to 254 tracks between layouts
+that differ only in their repair buffers, because it ends its rounds early.
 
 Clock tree
 ----------
@@ -255,14 +276,35 @@ spread of the port registers about their clock's mean arrival (within
 0.25 ns), because the neighbours exchange data with the block
 system-synchronously.
 
-The tree is built by the tree builder with a skew bound. A scripted trunk of
-large buffers from the pin toward the centroid of the west loads was tried
-and gave 7.25 ns of insertion and 2.5 ns of skew, because the builder does not
-balance the clock-gated branches once their nets are named to it, so it is
-not used yet. The first routed layout misses all three limits at the slow
-corner (5.13 ns, 1.29 ns and 0.50 ns). The trunk from the pin to the band
-costs about 1.7 ns, and each FIFO row's clock gate drives its 115 flops with
-no tree below it. The run records give the budget that would meet the limits.
+The tree builder builds the whole tree from the pin with a skew bound of
+0.3 ns, a sink slew aim of 0.18 ns at ss, large clock buffers and inverters
+only, and sink clusters of up to 32 registers over 150 um. In R19 it has
+5,642 buffers and 15 levels. In R17 the path to the latest register ran
+through ten levels of trunk and branches (3.2 ns at ss), a FIFO row gate
+(0.34 ns) and three levels below the gate, because a row gate's 25
+registers lie spread along the row's bit columns. The finished layout of
+R19 meets every limit at every corner:
+
+========== ========= ======== ===========
+Corner     Insertion Skew     Port spread
+========== ========= ======== ===========
+ss         4.247 ns  0.551 ns -0.163 ns
+tt         2.362 ns  0.302 ns -0.080 ns
+ff         1.566 ns  0.181 ns +0.048 ns
+========== ========= ======== ===========
+
+* Clock gates are not copied. The copies added clock nets across the FIFO,
+  and on the outline for 1.219 they missed the insertion limit (R13,
+  4.705 ns) where the same netlist without them met it (4.017 ns).
+* The builder's own clusters missed insertion and skew (4.66 and 0.62 ns),
+  and clusters of 32 over 150 um met both on the same placement (R16).
+* The clock nets keep the default rule. Twice the spacing on the tree's
+  upper levels survived repair and routed clean, but it quadrupled the
+  overflow before detailed routing (R15), so it is not used.
+* A scripted trunk from the pin toward the centroid of the west loads was
+  tried early and gave 7.25 ns of insertion and 2.5 ns of skew, because the
+  builder does not balance the clock-gated branches once their nets are
+  named to it.
 
 RTL freeze
 ----------
