@@ -88,8 +88,9 @@ equiv-netlists-bad:
 # equivalence of the last netlist, and the scan shift and reset checks on it
 # with their refusal of broken copies. Then detailed routing, equivalence of
 # the routed netlist with its clock tree and its refusal of a broken copy, the
-# finished layout's utilization, and the sign-off command's routing and slack
-# checks against signoff/pending.
+# finished layout's utilization, the feed points against the grid as built
+# with their refusal of a stale copy, and the sign-off command's routing and
+# slack checks against signoff/pending.
 ci:
 	$(MAKE) model-check
 	$(MAKE) function
@@ -100,7 +101,7 @@ ci:
 	$(MAKE) scan-shift scan-shift-bad reset-check reset-check-bad
 	$(MAKE) final
 	$(MAKE) equiv-routed equiv-routed-bad
-	$(MAKE) check-utilization
+	$(MAKE) check-utilization check-power-sources check-power-sources-bad
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,routing,slack --out $(SIGNOFF_OUT)/route
 
 # SCAN SHIFT AND RESET ON THE LAYOUT NETLIST
