@@ -130,11 +130,60 @@ overflow before detailed routing is therefore not met (before: 46 tracks in
 R12; after: 254 tracks in R19). Detailed routing ended with no marker in
 every run.
 
+Sign-off of R19
+---------------
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+4d72ce8, beside the locked files so that the lock check ran, rebuilt the
+level from synthesis to GDS and views (its routed DEF is byte-identical to
+the R19 trial build) and gave **SIGNOFF PASS**: 29 checks passed, lock
+among them, with frozen, rebuilt, levels and faults not applicable and
+record not compared, because ``--record`` wrote runs/signoff.csv in this
+run (runs/excerpts/r19_signoff_pass.txt). All our own checks passed after
+it: floorplan and scan targets, utilization (56.96% finished), feed points
+(202 points on 202 strap ends), the clock report at every corner,
+equivalence of the finished netlist with the RTL (28,743 registers paired),
+scan shift through 16 of 16 chains and the reset check (0 unknown outputs).
+
+=================================== ==============
+Figure                              R19
+=================================== ==============
+Die                                 1968.80 x 2755.36 um, 5.425 mm2 (goal 5.45 mm2)
+Synthesized cells                   89,492
+Setup WNS, ss, func                 +0.728 ns
+Hold WNS, ff, func and shift        +0.014 ns
+Routed wire length                  6.503 m
+DRC markers, router markers         0, 0
+Power (workload, tt)                289.9 mW, an estimate
+Static IR drop, worst rail          0.64%, an estimate
+=================================== ==============
+
+The five worst setup paths at ss in func and the five worst hold paths at
+ff in each mode are in runs/excerpts/r19_setup_ss_func.txt,
+r19_hold_ff_func.txt and r19_hold_ff_shift.txt.
+
+* The worst setup path is the clock-gating check from the FIFO's
+  ``write_bank`` register to the enable of a row gate (+0.728 ns). The bank
+  select fans out to the row gates across the FIFO, and the gate's clock
+  pin sits high in the tree, so the check gets less of the clock's latency
+  than a register would. Next come the merge-split decision loop's
+  ``a_record`` to ``a_match`` paths (+0.938 ns and up).
+* Toward 9.615 ns the period shrinks by 0.385 ns, which leaves about
+  +0.34 ns on the gate enable and +0.55 ns on the loop, if nothing else
+  moves.
+* Hold is thin: +0.014 ns at ff from ``scan_in`` ports to SRAM capture
+  registers and a counter, then +0.027 ns between scan neighbours. It is
+  met with the hold buffers placed only where hold missed (R18); R12, with
+  every narrow end padded, had +0.058 ns.
+* No npc.2 marker: the kit's deck found no violation.
+
 Not run
 -------
 
 * The trials were judged by the clock report, the utilization check and the
   route log only; no sign-off ran on them.
+* The record check was not compared in R19, because that run wrote the
+  record. No second whole run followed.
 * The trials after R17 were not repeated, so their spread is not known
   beyond the table. The tree's insertion changed by 0.6 ns between R16 and
   R17, whose outlines differ by 4 and 5 um.

@@ -7,10 +7,12 @@ parasitics after routing; hold is not timed before the tree. DRC counts the
 router's markers before sign-off and the kit's deck at sign-off. R03 ran on
 a scratch copy of the R02 placement while the back-end stages were written,
 and R04 is an analysis of R05's layout with no run of its own; R07 to R11
-were trial builds, recorded in the R12 record. Overflow is left out where
+were trial builds, recorded in the R12 record, and R14 the trial builds
+recorded in the R19 record. Overflow is left out where
 the run's log was not kept. Records of the runs are beside this file.
 signoff.csv is generated: the sign-off command's ``--record`` wrote it from
-run R12, and the record check compares later runs with it.
+run R19, and the record check compares later runs with it. Route-stage rows
+give the flow's own extraction, sign-off rows the sign-off command's.
 
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================
 Run   Commit   Stage        WNS (ns)   TNS (ns)  Hold   Overflow  DRC    Core (mm2)  Record
@@ -24,4 +26,10 @@ R03   (dev)    route        -2.82      -1444     +0.003 620       0      4.897  
 R05   486e9f9  sign-off     -2.22      -898.2    -0.28  580       32     4.897       r05_first_signoff.rst
 R06   c28bc32  sign-off     +0.919     0         +0.085 --        1      5.440       r06_estimates.rst
 R12   3c2cef9  sign-off     +0.416     0         +0.058 46        0      5.440       r12_clean_signoff.rst
+R13   f5908a3  route        +0.223     0         +0.061 97        0      5.325       r19_outline_closure.rst
+R15   7c64236  route        +0.235     0         +0.071 194       0      5.440       r15_clock_rule.rst
+R16   51a187e  route        +0.692     0         +0.065 32        0      5.327       r19_outline_closure.rst
+R17   3cda275  route        +0.943     0         +0.077 47        0      5.347       r19_outline_closure.rst
+R18   faff0d9  route        +0.772     0         +0.035 36        0      5.347       r19_outline_closure.rst
+R19   4d72ce8  sign-off     +0.728     0         +0.014 254       0      5.327       r19_outline_closure.rst
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================

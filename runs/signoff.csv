@@ -1,15 +1,15 @@
 name,figure,value
 ctg,bench_row_cycles,256
-ctg,cell_area_um2,1.45693e+06
-ctg,core_area_um2,5.43955e+06
-ctg,die_area_um2,5.53875e+06
+ctg,cell_area_um2,1.47357e+06
+ctg,core_area_um2,5.32658e+06
+ctg,die_area_um2,5.42475e+06
 ctg,excepted_endpoints,1062
 ctg,exceptions,12
-ctg,hold_slack_ns,0.057615
+ctg,hold_slack_ns,0.013599
 ctg,max_delays_ns,47
 ctg,period_ns,10
-ctg,power_mw,293.043
-ctg,setup_slack_ns,0.416427
-ctg,synth_cells,89559
-ctg,timed_endpoints,117595
-ctg,wire_length_um,6.22191e+06
+ctg,power_mw,289.873
+ctg,setup_slack_ns,0.727906
+ctg,synth_cells,89492
+ctg,timed_endpoints,116542
+ctg,wire_length_um,6.50293e+06
