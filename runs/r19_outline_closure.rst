@@ -145,9 +145,9 @@ it: floorplan and scan targets, utilization (56.96% finished), feed points
 equivalence of the finished netlist with the RTL (28,743 registers paired),
 scan shift through 16 of 16 chains and the reset check (0 unknown outputs).
 
-=================================== ==============
+=================================== ===============================================
 Figure                              R19
-=================================== ==============
+=================================== ===============================================
 Die                                 1968.80 x 2755.36 um, 5.425 mm2 (goal 5.45 mm2)
 Synthesized cells                   89,492
 Setup WNS, ss, func                 +0.728 ns
@@ -156,7 +156,7 @@ Routed wire length                  6.503 m
 DRC markers, router markers         0, 0
 Power (workload, tt)                289.9 mW, an estimate
 Static IR drop, worst rail          0.64%, an estimate
-=================================== ==============
+=================================== ===============================================
 
 The five worst setup paths at ss in func and the five worst hold paths at
 ff in each mode are in runs/excerpts/r19_setup_ss_func.txt,
