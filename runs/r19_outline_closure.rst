@@ -55,10 +55,11 @@ G      F, clock nets on met2 to met4            159 / 45     4.416     0.546   -
 X1     F, clock nets on met1 to met4            354 / 99     --        --      --
 R16    F, sink clusters of 32 over 150 um       172 / 31     4.153     0.459   57.39%
 X3     R16, clock nets on met2 to met4          112 / 151    --        --      --
-X4     R16, met4 straps 0.8 um wide             PDN failed (no via between met4 and met5)
+X4     R16, met4 straps 0.8 um wide             PDN failed   --        --      --
 ====== ======================================== ============ ========= ======= ========
 
-R16 is commit 51a187e rebuilt, byte-identical to its trial. It met the clock
+X4's grid stage stopped, because no via fits between a 0.8 um met4 strap
+and met5. R16 is commit 51a187e rebuilt, byte-identical to its trial. It met the clock
 limits but its finished cells (57.39%) missed the band of 56 +/- 1%.
 
 R17 and R18, the outline for a growth of 1.229
