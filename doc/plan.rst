@@ -313,3 +313,16 @@ The RTL is frozen at commit c28bc32; its last RTL change is c9d3a5d (the
 candidate FIFO's registered head entry and four clock gates a storage row).
 From here an RTL change needs a reason from a report, a review finding or a
 failing test, given in its commit.
+
+The failing bench run with malformed streams was such a reason: commit
+43dc5af frames rows by the block's own beat count and judges a mid-strip cut
+as the interface specification states.
+
+Base freeze
+-----------
+
+The 100 MHz base is frozen at commit 4d72ce8. Its ``make`` rebuilds the
+database that passed sign-off in run R19, and the 104 MHz stepping starts
+from that database. From here the base's RTL, constraints and flow change
+only with a reason from a report, a review or a failing test, given in the
+commit.

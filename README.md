@@ -12,59 +12,65 @@ on the frozen routed database, for 104 MHz.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the finished layout of run R12 (commit 3c2cef9), drawn by
+The picture is the finished layout of run R19 (commit 4d72ce8), drawn by
 `make final-picture` and reduced to 400 pixels wide by `make doc-picture`.
 
-At 100 MHz the sign-off command gives **SIGNOFF PASS** on run R12 (commit
-3c2cef9 layout, whole run with signoff/pending at commit 923f6ac, 29 checks
-pass; excerpt in runs/excerpts/r12_signoff_pass.txt). The lock check was
-not applicable in that run's checkout. Our own equivalence of the finished
-netlist still fails (below), and 104 MHz is not started. The table gives each target against the latest
-measured figure and the run that made it (runs/runs.rst).
+At 100 MHz the sign-off command gives **SIGNOFF PASS** on run R19: `make
+signoff` from a clean checkout of commit 4d72ce8, in a checkout where the
+lock check runs, rebuilt the level from synthesis to GDS and views, passed 29
+checks (lock and goals among them; record written by `--record`, not
+compared) and then every check of our own (runs/r19_outline_closure.rst,
+runs/excerpts/r19_signoff_pass.txt). The 104 MHz stepping is built by
+timing ECO on that database and is not signed off yet (below). The table
+gives each target of the base against its measured figure and the run that
+made it (runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput (`bench_row_cycles`) | at most 256 clocks per strip row | 256 | sign-off bench `+test=workload`, R12 (commit 3c2cef9) |
-| Size | about 85,000 cells, 12 macros | 89,559 synthesized cells at `SLOTS` = 20, 12 macros | sign-off, R12 |
-| Outline | 1.4:1, 56% utilization, within 7 mm2 | 5.440 mm2 core (5.539 mm2 die); 44.4% at the floorplan (56.4% grown by 1.27), 54.1% finished | sign-off and `make check-utilization`, R12 |
-| Setup at 10 ns, ss_100C_1v60 | no negative slack | +0.416 ns | sign-off, R12 |
-| Hold, every corner | no negative slack | +0.058 ns | sign-off, R12 |
-| Merge-split loop, placed | derated arrival at most 8.3 ns | 7.23 ns (7.91 ns worst into the slots) | `make loop-timing`, commit 444d1bd |
-| Clock tree, clk | insertion at most 4.5 ns, skew at most 0.6 ns, port registers within 0.25 ns | 4.381 ns, 0.483 ns, -0.142 ns at ss; met at tt and ff | `make clock-report`, R12 |
-| Static IR drop | at most 3% per rail | 0.59% worst rail, an estimate on the SRAMs' typical views | sign-off, R12 |
-| Power at tt | recorded | 293.0 mW, an estimate | sign-off, R12 |
-| Routing | no router marker, no DRC | 0 router markers, 0 markers in the kit's deck, 0 antenna nets | sign-off, R12 |
-| LVS, gate-level simulation, sign-off equivalence | pass | pass | sign-off, R12 |
-| Own equivalence of the finished netlist | pass | **fails**: inconclusive, 608 registers without partner (the tree's clock-gate copies) | `make equiv-final`, R12 layout |
-| Coverage | 90% lines and branches | 100% lines, 99.8% branches | sign-off, R12 |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 18 of 20 | sign-off, R12 |
-| Scan shift, reset check | every chain, no unknown output | 16 of 16 chains, no unknown output, on the finished netlist of the R12 layout | `make scan-shift reset-check` |
-| Sign-off at 100 MHz and 104 MHz | SIGNOFF PASS | 100 MHz: SIGNOFF PASS, 29 checks; 104 MHz not started | R12, pending at 923f6ac |
+| Throughput (`bench_row_cycles`) | at most 256 clocks per strip row | 256 | sign-off bench `+test=workload`, R19 |
+| Size | about 85,000 cells, 12 macros | 89,492 synthesized cells at `SLOTS` = 20, 12 macros | sign-off, R19 |
+| Outline | 1.4:1, 56% utilization; die at most 5.45 mm2 | 1968.80 x 2755.36 um die (5.425 mm2), 5.327 mm2 core; 46.2% at the floorplan, 56.96% finished | sign-off goals and `make check-utilization`, R19 |
+| Setup at 10 ns, ss_100C_1v60 | no negative slack | +0.728 ns | sign-off, R19 |
+| Hold, every corner | no negative slack | +0.014 ns at ff | sign-off, R19 |
+| Clock tree, clk | insertion at most 4.5 ns, skew at most 0.6 ns, port registers within 0.25 ns | 4.247 ns, 0.551 ns, -0.163 ns at ss; met at tt and ff | `make clock-report`, R19 |
+| Static IR drop | at most 3% per rail | 0.64% worst rail, fed at the 202 met5 strap ends; an estimate on the SRAMs' typical views | sign-off, R19 |
+| Power at tt | recorded | 289.9 mW, an estimate | sign-off, R19 |
+| Routing | no router marker, no DRC | 0 router markers, 0 markers in the kit's deck, 0 antenna nets | sign-off, R19 |
+| LVS, gate-level simulation, equivalence | pass | pass; our own proof of the finished netlist pairs all 28,743 registers | sign-off and `make equiv-final`, R19 |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | sign-off, R19 |
+| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 18 of 20 | sign-off, R19 |
+| Scan shift, reset check | every chain, no unknown output | 16 of 16 chains, no unknown output, on the finished netlist | `make signoff`, R19 |
+| Sign-off at 100 MHz and 104 MHz | SIGNOFF PASS | 100 MHz: SIGNOFF PASS, R19; 104 MHz: not signed off | R19 |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/interface.rst), the reference model and its
-cases, the full-size RTL of every unit, the self-checking testbench with its
-twelve runs, constraints for both modes, and the flow from synthesis to GDS
-and hand-off views, with our own floorplan, clock, scan-shift and reset
-checks. On run R12 every check of the sign-off command passes: function,
-coverage, mutants, gate-level simulation, equivalence, logic, placement,
-grid, routing, antennas, DRC, LVS, slack, clocks, electrical limits, power
-and IR drop.
+Closed: the specification (doc/interface.rst, with the outcome of streams
+against the rules), the reference model and its cases, the full-size RTL of
+every unit, the self-checking testbench with its twelve runs, constraints for
+both modes, and the flow from synthesis to GDS and hand-off views. `make
+signoff` passes as one command on the base, with the lock compared, the die
+within the outline goal and every own check passing (floorplan and scan
+targets, utilization within 56 +/- 1%, feed points against the grid as built,
+clock report at every corner, equivalence of the finished netlist, scan shift,
+reset check).
 
-RTL freeze: the RTL is frozen at commit c28bc32 (last RTL change c9d3a5d,
-the candidate FIFO's registered head and row gate groups). From here an RTL
-change needs a reason from a report, a review finding or a failing test.
+Base freeze: the 100 MHz base is frozen at commit 4d72ce8, whose `make`
+rebuilds the signed-off database of R19. Its RTL, constraints and flow change
+from here only with a reason from a report, a review or a failing test. The
+RTL changed once after the earlier freeze at c28bc32 (43dc5af), because the
+bench run with malformed streams failed.
 
 Open:
-- `make equiv-final`, our own equivalence of the finished netlist with the
-  RTL, is inconclusive since the clock tree copies clock gates (608
-  registers without partner); the sign-off command's own equivalence
-  passes. `make signoff` fails on it until the check is taught the copies.
-- Detailed routing starts with 46 tracks of global-route overflow, all on
-  edges with free physical tracks; the router and the deck end clean.
-- The npc.2 marker of R06 was never traced to its cells; R12 has none.
-- The 104 MHz ECO has not started.
+- Global routing ahead of detailed routing still overflows (254 tracks on
+  233 edges in R19, all with free physical tracks), against the flow's aim of
+  none; detailed routing ends without a marker. The causes found and the one
+  that stays are in runs/r19_outline_closure.rst.
+- Hold at ff has only +0.014 ns in hand on R19.
+- The clock tree meets its insertion limit by 0.25 ns, and the insertion moved
+  by up to 0.6 ns between outlines a few microns apart.
+- The record check of the base was not compared: R19 wrote the record.
+- The 104 MHz stepping `ctg_104` (timing ECO on the R19 database) is in
+  progress and not signed off.
 
 ## Use
 
@@ -78,10 +84,11 @@ early sign-off run on the placed design, the floorplan and scan check with its
 refusal of a broken input, equivalence of the global-route netlist with the
 RTL, the scan shift and reset checks with their refusal of broken copies, and
 then detailed routing, judged by the sign-off command's routing and slack
-checks against signoff/pending. `make signoff` rebuilds the level to GDS and
-its views, runs the whole sign-off and then our own checks on the final
-layout (floorplan, feed points, clock report, equivalence, scan shift,
-reset check).
+checks against signoff/pending, equivalence of the routed netlist and the
+feed-point check. `make signoff` rebuilds the level to GDS and its views,
+runs the whole sign-off and then our own checks on the final layout
+(floorplan, utilization, feed points, clock report, equivalence, scan shift,
+reset check); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
 Other targets: `make cases` (regenerates tests/cases from the model),
 `make synth`, `floorplan`, `pdn`, `place`, `groute`, `cts`, `repair`,
