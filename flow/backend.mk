@@ -6,7 +6,8 @@ LAYER_MAP = $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 CELL_GDS = $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 MACRO_GDS = $(foreach m,$(MACROS),$(KIT)/sky130_sram_macros/gds/$(m).gds)
 VIEWS_OUT = $(BUILD)/views_out
-HANDOFF = $(VIEWS_OUT)/ctg.lef $(VIEWS_OUT)/ctg.v $(VIEWS_OUT)/ctg.sdc \
+SHIFT_SDC ?= constraints/ctg_shift.sdc
+HANDOFF = $(VIEWS_OUT)/ctg.lef $(VIEWS_OUT)/ctg.v $(VIEWS_OUT)/ctg_func.sdc $(VIEWS_OUT)/ctg_shift.sdc \
   $(foreach c,$(CORNERS),$(VIEWS_OUT)/ctg_$(c).lib $(VIEWS_OUT)/ctg_$(c).spef)
 
 .PHONY: cts repair route final gds views clock-report clock-report-bad
@@ -59,15 +60,21 @@ $(BUILD)/6_final.gds: $(BUILD)/.gds
 
 # HAND-OFF VIEWS
 # One session a corner: with several loaded, the fast model would take the
-# slow corner's clock-to-output. The views take the func constraints.
+# slow corner's clock-to-output. The models take the func constraints, and
+# each mode's constraints are written out flat, standing alone.
 views: $(HANDOFF)
 
 $(BUILD)/.views: $(BUILD)/6_final.odb $(FLOW_SDCS) $(BACKEND) flow/views.tcl FORCE
 	$(call stamp,$(PNR) $(CORNERS))
 
 $(VIEWS_OUT)/ctg_ss_100C_1v60.lib $(VIEWS_OUT)/ctg_ss_100C_1v60.spef $(VIEWS_OUT)/ctg.lef $(VIEWS_OUT)/ctg.v \
-    $(VIEWS_OUT)/ctg.sdc &: $(BUILD)/.views
+    $(VIEWS_OUT)/ctg_func.sdc &: $(BUILD)/.views
 	$(call run,views_ss_100C_1v60,$(FLOW_ENV) FLOW_SDC=$(FUNC_SDC) VIEW_CORNER=ss_100C_1v60 $(PNR) flow/views.tcl)
+
+# The shift constraints in a session of their own, from the copies that the
+# slow session made.
+$(VIEWS_OUT)/ctg_shift.sdc: $(VIEWS_OUT)/ctg_func.sdc $(SHIFT_SDC) flow/mode_sdc.tcl
+	$(call run,views_shift,$(FLOW_ENV) MODE_SDC=$(SHIFT_SDC) MODE_NAME=shift $(PNR) flow/mode_sdc.tcl)
 
 $(VIEWS_OUT)/ctg_%.lib $(VIEWS_OUT)/ctg_%.spef &: $(BUILD)/.views
 	$(call run,views_$*,$(FLOW_ENV) FLOW_SDC=$(FUNC_SDC) VIEW_CORNER=$* $(PNR) flow/views.tcl)

@@ -19,8 +19,10 @@ read_spef $out/${design}_$corner.spef
 # CONSTRAINTS FOR THE MODEL
 # The model takes a copy of the constraints without set_driving_cell,
 # which would otherwise count the clock port's driver into every arc. Every
-# file beside the one named is copied, for those that it sources.
-set model_sdc_dir $out/sdc_$corner
+# file beside the one named is copied, for those that it sources. The copies
+# stay out of the hand-off folder, because they source the sign-off
+# installation's helper.
+set model_sdc_dir $build/views_sdc/$corner
 file mkdir $model_sdc_dir
 foreach source [glob -directory [file dirname $::env(FLOW_SDC)] *.sdc] {
   set file [open $source]
@@ -46,5 +48,5 @@ if {$corner eq "ss_100C_1v60"} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
   write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_*} \
     $out/$design.v
-  write_sdc $out/$design.sdc
+  write_sdc $out/${design}_func.sdc
 }
