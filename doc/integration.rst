@@ -1,81 +1,305 @@
 Kawarau-CTG integration notes
 =============================
 
-``ctg`` is one hard block with twelve SRAM macros inside. It sits between the
-registration block, which streams pixels into its west edge, and the template
-store, which takes records from its east edge. Both exchange data with it
-system-synchronously on ``clk``. The ports, registers and behaviour are in the
-interface specification (doc/interface.rst).
+``ctg`` is one sky130hd hard block with twelve SRAM macros inside. It sits
+between the registration block, which streams pixels into its west edge, and
+the template store, which takes records from its east edge. Both exchange
+data with it system-synchronously on ``clk``. The ports, registers and
+behaviour are in the interface specification, and the sizes and margins
+behind this note are derived in the plan.
+
+The block comes in two revisions with the same outline, pins, power grid,
+clock tree and logic:
+
+=========== ============ =============================================== ==============================
+Revision    ``clk``      Layout                                          Sign-off
+=========== ============ =============================================== ==============================
+``ctg``     10.0 ns      Run R19, commit 4d72ce8                         SIGNOFF PASS (R19)
+``ctg_104`` 9.615 ns     Timing ECO round 1 on the routed database of    Not complete (see
+                         R19                                             `Revisions`_)
+=========== ============ =============================================== ==============================
+
+Figures that rest on the SRAMs' typical-only views are estimates (see
+`Estimates`_).
+
+Outline and layers
+------------------
+
+========== ============================ ================ ===========
+Area       Size                         Lower left       Area
+========== ============================ ================ ===========
+Die        1968.80 x 2755.36 um         (0, 0)           5.425 mm2
+Core       1948.56 x 2733.60 um         (10.12, 10.88)   5.327 mm2
+========== ============================ ================ ===========
+
+Signals are routed on met1 to met4, and met5 carries the supply straps only.
+In the finished DEF of R19 no signal wire lies on met5. R19's abstract view
+obstructs every layer from li1 to met5 over the whole die, so the chip routes
+nothing across the block and joins it only at its pins and strap ends.
 
 Pins
 ----
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 70 8
+========== ====== ===== ========================= =====================================================
+Edge       Layer  Pins  Span                      Ports
+========== ====== ===== ========================= =====================================================
+West       met3   805   y = 915.6 to 1836.3 um    ``pix_tdata[799:0]``, ``pix_tvalid``, ``pix_tuser[1:0]``,
+                                                  ``pix_tlast``, ``pix_tready``
+East       met3   67    y = 1242.0 to 1511.3 um   ``tmpl_tdata[63:0]``, ``tmpl_tvalid``, ``tmpl_tlast``,
+                                                  ``tmpl_tready``
+South      met2   131   x = 1090.9 to 1210.5 um   AHB-Lite with ``hclk`` and ``hresetn``, ``rst_n``,
+                                                  ``test_mode``, ``scan_en``, ``scan_in[15:0]``,
+                                                  ``scan_out[15:0]``
+North      met2   1     x = 1965.35 um            ``clk``, at the north-east corner
+========== ====== ===== ========================= =====================================================
 
-   * - Edge
-     - Ports
-     - Pins
-   * - West
-     - ``pix_tdata[799:0]``, ``pix_tvalid``, ``pix_tuser[1:0]``, ``pix_tlast``, ``pix_tready``
-     - 805
-   * - East
-     - ``tmpl_tdata[63:0]``, ``tmpl_tvalid``, ``tmpl_tlast``, ``tmpl_tready``
-     - 67
-   * - South
-     - AHB-Lite with ``hclk`` and ``hresetn``, ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``, ``rst_n``
-     - 131
-   * - North-east corner
-     - ``clk``
-     - 1
+``VPWR`` and ``VGND`` are pins on met5 at the strap ends (see `Power grid`_).
+The block was timed with every input driven by ``sky130_fd_sc_hd__buf_4``,
+every output loaded with 20 fF and a transition limit of 0.75 ns. Every port
+has a buffer between its pin and the logic (sign-off, R19).
 
-Signal pins are on met2 and met3. Every input is taken by a buffer or a
-register next to its pin, and every output is driven from one.
+Power grid
+----------
 
-Clocks and timing
------------------
+The block has one supply pair, ``VPWR`` and ``VGND``, which also feeds the
+macros' ``vccd1`` and ``vssd1``.
 
-* ``clk`` enters at the north-east corner, where the chip's clock spine ends.
-  The block's tree is held to 4.5 ns of insertion delay and 0.6 ns of skew at
-  every corner, and the port registers to 0.25 ns of the mean arrival, so the
-  neighbours can count their budgets from that mean.
-* Budgets outside the block, from the mean clock arrival at ss_100C_1v60:
-  3.8 ns on the pixel stream, 4.8 ns on the template stream, 9 ns each way on
-  AHB-Lite against ``hclk``. In shift mode every port has 8 ns at 25 MHz.
-* ``hclk`` (50 MHz) is asynchronous to ``clk``. No path between them needs a
-  relation at the chip level.
+====== ============ ======== ========================= ===============================================
+Layer  Direction    Width    Pitch per net             Extent
+====== ============ ======== ========================= ===============================================
+met1   horizontal   0.48 um  5.44 um                   Every row edge, the two nets in turn
+met4   vertical     1.6 um   108.56 um, offset 54.28   Core, stopping at each macro's 4 um halo
+met5   horizontal   1.6 um   54.4 um, offset 13.6      West to east die edge, across the macros, with
+                                                       vias onto the macros' met4 supply rings
+====== ============ ======== ========================= ===============================================
+
+Offsets are from the core's lower left corner, and the two nets alternate
+on met5 every 27.2 um. The chip's grid feeds the block at both ends of every
+met5 strap, half a strap width inside the die:
+
+====== ====== =========== ====================== ==========================
+Net    Straps Feed points x                      y
+====== ====== =========== ====================== ==========================
+VPWR   50     100         0.80 and 1968.00 um    51.68 to 2717.28 um
+VGND   51     102         0.80 and 1968.00 um    24.48 to 2744.48 um
+====== ====== =========== ====================== ==========================
+
+The sign-off IR check held all of these points at an ideal supply, so every
+strap end must be joined on both edges.
+
+Static drop
+~~~~~~~~~~~
+
+Each rail may drop 3% of 1.8 V (54 mV) from the chip's supply to the cells.
+The block's own static drop and the chip's grid drop add, so the chip must
+keep its share below what the block leaves. The block's drop is measured at
+tt_025C_1v80 with the workload's activity (sign-off IR check, R19) and is an
+estimate:
+
+====== ============== ========================= ===========================
+Rail   Block's drop   Worst point (um)          Left for the chip's grid
+====== ============== ========================= ===========================
+VPWR   11.5 mV, 0.64% (732.3, 1368.2)           42.5 mV, 2.36%
+VGND   11.0 mV, 0.61% (774.2, 1463.4)           43.0 mV, 2.39%
+====== ============== ========================= ===========================
+
+The drop of ``ctg_104`` has not been measured. Its grid is that of ``ctg``,
+and its switching current grows with the clock rate.
+
+Clocks
+------
+
+``clk`` enters on met2 at the north-east corner, and one tree drives every
+``clk`` register and the SRAM clock pins. ``hclk`` (50 MHz) has a small tree
+of its own at the AHB-Lite slave and is asynchronous to ``clk``, so no path
+between them needs a relation at the chip level. The tree is held to 4.5 ns
+of insertion delay and 0.6 ns of skew at every corner, and every port
+register to 0.25 ns of the clock's mean arrival.
+
+Our own clock report on the finished layout of R19, over every sink
+(27,901 on ``clk``, of which 1,718 are port registers, and 321 on ``hclk``):
+
+======== ============= ========= ======== ======== ============
+Clock    Corner        Insertion Mean     Skew     Port spread
+======== ============= ========= ======== ======== ============
+``clk``  ss_100C_1v60  4.247 ns  3.913 ns 0.551 ns -0.163 ns
+``clk``  tt_025C_1v80  2.362 ns  2.185 ns 0.302 ns -0.080 ns
+``clk``  ff_n40C_1v95  1.566 ns  1.465 ns 0.181 ns +0.048 ns
+``hclk`` ss_100C_1v60  1.170 ns  1.157 ns 0.024 ns -0.012 ns
+``hclk`` tt_025C_1v80  0.656 ns  0.650 ns 0.013 ns -0.007 ns
+``hclk`` ff_n40C_1v95  0.449 ns  0.446 ns 0.008 ns -0.004 ns
+======== ============= ========= ======== ======== ============
+
+The port spread is the arrival of the port register farthest from the mean,
+less the mean. To the neighbours the block therefore looks like a set of
+registers clocked at the mean arrival, within 0.163 ns, and the chip's clock
+spine should balance that mean against the neighbours' own insertion.
+
+The port budgets below are counted from the mean arrival. The constraints
+reference each port delay to the register clock pin nearest the mean, which
+the sign-off clocks check of R19 puts at 3.969 ns (ss), 2.233 ns (tt) and
+1.498 ns (ff) on ``clk``, with all 1,786 port registers it counts within
+0.158 ns of it. Sign-off takes its mean over register clock pins only,
+midway between early and late arrival, so it differs from the clock report's
+by up to 0.06 ns.
+
+The clock tree of ``ctg_104`` is that of R19, and our clock report on its
+ECO round 1 gives the same figures at every corner.
+
+Port budgets
+------------
+
+The neighbours' share of each path, outside the block and measured from the
+mean clock arrival, is given in ns and is the same for both revisions. The
+block's share is the period less the outside budget and the setup
+uncertainty (0.30 ns on ``clk``, 0.60 ns on ``hclk``). Every minimum outside
+delay is 0 ns, and hold uncertainty is 0.05 ns.
+
+==================== ===================================== ======== ========= ========= =========
+Interface            Ports                                 Clock    Outside   Inside at Inside at
+                                                                    (max)     10 ns     9.615 ns
+==================== ===================================== ======== ========= ========= =========
+Pixel stream         ``pix_*``, both directions            ``clk``  3.8 ns    5.9 ns    5.515 ns
+Template stream      ``tmpl_*``, both directions           ``clk``  4.8 ns    4.9 ns    4.515 ns
+AHB-Lite             ``h*`` with ``hresetn``, both         ``hclk`` 9.0 ns    10.4 ns   10.4 ns
+                     directions
+Scan, ``clk``        ``scan_in[14:0]``, ``scan_out[14:0]`` ``clk``  2.0 ns    7.7 ns    7.315 ns
+Scan, ``hclk``       ``scan_in[15]``, ``scan_out[15]``     ``hclk`` 4.0 ns    15.4 ns   15.4 ns
+==================== ===================================== ======== ========= ========= =========
+
+* ``rst_n`` has an input delay of 0 ns and a bound of 10 ns from the pin to
+  its synchronizers, with no hold check.
+* ``hresetn`` also feeds a ``clk`` synchronizer, bounded at 19 ns from the
+  pin (the bus's 9 ns outside and 10 ns inside).
+* The scan ports carry nothing in mission mode. They are timed as the
+  tester takes them, with 20% of the period outside.
+* In shift mode both clocks run at 40 ns with 1.20 ns of setup uncertainty,
+  and every port has 8 ns outside.
+
+The derates are 5% on cells and nets and 10% on the SRAMs. At R19 the
+tightest port paths were an output at 2.417 ns of setup slack at ss
+(``tmpl_tdata[38]``) and a scan input at 0.014 ns of hold slack at ff
+(``scan_in[13]``), so the neighbours must hold every input until at least
+the mean clock arrival, as the 0 ns minimum assumes.
 
 Resets
 ------
 
-* ``rst_n`` is asynchronous at the pin and must be low for at least four
-  ``clk`` periods with ``clk`` running. The block enters and leaves reset on
-  ``clk`` edges. ``pix_tready`` then stays low until the threshold set has
-  crossed from the ``hclk`` side, which takes a few ``hclk`` periods once
-  ``hresetn`` is high.
-* ``hresetn`` must be released on an ``hclk`` edge, as AHB-Lite requires. It
-  returns the thresholds to their defaults for the strips that start after it.
-* The two resets are independent. The specification states what each alone
-  does to the other domain.
+=========== ======================================================== ================================================
+Reset       At the pin                                               Inside
+=========== ======================================================== ================================================
+``rst_n``   Active low, asynchronous. Must stay low for at least     Two-stage synchronizers into ``clk`` and ``hclk``.
+            four ``clk`` periods with ``clk`` running                The ``clk`` domain enters and leaves reset on a
+                                                                     ``clk`` edge, two to three edges after the pin
+                                                                     changes
+``hresetn`` Active low, released on an ``hclk`` edge as AHB-Lite     Resets the ``hclk`` domain directly and is timed
+            requires, and at least two ``hclk`` periods long         with the bus. Only its copy toward ``clk`` is
+                                                                     synchronized
+=========== ======================================================== ================================================
+
+The two resets are independent, and the interface specification states what
+each alone does to the other domain. After ``rst_n`` ends, ``pix_tready``
+stays low until one threshold set has crossed from the ``hclk`` side, which
+needs ``hresetn`` high. In the reset check on the finished netlist of R19,
+``pix_tready`` rose 25 ``clk`` cycles after ``rst_n`` and no output was
+unknown over 836 ``clk`` edges.
 
 Test
 ----
 
-``scan_en`` and ``test_mode`` are both 0 in mission mode and both 1 in shift
-mode. ``test_mode`` holds the synchronized resets released. Sixteen chains
-run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 14 hold the ``clk``
-flops and chain 15 the ``hclk`` flops, so no chain crosses a clock domain and
-no lockup latch is needed.
+=========== =========== ============= ============================== ========
+Mode        ``scan_en`` ``test_mode`` ``clk``                        ``hclk``
+=========== =========== ============= ============================== ========
+Mission     0           0             10 ns (``ctg_104``: 9.615 ns)  20 ns
+Shift       1           1             40 ns from the tester          40 ns
+=========== =========== ============= ============================== ========
+
+``test_mode`` holds the synchronized resets released, and ``scan_en`` opens
+every clock gate. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
+No chain mixes clock domains or ends on a synchronizer's first stage, so no
+lockup latch is needed:
+
+=============================== ======== ===========
+Chains                          Clock    Flops each
+=============================== ======== ===========
+0, 2, 4, 6, 8, 10, 12           ``clk``  1,859
+1, 3, 5, 7, 9, 11, 13, 14       ``clk``  1,858
+15                              ``hclk`` 321
+=============================== ======== ===========
+
+The 28,198 flops were traced through the placed DEF of R19 by our floorplan
+check, and the simulator shifted all 16 chains through the finished netlist
+of R19 without a fault. A full load takes 1,859 shift clocks, 74.4 us at
+25 MHz.
 
 Power
 -----
 
-The block has one supply pair, ``VPWR`` and ``VGND``, which also feeds the
-macros' ``vccd1`` and ``vssd1``. Its grid has met4 straps between the macros
-and met5 straps over the whole core, and the chip's grid joins it at the met5
-strap ends on the west and east edges. Signals use met1 to met4 only, so the
-chip may route over the block on met5 only where its own straps leave room.
-The static drop inside the block is held to 3% of 1.8 V per rail with the
-SRAMs at 6 mW (256x32) and 9 mW (512x32). The chip's own drop adds to it, so
-the chip's budget must leave the block that share.
+Power is taken at tt_025C_1v80 on the testbench's workload run, which keeps
+both streams busy. Activity comes from a simulation without cell delays, so
+glitch power is left out.
+
+=========== ======== ============ ========= ========= =================================
+Revision    ``clk``  Total        SRAMs     Clock     Run
+=========== ======== ============ ========= ========= =================================
+``ctg``     10 ns    289.9 mW     137.3 mW  40.5 mW   Sign-off power check, R19
+``ctg_104`` 9.615 ns Not measured                     Its sign-off has not completed
+=========== ======== ============ ========= ========= =================================
+
+Leakage is 0.15 mW. The totals are estimates, because the SRAMs' share
+rests on their views and on the fixed figures that sign-off is given for
+them (6 mW a 256x32 macro and 9 mW a 512x32 macro).
+
+Revisions
+---------
+
+``ctg_104`` was made by timing ECO rounds on a copy of the routed database of
+R19. A round may only resize cells, move cells and add buffers on data nets,
+and our ECO check compares each round with that database. For round 1 it
+found:
+
+================================== ==================================
+Item                               Round 1 against R19
+================================== ==================================
+Resized, moved, added buffers      1, 0, 5 (6 instances, 0.005%)
+Flops                              28,198, unchanged
+Clock-tree cells and clock nets    6,215 and 6,217, unchanged
+Macros                             12, not moved, turned or changed
+Pins                               1,006, unchanged
+Supply wires                       Unchanged on both nets
+================================== ==================================
+
+The outline, pins, power grid, clock tree, scan chains and port budgets are
+therefore those of ``ctg``, and only ``clk`` is shorter. Setup at ss
+already held at 9.615 ns on the unchanged database (round 0), and round 1
+raised the hold slack at ff.
+
+The whole sign-off of ``ctg_104`` has not completed, so its sign-off timing,
+power, IR drop, DRC, LVS and antenna checks are not yet measured. The
+figures of round 1 come from the ECO stage itself, with timing on the
+sign-off's own extraction:
+
+=============================== ============================ ================================
+Figure                          ``ctg``, R19 sign-off, 10 ns ``ctg_104``, round 1, 9.615 ns
+=============================== ============================ ================================
+Setup slack at ss (``func``)    +0.728 ns                    +0.340 ns (round 0: +0.340 ns)
+Hold slack at ff                +0.014 ns                    +0.031 ns (round 0: +0.013 ns)
+Equivalence                     Finished netlist with RTL:   With R19's netlist and with the
+                                equivalent                   RTL: equivalent
+Scan shift, 16 chains           Passed                       Passed
+Clock report                    Met at every corner          Same figures as R19
+Power, IR drop                  289.9 mW, 0.64% (estimates)  Not measured
+DRC, LVS, antennas              0 markers, clean, 0 nets     Not measured
+=============================== ============================ ================================
+
+Estimates
+---------
+
+The SRAM macros come with a typical view only, which serves every corner,
+and sign-off times them with a derate of 10% in place of 5%. These figures
+rest on those views and are estimates:
+
+* the timing of every path that starts or ends at an SRAM pin, at every
+  corner (the read data into its capture flops among them),
+* the power of both revisions, of which the SRAMs take 137.3 mW in R19,
+* the static IR drop of both rails, whose currents follow that power.
