@@ -170,7 +170,9 @@ loop-timing: $(BUILD)/3_place.odb
 
 # SIGN-OFF
 # Rebuilds the level to GDS and its views, runs the whole sign-off, then our
-# own checks on the final layout, and fails at the end if anything missed.
+# own checks on the final layout. The 104 MHz stepping follows on that layout
+# as the frozen base (eco-signoff), and the target fails at the end if
+# anything missed in either.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
 FINAL_NETLIST = $(BUILD)/views_out/ctg.v
@@ -188,6 +190,7 @@ signoff:
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) equiv-final || status=1; \
 	$(MAKE) SCAN_NETLIST=$(FINAL_NETLIST) scan-shift reset-check || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # README PICTURE

@@ -313,3 +313,121 @@ The RTL is frozen at commit c28bc32; its last RTL change is c9d3a5d (the
 candidate FIFO's registered head entry and four clock gates a storage row).
 From here an RTL change needs a reason from a report, a review finding or a
 failing test, given in its commit.
+
+Timing ECO of the 104 MHz stepping
+----------------------------------
+
+The stepping ``ctg_104`` runs ``clk`` at 9.615 ns on the frozen routed
+database of the 100 MHz base, built from commit 4d72ce8. It is closed by
+timing-ECO rounds, so that its logic, clock tree, pins, outline and power
+grid are those of the base. Its constraints are the func ones with the
+shorter period, and every port budget stays in ns. Sign-off judges it with a
+configuration of its own, which compares the final layout with the frozen
+database and runs the power workload at 9.615 ns.
+
+Rounds
+~~~~~~
+
+Round 0 is a copy of the frozen database with its views. Each later round
+starts from the database of the round before and from sign-off's own
+extraction of it at ss and ff, repairs setup at ss where it is short, then
+hold at ff where it is missed, and is placed, routed, filled, streamed and
+written out as the base is. A round may only resize cells, move cells and
+add buffers on data nets. We hold the rest as follows:
+
+* No flop is added or removed, and a resized flop stays a flop.
+* Clock nets and the cells that drive them keep their cells, sizes, places
+  and sinks. The router may still move their wires.
+* Macros, pins and the supply wires do not change.
+* Cells that a round leaves alone are locked while the new, resized and
+  moved ones are legalized, and only nets on their pins are routed again.
+
+Our own check compares each round with the frozen database and with the
+round before, and fails on any breach of these rules or of the limit below.
+It refuses a copy of the last round with one macro shifted by a site and the
+clock root buffer a size smaller. The finished netlist of each round is
+proved equal to the frozen finished netlist, with scan chains and clock
+tree, and to the RTL in mission mode. Both proofs were seen to fail on a
+copy with one clock gate's enable moved to another net.
+
+Touched instances
+~~~~~~~~~~~~~~~~~
+
+The count is taken against the instances of the frozen finished netlist,
+which is the netlist of the hand-off views: fill, decap and tap cells are
+left out, and macros, clock-tree cells, diodes and the base's repair and
+hold buffers are counted. An instance counts once, in the first kind that
+fits it:
+
+============ ==============================================================
+Kind         Instance
+============ ==============================================================
+Added        Its name is not in the frozen database (a buffer of a round)
+Resized      Same name, another cell
+Moved        Same name and cell, another origin or orientation
+============ ==============================================================
+
+All rounds together may touch at most 4% of the frozen count. Fill and
+decap that the finish places again do not count, and a removed instance is
+a breach in itself. The frozen base holds 120,977 such instances (120,794
+cells, 171 antenna diodes and 12 macros), which allows 4,839.
+
+The frozen base at 9.615 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Ends are classed by their path, in this order: a port at either end, an SRAM
+as the start, the candidate FIFO at either end, the merge-split block at
+both ends (the decision loop), and all others. Setup is judged at ss and
+hold at ff, both in ``func`` and ``shift``. On sign-off's extraction of the
+frozen database (R20), no end misses either check:
+
+==================== ============== ================ ==============================
+Class                Setup at ss    Hold at ff       Nearest setup end
+==================== ============== ================ ==============================
+FIFO                 +0.340 ns      +0.027 ns        row clock gate enable
+Decision loop        +0.552 ns      +0.060 ns        ``a_record`` to ``a_match``
+Other                +0.586 ns      +0.027 ns        line-buffer SRAM ``csb1``
+Ports                +0.694 ns      +0.013 ns        ``pix_tuser[0]`` to its gate
+SRAM read            over +0.8 ns   over +0.1 ns     --
+==================== ============== ================ ==============================
+
+Setup in ``shift`` has over 4.8 ns, and hold is the same in both modes.
+Setup needs no repair, because the base flow already times the decision loop
+at 9.615 ns during placement and no other class comes within 0.34 ns. We
+therefore do not tune the base flow for the stepping.
+
+Hold does not depend on the period, and the base signs off at 100 MHz with
+the same 13 ps. We still repair it to 0.03 ns at ff, only at the ends that
+miss that margin, because the lowest ends are scan inputs whose outside
+delay is the tester's and not a measured figure. Without the restriction to
+missed ends the repair would also pad ends that meet hold narrowly: on an
+earlier base that was 525 buffers for 701 ends, each of them a touched
+instance.
+
+One round was enough (R20). It added five hold buffers and made one port
+buffer smaller, six instances in all (0.005%), and left setup where it was:
+
+=============================== =============== ===============
+Figure (sign-off's extraction)  Frozen base     Round 1
+=============================== =============== ===============
+Setup WNS, func, ss             +0.340 ns       +0.340 ns
+Setup WNS, shift, ss            +4.884 ns       +4.884 ns
+Hold WNS, func and shift, ff    +0.013 ns       +0.031 ns
+TNS, setup and hold             0               0
+=============================== =============== ===============
+
+Note that the layout constraints, which leave ``scan_en`` and
+``test_mode`` free, give -0.194 ns at ss in the round's own session, from
+``scan_en`` to the test enable of two FIFO row gates. That path exists in
+neither mode that sign-off judges, because ``func`` holds ``scan_en`` at 0
+and ``shift`` runs at 40 ns, so the round leaves it.
+
+The whole sign-off of round 1 (R20) passed every check but power and ir,
+which stopped on the form of the configuration's workload. Written as
+plusargs alone, both passed on their own (297.99 mW, 0.663% drop), so the
+stepping waits for a whole run that passes.
+
+``make eco-signoff`` runs the rounds, the whole sign-off of the last round,
+and then our own checks on it: the ECO check and its refusal of the broken
+copy, the clock report at every corner, both netlist proofs, the scan shift
+and the reset check. ``make signoff`` runs it after the base's own part.

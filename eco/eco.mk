@@ -5,7 +5,7 @@
 # out as the base is, in a folder of its own.
 ECO_BUILD ?= build/ctg_104
 ECO_FROZEN ?= $(BUILD)
-ECO_ROUNDS ?= 1 2
+ECO_ROUNDS ?= 1
 ECO_PERIOD ?= 9.615
 ECO_SDC ?= constraints/ctg_func_104.sdc
 ECO_LIMIT_PCT ?= 4
@@ -19,7 +19,8 @@ ECO_SCRIPTS = flow/settings.tcl flow/corners.tcl flow/hooks.tcl $(wildcard $(PNR
 ECO_NEAR_NS ?= 0.1
 ECO_CHECK = $(PYTHON) scripts/check_eco.py --liberty $(CELL_LIB) --cell-lef $(CELL_LEF) --limit-pct $(ECO_LIMIT_PCT)
 
-.PHONY: eco eco-start eco-check-bad eco-equiv eco-timing-round0 $(foreach n,$(ECO_ROUNDS),eco-round$(n) eco-check-round$(n) eco-timing-round$(n) eco-equiv-round$(n))
+.PHONY: eco eco-start eco-check eco-check-bad eco-equiv eco-timing-round0 eco-clock-report eco-scan eco-signoff \
+  $(foreach n,$(ECO_ROUNDS),eco-round$(n) eco-check-round$(n) eco-timing-round$(n) eco-equiv-round$(n))
 
 # $(call eco_run,folder,log,command): run a step into the folder's logs, with its wall time
 define eco_run
@@ -67,7 +68,7 @@ $(ECO_START)/6_final.odb: $(ECO_START)/.inputs
 # 0.19 ns slower at ss than sign-off's, while the same timer agreed with
 # sign-off on sign-off's.
 ECO_PARASITICS ?= signoff
-ECO_SIGNOFF = $(SIGNOFF) run signoff/ctg_104.toml -D build=$(ECO_FROZEN) -D eco=$(ECO_BUILD)
+ECO_SIGNOFF = $(SIGNOFF) run signoff/ctg_104.toml -j $(THREADS) -D build=$(ECO_FROZEN) -D eco=$(ECO_BUILD)
 ECO_SCENES = ss_100C_1v60 ff_n40C_1v95
 
 # $(call eco_spef,round,corner)
@@ -159,14 +160,16 @@ eco-timing-round0: $(foreach c,$(ECO_SCENES),$(call eco_spef,0,$(c)))
 	$(call eco_timing,0)
 
 # EQUIVALENCE
-# EQUIV_NETLISTS FROZEN ROUND OUT proves two netlists of the layout equal.
-# The target fails while no such proof is set.
+# Each round's finished netlist against the frozen one, scan chains and
+# clock tree included, and against the RTL in mission mode.
 define eco_equiv
-	@if [ -z "$(EQUIV_NETLISTS)" ]; then echo "eco: EQUIV_NETLISTS is not set, so $(1) is unproved"; exit 1; fi
 	$(EQUIV_NETLISTS) $(ECO_START)/views_out/ctg.v $(1)/views_out/ctg.v $(1)/equiv
+	$(EQUIV_LAYOUT) $(1)/views_out/ctg.v $(1)/equiv_rtl $(THREADS)
 endef
 
 eco-equiv: $(foreach n,$(ECO_ROUNDS),eco-equiv-round$(n))
+
+eco-check: $(foreach n,$(ECO_ROUNDS),eco-check-round$(n))
 
 $(foreach n,$(ECO_ROUNDS),$(eval $(call eco_round,$(word $(n),0 $(ECO_ROUNDS)),$(n))))
 $(foreach n,0 $(ECO_ROUNDS),$(eval $(call eco_parasitics,$(n))))
@@ -188,3 +191,41 @@ eco-check-bad: $(ECO_LAST)/6_final.odb
 	  grep -E '^(BREACH|ECO CHECK)' $(ECO_BUILD)/bad/check.txt; \
 	  echo "eco-check-bad: the check refused the broken copy, as it must"; \
 	fi
+
+# OWN CHECKS ON THE LAST ROUND
+# The clock report, the scan shift and the reset check take the last round's
+# files as they stand, with BUILD pointed at its folder. They name no
+# prerequisites, because the base's rules would then build that folder again
+# from synthesis.
+ECO_NETLIST = $(ECO_LAST)/views_out/ctg.v
+
+eco-clock-report eco-scan: BUILD = $(ECO_LAST)
+eco-scan: SCAN_NETLIST = $(ECO_NETLIST)
+
+eco-clock-report:
+	@$(call clock_report,$(CLOCK_INSERTION_NS) $(CLOCK_SKEW_NS) $(CLOCK_PORT_SPREAD_NS))
+
+eco-scan:
+	@mkdir -p $(SCAN_DIR)
+	$(SCAN_CHAINS)
+	$(call run,scan_shift,$(SCAN_SHIFT) $(SCAN_NETLIST))
+	@grep -E '^chain|passed,' $(BUILD)/logs/scan_shift.log
+	$(call run,reset_check,$(RESET_CHECK) $(SCAN_NETLIST))
+	@grep -E '^(checked|read|pix_tready|reset check)' $(BUILD)/logs/reset_check.log
+
+# SIGN-OFF OF THE STEPPING
+# The rounds, then the whole sign-off of the last round and our own checks on
+# it. Every step runs, and the target fails at the end if any missed. The
+# sign-off stands on a line without $(MAKE), because make -n runs such lines.
+ECO_SIGNOFF_OUT ?= $(ECO_BUILD)/signoff
+ECO_MISSED = $(ECO_BUILD)/missed.txt
+
+eco-signoff:
+	$(MAKE) eco
+	@rm -f $(ECO_MISSED)
+	$(ECO_SIGNOFF) -D round=$(lastword $(ECO_ROUNDS)) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || echo sign-off >> $(ECO_MISSED)
+	$(MAKE) eco-check eco-check-bad || echo eco-check >> $(ECO_MISSED)
+	$(MAKE) eco-clock-report || echo clock-report >> $(ECO_MISSED)
+	$(MAKE) eco-equiv || echo equivalence >> $(ECO_MISSED)
+	$(MAKE) eco-scan || echo scan-shift or reset-check >> $(ECO_MISSED)
+	@if [ -s $(ECO_MISSED) ]; then echo "eco-signoff: missed $$(paste -sd, $(ECO_MISSED))"; exit 1; fi

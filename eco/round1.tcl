@@ -1,10 +1,6 @@
-# SETUP
-# Sizes and moves only. The misses lie on short paths through deep logic, the
-# decision loop and the lane sums, where larger drivers gain the most.
-set eco_setup_margin 0.05
-set eco_buffers 0
-flow_hook eco_setup
-
 # HOLD AT FF
+# Setup meets at ss in both modes with 0.34 ns on sign-off's extraction of
+# the frozen base, so the round sizes nothing for setup. It pads only the
+# ends whose hold at ff lies under the margin, six on the frozen base.
 set eco_hold_margin 0.03
 flow_hook eco_hold

@@ -8,9 +8,12 @@ router's markers before sign-off and the kit's deck at sign-off. R03 ran on
 a scratch copy of the R02 placement while the back-end stages were written,
 and R04 is an analysis of R05's layout with no run of its own; R07 to R11
 were trial builds, recorded in the R12 record. Overflow is left out where
-the run's log was not kept. Records of the runs are beside this file.
+the run's log was not kept. R20 is the 104 MHz stepping, timed at 9.615 ns on
+sign-off's extraction, with hold at ff_n40C_1v95; its round 0 is the frozen
+base of commit 4d72ce8. Records of the runs are beside this file.
 signoff.csv is generated: the sign-off command's ``--record`` wrote it from
-run R12, and the record check compares later runs with it.
+run R12, and the rows of ``ctg_104`` from R20, whose whole run failed on
+its power workload alone. The record check compares later runs with it.
 
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================
 Run   Commit   Stage        WNS (ns)   TNS (ns)  Hold   Overflow  DRC    Core (mm2)  Record
@@ -24,4 +27,7 @@ R03   (dev)    route        -2.82      -1444     +0.003 620       0      4.897  
 R05   486e9f9  sign-off     -2.22      -898.2    -0.28  580       32     4.897       r05_first_signoff.rst
 R06   c28bc32  sign-off     +0.919     0         +0.085 --        1      5.440       r06_estimates.rst
 R12   3c2cef9  sign-off     +0.416     0         +0.058 46        0      5.440       r12_clean_signoff.rst
+R20   4d72ce8  ECO round 0  +0.340     0         +0.013 --        --     5.327       r20_eco_round1.rst
+R20   (dev)    ECO round 1  +0.340     0         +0.031 --        0      5.327       r20_eco_round1.rst
+R20   (dev)    sign-off     +0.343     0         +0.031 --        0      5.327       r20_eco_round1.rst
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================

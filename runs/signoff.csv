@@ -13,3 +13,16 @@ ctg,setup_slack_ns,0.416427
 ctg,synth_cells,89559
 ctg,timed_endpoints,117595
 ctg,wire_length_um,6.22191e+06
+ctg_104,bench_row_cycles,256
+ctg_104,cell_area_um2,1.47359e+06
+ctg_104,core_area_um2,5.32658e+06
+ctg_104,die_area_um2,5.42475e+06
+ctg_104,excepted_endpoints,1062
+ctg_104,exceptions,12
+ctg_104,hold_slack_ns,0.031371
+ctg_104,max_delays_ns,47
+ctg_104,period_ns,9.615
+ctg_104,setup_slack_ns,0.342905
+ctg_104,synth_cells,89492
+ctg_104,timed_endpoints,116542
+ctg_104,wire_length_um,6.503e+06

@@ -19,7 +19,9 @@ At 100 MHz the sign-off command gives **SIGNOFF PASS** on run R12 (commit
 3c2cef9 layout, whole run with signoff/pending at commit 923f6ac, 29 checks
 pass; excerpt in runs/excerpts/r12_signoff_pass.txt). The lock check was
 not applicable in that run's checkout. Our own equivalence of the finished
-netlist still fails (below), and 104 MHz is not started. The table gives each target against the latest
+netlist still fails (below). The 104 MHz stepping (run R20, one ECO round)
+passes every sign-off check but power and ir, whose workload setting was
+corrected after the run and passed on its own; a whole run is still due. The table gives each target against the latest
 measured figure and the run that made it (runs/runs.rst).
 
 | Target | Specification | Measured | Run |
@@ -39,7 +41,7 @@ measured figure and the run that made it (runs/runs.rst).
 | Coverage | 90% lines and branches | 100% lines, 99.8% branches | sign-off, R12 |
 | Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 18 of 20 | sign-off, R12 |
 | Scan shift, reset check | every chain, no unknown output | 16 of 16 chains, no unknown output, on the finished netlist of the R12 layout | `make scan-shift reset-check` |
-| Sign-off at 100 MHz and 104 MHz | SIGNOFF PASS | 100 MHz: SIGNOFF PASS, 29 checks; 104 MHz not started | R12, pending at 923f6ac |
+| Sign-off at 100 MHz and 104 MHz | SIGNOFF PASS | 100 MHz: SIGNOFF PASS, 29 checks; 104 MHz: SIGNOFF FAIL on power and ir alone (workload setting, corrected since) | R12, pending at 923f6ac; R20 |
 
 ## What is closed and what is open
 
@@ -64,7 +66,8 @@ Open:
 - Detailed routing starts with 46 tracks of global-route overflow, all on
   edges with free physical tracks; the router and the deck end clean.
 - The npc.2 marker of R06 was never traced to its cells; R12 has none.
-- The 104 MHz ECO has not started.
+- The 104 MHz stepping needs a whole sign-off run with the corrected
+  power workload (R20).
 
 ## Use
 
@@ -81,7 +84,11 @@ then detailed routing, judged by the sign-off command's routing and slack
 checks against signoff/pending. `make signoff` rebuilds the level to GDS and
 its views, runs the whole sign-off and then our own checks on the final
 layout (floorplan, feed points, clock report, equivalence, scan shift,
-reset check).
+reset check). It then runs `make eco-signoff` on that layout as the frozen
+base: the timing-ECO rounds of the 104 MHz stepping, the whole sign-off of
+the last round (signoff/ctg_104.toml), and our own checks on it (ECO limit
+check, clock report, equivalence with the frozen netlist and the RTL, scan
+shift, reset check).
 
 Other targets: `make cases` (regenerates tests/cases from the model),
 `make synth`, `floorplan`, `pdn`, `place`, `groute`, `cts`, `repair`,
