@@ -8,11 +8,14 @@ router's markers before sign-off and the kit's deck at sign-off. R03 ran on
 a scratch copy of the R02 placement while the back-end stages were written,
 and R04 is an analysis of R05's layout with no run of its own; R07 to R11
 were trial builds, recorded in the R12 record, and R14 the trial builds
-recorded in the R19 record. Overflow is left out where
-the run's log was not kept. Records of the runs are beside this file.
-signoff.csv is generated: the sign-off command's ``--record`` wrote it from
-run R19, and the record check compares later runs with it. Route-stage rows
-give the flow's own extraction, sign-off rows the sign-off command's.
+recorded in the R19 record. Overflow is left out where the run's log was
+not kept. R20 is the 104 MHz stepping, timed at 9.615 ns on sign-off's
+extraction, with hold at ff_n40C_1v95; its round 0 is the frozen base of
+commit 4d72ce8. Records of the runs are beside this file. signoff.csv is
+generated: the sign-off command's ``--record`` wrote the rows of ``ctg``
+from run R19 and those of ``ctg_104`` from R20, and the record check
+compares later runs with it. Route-stage rows give the flow's own
+extraction, sign-off rows the sign-off command's.
 
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================
 Run   Commit   Stage        WNS (ns)   TNS (ns)  Hold   Overflow  DRC    Core (mm2)  Record
@@ -32,4 +35,7 @@ R16   51a187e  route        +0.692     0         +0.065 32        0      5.327  
 R17   3cda275  route        +0.943     0         +0.077 47        0      5.347       r19_outline_closure.rst
 R18   faff0d9  route        +0.772     0         +0.035 36        0      5.347       r19_outline_closure.rst
 R19   4d72ce8  sign-off     +0.728     0         +0.014 254       0      5.327       r19_outline_closure.rst
+R20   4d72ce8  ECO round 0  +0.340     0         +0.013 --        --     5.327       r20_eco_round1.rst
+R20   (dev)    ECO round 1  +0.340     0         +0.031 --        0      5.327       r20_eco_round1.rst
+R20   (dev)    sign-off     +0.343     0         +0.031 --        0      5.327       r20_eco_round1.rst
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================
