@@ -15,8 +15,8 @@ clock tree and logic:
 Revision    ``clk``      Layout                                          Sign-off
 =========== ============ =============================================== ==============================
 ``ctg``     10.0 ns      Run R19, commit 4d72ce8                         SIGNOFF PASS (R19)
-``ctg_104`` 9.615 ns     Timing ECO round 1 on the routed database of    Not complete (see
-                         R19                                             `Revisions`_)
+``ctg_104`` 9.615 ns     Timing ECO round 1 on the routed database of    SIGNOFF PASS (R21)
+                         R19
 =========== ============ =============================================== ==============================
 
 Figures that rest on the SRAMs' typical-only views are estimates (see
@@ -103,8 +103,9 @@ VPWR   11.5 mV, 0.64% (732.3, 1368.2)           42.5 mV, 2.36%
 VGND   11.0 mV, 0.61% (774.2, 1463.4)           43.0 mV, 2.39%
 ====== ============== ========================= ===========================
 
-The drop of ``ctg_104`` has not been measured. Its grid is that of ``ctg``,
-and its switching current grows with the clock rate.
+The grid of ``ctg_104`` is that of ``ctg``, and its switching current grows
+with the clock rate: its sign-off (R21) read 11.9 mV (0.66%) on VPWR and
+11.4 mV (0.63%) on VGND, which leaves 42.1 and 42.6 mV for the chip's grid.
 
 Clocks
 ------
@@ -243,7 +244,7 @@ glitch power is left out.
 Revision    ``clk``  Total        SRAMs     Clock     Run
 =========== ======== ============ ========= ========= =================================
 ``ctg``     10 ns    289.9 mW     137.3 mW  40.5 mW   Sign-off power check, R19
-``ctg_104`` 9.615 ns Not measured                     Its sign-off has not completed
+``ctg_104`` 9.615 ns 298.0 mW                         Sign-off power check, R21
 =========== ======== ============ ========= ========= =================================
 
 Leakage is 0.15 mW. The totals are estimates, because the SRAMs' share
@@ -274,22 +275,21 @@ therefore those of ``ctg``, and only ``clk`` is shorter. Setup at ss
 already held at 9.615 ns on the unchanged database (round 0), and round 1
 raised the hold slack at ff.
 
-The whole sign-off of ``ctg_104`` has not completed, so its sign-off timing,
-power, IR drop, DRC, LVS and antenna checks are not yet measured. The
-figures of round 1 come from the ECO stage itself, with timing on the
-sign-off's own extraction:
+The whole sign-off of round 1 (R21) passed, with the frozen check finding no
+change of logic, clock tree, ports, pins, pin order or outline. Its figures
+against the base:
 
 =============================== ============================ ================================
 Figure                          ``ctg``, R19 sign-off, 10 ns ``ctg_104``, round 1, 9.615 ns
 =============================== ============================ ================================
-Setup slack at ss (``func``)    +0.728 ns                    +0.340 ns (round 0: +0.340 ns)
+Setup slack at ss (``func``)    +0.728 ns                    +0.343 ns (round 0: +0.340 ns)
 Hold slack at ff                +0.014 ns                    +0.031 ns (round 0: +0.013 ns)
 Equivalence                     Finished netlist with RTL:   With R19's netlist and with the
                                 equivalent                   RTL: equivalent
 Scan shift, 16 chains           Passed                       Passed
 Clock report                    Met at every corner          Same figures as R19
-Power, IR drop                  289.9 mW, 0.64% (estimates)  Not measured
-DRC, LVS, antennas              0 markers, clean, 0 nets     Not measured
+Power, IR drop                  289.9 mW, 0.64% (estimates)  298.0 mW, 0.66% (estimates)
+DRC, LVS, antennas              0 markers, clean, 0 nets     0 markers, clean, 0 nets
 =============================== ============================ ================================
 
 Estimates

@@ -131,3 +131,17 @@ No whole sign-off has run with the corrected workload. The flow's own
 extraction was not used for this round's figures. ``make eco-signoff`` was
 not run end to end: its parts ran one by one as listed above, with the
 sign-off run started by hand on the same arguments and 8 cores.
+
+Whole sign-off of round 1 (R21)
+-------------------------------
+
+With the workload written as plusargs, the whole run
+``signoff run signoff/ctg_104.toml -j 8 --record`` on round 1 gave
+**SIGNOFF PASS**: 30 checks passed, frozen (logic, clock tree, ports, pins,
+pin order and outline unchanged) and goals (period at most 9.615 ns) among
+them, and record written rather than compared
+(runs/excerpts/r21_signoff_pass.txt). Setup +0.343 ns at ss, hold
++0.031 ns at ff, 0 DRC and router markers, power 298.0 mW at tt with the
+workload at 9.615 ns and static IR drop 0.66% (VPWR) and 0.63% (VGND), both
+estimates on the SRAMs' typical views. The run wrote the ``ctg_104`` rows of
+runs/signoff.csv.

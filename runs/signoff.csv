@@ -22,6 +22,7 @@ ctg_104,exceptions,12
 ctg_104,hold_slack_ns,0.031371
 ctg_104,max_delays_ns,47
 ctg_104,period_ns,9.615
+ctg_104,power_mw,297.988
 ctg_104,setup_slack_ns,0.342905
 ctg_104,synth_cells,89492
 ctg_104,timed_endpoints,116542

@@ -15,62 +15,63 @@ on the frozen routed database, for 104 MHz.
 The picture is the finished layout of run R19 (commit 4d72ce8), drawn by
 `make final-picture` and reduced to 400 pixels wide by `make doc-picture`.
 
-At 100 MHz the sign-off command gives **SIGNOFF PASS** on run R19: `make
-signoff` from a clean checkout of commit 4d72ce8, in a checkout where the
-lock check runs, rebuilt the level from synthesis to GDS and views, passed 29
-checks (lock and goals among them; record written by `--record`, not
-compared) and then every check of our own (runs/r19_outline_closure.rst,
-runs/excerpts/r19_signoff_pass.txt). The 104 MHz stepping is built by
-timing ECO on that database and is not signed off yet (below). The table
-gives each target of the base against its measured figure and the run that
-made it (runs/runs.rst).
+There are two revisions. The base `ctg` is signed off at 100 MHz: **SIGNOFF
+PASS** in run R19, `make signoff` from a clean checkout of commit 4d72ce8 in
+a checkout where the lock check runs, 29 checks passed (lock and goals among
+them; record written by `--record`) and then every check of our own. The
+stepping `ctg_104` runs at 104 MHz on the frozen routed database of R19,
+after one ECO round (R20) that repaired hold at six ends: **SIGNOFF PASS** in run R21, a whole sign-off of that round with 30 checks passed, frozen and goals among them (runs/r20_eco_round1.rst, runs/excerpts/r21_signoff_pass.txt).
+The table gives each target against the measured figures, with the run
+(runs/runs.rst); the hand-off notes are in doc/integration.rst.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | `ctg`, 100 MHz | `ctg_104`, 104 MHz |
 |---|---|---|---|
-| Throughput (`bench_row_cycles`) | at most 256 clocks per strip row | 256 | sign-off bench `+test=workload`, R19 |
-| Size | about 85,000 cells, 12 macros | 89,492 synthesized cells at `SLOTS` = 20, 12 macros | sign-off, R19 |
-| Outline | 1.4:1, 56% utilization; die at most 5.45 mm2 | 1968.80 x 2755.36 um die (5.425 mm2), 5.327 mm2 core; 46.2% at the floorplan, 56.96% finished | sign-off goals and `make check-utilization`, R19 |
-| Setup at 10 ns, ss_100C_1v60 | no negative slack | +0.728 ns | sign-off, R19 |
-| Hold, every corner | no negative slack | +0.014 ns at ff | sign-off, R19 |
-| Clock tree, clk | insertion at most 4.5 ns, skew at most 0.6 ns, port registers within 0.25 ns | 4.247 ns, 0.551 ns, -0.163 ns at ss; met at tt and ff | `make clock-report`, R19 |
-| Static IR drop | at most 3% per rail | 0.64% worst rail, fed at the 202 met5 strap ends; an estimate on the SRAMs' typical views | sign-off, R19 |
-| Power at tt | recorded | 289.9 mW, an estimate | sign-off, R19 |
-| Routing | no router marker, no DRC | 0 router markers, 0 markers in the kit's deck, 0 antenna nets | sign-off, R19 |
-| LVS, gate-level simulation, equivalence | pass | pass; our own proof of the finished netlist pairs all 28,743 registers | sign-off and `make equiv-final`, R19 |
-| Coverage | 90% lines and branches | 100% lines, 100% branches | sign-off, R19 |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 18 of 20 | sign-off, R19 |
-| Scan shift, reset check | every chain, no unknown output | 16 of 16 chains, no unknown output, on the finished netlist | `make signoff`, R19 |
-| Sign-off at 100 MHz and 104 MHz | SIGNOFF PASS | 100 MHz: SIGNOFF PASS, R19; 104 MHz: not signed off | R19 |
+| Throughput (`bench_row_cycles`) | at most 256 clocks per strip row | 256 (R19) | 256 (R21) |
+| Size | about 85,000 cells, 12 macros | 89,492 synthesized cells at `SLOTS` = 20, 12 macros (R19) | the same netlist, 6 instances touched (0.005%, limit 4%) (R20) |
+| Outline | 1.4:1, 56% utilization; die at most 5.45 mm2 | 1968.80 x 2755.36 um die (5.425 mm2); 46.2% at the floorplan, 56.96% finished (R19) | the same outline, frozen (R21) |
+| Setup at ss_100C_1v60 | no negative slack | +0.728 ns at 10 ns (R19) | +0.343 ns at 9.615 ns (R21) |
+| Hold, every corner | no negative slack | +0.014 ns at ff (R19) | +0.031 ns at ff (R21) |
+| Clock tree, clk | insertion at most 4.5 ns, skew at most 0.6 ns, port registers within 0.25 ns | 4.247 ns, 0.551 ns, -0.163 ns at ss; met at tt and ff (R19) | unchanged by the round, same figures (R20) |
+| Static IR drop | at most 3% per rail | 0.64% worst rail, an estimate (R19) | 0.66% worst rail, an estimate (R21) |
+| Power at tt, workload | recorded | 289.9 mW, an estimate (R19) | 298.0 mW at 9.615 ns, an estimate (R21) |
+| Routing | no router marker, no DRC | 0 router markers, 0 deck markers, 0 antenna nets (R19) | 0 router markers, 0 deck markers, 0 antenna nets (R21) |
+| LVS, gate-level simulation, equivalence | pass | pass; our proof pairs all 28,743 registers (R19) | pass; proved equal to the frozen netlist and to the RTL (R20, R21) |
+| Coverage | 90% lines and branches | 100% lines, 100% branches (R19) | the same |
+| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 18 of 20 (R19) | the same |
+| Scan shift, reset check | every chain, no unknown output | 16 of 16 chains, no unknown output (R19) | 16 of 16 chains, no unknown output (R20) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (R19, commit 4d72ce8) | SIGNOFF PASS (R21, round 1 of commit 6511951) |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/interface.rst, with the outcome of streams
 against the rules), the reference model and its cases, the full-size RTL of
 every unit, the self-checking testbench with its twelve runs, constraints for
-both modes, and the flow from synthesis to GDS and hand-off views. `make
-signoff` passes as one command on the base, with the lock compared, the die
-within the outline goal and every own check passing (floorplan and scan
-targets, utilization within 56 +/- 1%, feed points against the grid as built,
-clock report at every corner, equivalence of the finished netlist, scan shift,
-reset check).
+both modes and the stepping, the flow from synthesis to GDS and hand-off views
+(abstract LEF, Liberty at ss, tt and ff, netlist, SPEF at each corner, and a
+flat SDC for each mode), and the ECO stage (eco/) with its own limit check.
+`make signoff` passes as one command on the base, with the lock compared, the
+die within the outline goal and every own check passing.
 
 Base freeze: the 100 MHz base is frozen at commit 4d72ce8, whose `make`
 rebuilds the signed-off database of R19. Its RTL, constraints and flow change
 from here only with a reason from a report, a review or a failing test. The
 RTL changed once after the earlier freeze at c28bc32 (43dc5af), because the
-bench run with malformed streams failed.
+bench run with malformed streams failed. The only later change to the base's
+files is in the hand-off views (flat SDCs), which leaves the database as it
+was.
 
 Open:
+- Release 1.0 is not named: `make signoff` of both revisions from one clean
+  checkout, followed by `signoff run --release` at both levels, has not been
+  run. The base and the stepping were signed off in separate runs (R19, R21).
 - Global routing ahead of detailed routing still overflows (254 tracks on
   233 edges in R19, all with free physical tracks), against the flow's aim of
   none; detailed routing ends without a marker. The causes found and the one
   that stays are in runs/r19_outline_closure.rst.
-- Hold at ff has only +0.014 ns in hand on R19.
+- Hold at ff has little in hand on the base (+0.014 ns).
 - The clock tree meets its insertion limit by 0.25 ns, and the insertion moved
   by up to 0.6 ns between outlines a few microns apart.
-- The record check of the base was not compared: R19 wrote the record.
-- The 104 MHz stepping `ctg_104` (timing ECO on the R19 database) is in
-  progress and not signed off.
+- The base's record check was not compared: R19 wrote the record.
 
 ## Use
 
@@ -88,7 +89,10 @@ checks against signoff/pending, equivalence of the routed netlist and the
 feed-point check. `make signoff` rebuilds the level to GDS and its views,
 runs the whole sign-off and then our own checks on the final layout
 (floorplan, utilization, feed points, clock report, equivalence, scan shift,
-reset check); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
+reset check), and then the stepping's part (`make eco-signoff`: the ECO
+rounds, the stepping's whole sign-off, and the ECO check, clock report, both
+netlist proofs, scan shift and reset check on the last round);
+`SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
 Other targets: `make cases` (regenerates tests/cases from the model),
 `make synth`, `floorplan`, `pdn`, `place`, `groute`, `cts`, `repair`,
