@@ -183,8 +183,10 @@ Not run
 
 * The trials were judged by the clock report, the utilization check and the
   route log only; no sign-off ran on them.
-* The record check was not compared in R19, because that run wrote the
-  record. No second whole run followed.
+* The record check was not compared in the first R19 run, because that run
+  wrote the record. A second whole run of the same database, without
+  ``--record``, gave SIGNOFF PASS with 30 checks, record among them (16 of
+  16 figures within 2%; runs/excerpts/r19_signoff_record.txt).
 * The trials after R17 were not repeated, so their spread is not known
   beyond the table. The tree's insertion changed by 0.6 ns between R16 and
   R17, whose outlines differ by 4 and 5 um.

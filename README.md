@@ -18,7 +18,9 @@ The picture is the finished layout of run R19 (commit 4d72ce8), drawn by
 There are two revisions. The base `ctg` is signed off at 100 MHz: **SIGNOFF
 PASS** in run R19, `make signoff` from a clean checkout of commit 4d72ce8 in
 a checkout where the lock check runs, 29 checks passed (lock and goals among
-them; record written by `--record`) and then every check of our own. The
+them; record written by `--record`) and then every check of our own; a
+second whole run of the same database compared the record and passed 30
+checks (runs/excerpts/r19_signoff_record.txt). The
 stepping `ctg_104` runs at 104 MHz on the frozen routed database of R19,
 after one ECO round (R20) that repaired hold at six ends: **SIGNOFF PASS** in run R21, a whole sign-off of that round with 30 checks passed, frozen and goals among them (runs/r20_eco_round1.rst, runs/excerpts/r21_signoff_pass.txt).
 The table gives each target against the measured figures, with the run
@@ -71,7 +73,6 @@ Open:
 - Hold at ff has little in hand on the base (+0.014 ns).
 - The clock tree meets its insertion limit by 0.25 ns, and the insertion moved
   by up to 0.6 ns between outlines a few microns apart.
-- The base's record check was not compared: R19 wrote the record.
 
 ## Use
 
