@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+import netlist  # noqa: E402
 
 # Cells that the finished netlist leaves out, and the only cells that a round may add.
 PHYSICAL = re.compile(r"__(fill|decap|tapvpwrvgnd)_")
@@ -64,13 +68,8 @@ def read_liberty(path):
 
 def read_outputs(path):
     """Output pins of each cell in a LEF."""
-    outputs = {}
-    text = open(path).read()
-    for match in re.finditer(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1[ \t]*$", text, re.M | re.S):
-        outputs[match.group(1)] = {pin.group(1) for pin in re.finditer(
-            r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1[ \t]*$", match.group(2), re.M | re.S)
-            if re.search(r"DIRECTION\s+OUTPUT", pin.group(2))}
-    return outputs
+    return {cell: {pin for pin, direction in pins.items() if direction == "output"}
+            for cell, pins in netlist.read_cell_pins(path).items()}
 
 
 # COMPARISON
