@@ -26,7 +26,7 @@ after one ECO round (R20) that repaired hold at six ends: **SIGNOFF PASS** in ru
 The table gives each target against the measured figures, with the run
 (runs/runs.rst); the hand-off notes are in doc/integration.rst.
 
-| Target | Specification | `ctg`, 100 MHz | `ctg_104`, 104 MHz |
+| Target | Specification | `ctg`, 100 MHz (R19: commit 4d72ce8) | `ctg_104`, 104 MHz (R20, R21: ECO round 1 of commit 6511951 on R19) |
 |---|---|---|---|
 | Throughput (`bench_row_cycles`) | at most 256 clocks per strip row | 256 (R19) | 256 (R21) |
 | Size | about 85,000 cells, 12 macros | 89,492 synthesized cells at `SLOTS` = 20, 12 macros (R19) | the same netlist, 6 instances touched (0.005%, limit 4%) (R20) |
@@ -38,8 +38,8 @@ The table gives each target against the measured figures, with the run
 | Power at tt, workload | recorded | 289.9 mW, an estimate (R19) | 298.0 mW at 9.615 ns, an estimate (R21) |
 | Routing | no router marker, no DRC | 0 router markers, 0 deck markers, 0 antenna nets (R19) | 0 router markers, 0 deck markers, 0 antenna nets (R21) |
 | LVS, gate-level simulation, equivalence | pass | pass; our proof pairs all 28,743 registers (R19) | pass; proved equal to the frozen netlist and to the RTL (R20, R21) |
-| Coverage | 90% lines and branches | 100% lines, 100% branches (R19) | the same |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 18 of 20 (R19) | the same |
+| Coverage | 90% lines and branches | 100% lines, 100% branches (R19) | 100% lines, 100% branches (R21) |
+| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 18 of 20 (R19) | 29 of 30, 18 of 20 (R21) |
 | Scan shift, reset check | every chain, no unknown output | 16 of 16 chains, no unknown output (R19) | 16 of 16 chains, no unknown output (R20) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (R19, commit 4d72ce8) | SIGNOFF PASS (R21, round 1 of commit 6511951) |
 
