@@ -6,7 +6,7 @@ SIGNOFF_CONFIG = signoff/ctg.toml
 SIGNOFF_OUT = build/signoff
 LAYOUT_NETLIST = $(BUILD)/4_groute.v
 
-.PHONY: cases model-check bench function early netlist equiv ci loop-timing equiv-final signoff
+.PHONY: cases model-check bench function early netlist equiv ci loop-timing equiv-final signoff release
 
 # MODEL AND CASES
 cases:
@@ -178,21 +178,36 @@ loop-timing: $(BUILD)/3_place.odb
 # the main figures.
 FINAL_NETLIST = $(BUILD)/views_out/ctg.v
 SIGNOFF_FLAGS ?=
+SIGNOFF_MISSED = $(SIGNOFF_OUT)/missed.txt
 
 equiv-final: views
 	$(EQUIV_LAYOUT) $(FINAL_NETLIST) $(BUILD)/equiv_final $(THREADS)
 
+# Every step runs, and the target fails at the end if any missed. The
+# sign-off stands on a line without $(MAKE), because make -n runs such lines.
 signoff:
 	$(MAKE) gds views
-	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ctg || status=1; \
-	$(MAKE) check-floorplan check-utilization || status=1; \
-	$(MAKE) check-power-sources || status=1; \
-	$(MAKE) clock-report || status=1; \
-	$(MAKE) equiv-final || status=1; \
-	$(MAKE) SCAN_NETLIST=$(FINAL_NETLIST) scan-shift reset-check || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	exit $$status
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_MISSED)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ctg || echo sign-off >> $(SIGNOFF_MISSED)
+	$(MAKE) check-floorplan check-utilization || echo floorplan or utilization >> $(SIGNOFF_MISSED)
+	$(MAKE) check-power-sources || echo feed points >> $(SIGNOFF_MISSED)
+	$(MAKE) clock-report || echo clock-report >> $(SIGNOFF_MISSED)
+	$(MAKE) equiv-final || echo equivalence >> $(SIGNOFF_MISSED)
+	$(MAKE) SCAN_NETLIST=$(FINAL_NETLIST) scan-shift reset-check || echo scan-shift or reset-check >> $(SIGNOFF_MISSED)
+	$(MAKE) eco-signoff || echo "stepping (eco-signoff)" >> $(SIGNOFF_MISSED)
+	@if [ -s $(SIGNOFF_MISSED) ]; then echo "signoff: missed $$(paste -sd, $(SIGNOFF_MISSED))"; exit 1; fi
+
+# RELEASE
+# The release bars of both revisions, on the layouts that make signoff left
+# in build/: nothing may be open in either. Both runs are made, and the
+# target fails at the end if either missed.
+RELEASE_MISSED = $(SIGNOFF_OUT)/release_missed.txt
+
+release:
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(RELEASE_MISSED)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/ctg-release || echo ctg >> $(RELEASE_MISSED)
+	$(ECO_SIGNOFF) -D round=$(lastword $(ECO_ROUNDS)) --release --out $(ECO_BUILD)/signoff-release || echo ctg_104 >> $(RELEASE_MISSED)
+	@if [ -s $(RELEASE_MISSED) ]; then echo "release: missed $$(paste -sd, $(RELEASE_MISSED))"; exit 1; fi
 
 # README PICTURE
 # The committed picture is the finished layout reduced to 400 pixels wide.

@@ -92,8 +92,11 @@ runs the whole sign-off and then our own checks on the final layout
 (floorplan, utilization, feed points, clock report, equivalence, scan shift,
 reset check), and then the stepping's part (`make eco-signoff`: the ECO
 rounds, the stepping's whole sign-off, and the ECO check, clock report, both
-netlist proofs, scan shift and reset check on the last round);
-`SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
+netlist proofs, scan shift and reset check on the last round). Every step
+runs, and the target fails at the end, naming what missed;
+`SIGNOFF_FLAGS=--record` renews runs/signoff.csv. `make release` then runs
+the sign-off command's release bars (`signoff run --release`) on both
+revisions' layouts that `make signoff` left in build/.
 
 Other targets: `make cases` (regenerates tests/cases from the model),
 `make synth`, `floorplan`, `pdn`, `place`, `groute`, `cts`, `repair`,
