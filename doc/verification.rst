@@ -27,7 +27,8 @@ Run                                      Case         What it covers
                                                       back-pressure
 ``high``                                 high         About 120 candidates a row. Then, at that density and in
                                                       mid-traffic, the streams against the rules listed below, and
-                                                      whole strips after them
+                                                      whole strips after them. Then the broken strips again with
+                                                      gaps, back-pressure and ``rst_n``
 ``core_reset``                           thresholds   ``rst_n`` alone in mid-traffic and at row ends, outputs only on
                                                       ``clk`` edges, an access in the first clock after reset
 ``bus_reset``                            thresholds   ``hresetn`` alone in mid-traffic, a write and a read in the first
@@ -41,7 +42,7 @@ Run                                      Case         What it covers
 Streams against the rules
 -------------------------
 
-The ``high`` case follows its 16-row strip with nine short strips at the
+The ``high`` case follows its 16-row strip with thirteen short strips at the
 same density, which break the stream rules one at a time. Strips are counted
 from 0 in the case, and beats and rows from the strip's start beat. The model
 gives each strip the outcome that the interface specification's section
@@ -52,8 +53,9 @@ the case's hints.
 Case                                                Strips of ``high``
 =================================================== ==========================================================
 ``pix_tuser[0]`` after ``n`` rows and ``b`` beats   Strip 1 with ``n`` = 3 and ``b`` = 100, strip 2 with
-                                                    ``n`` = 2 and ``b`` = 1, and strip 7 with ``n`` = 2 and
-                                                    ``b`` = 0, through its missing end
+                                                    ``n`` = 2 and ``b`` = 1, strip 10 with ``n`` = 1 and
+                                                    ``b`` = 255 (the start beat in place of beat 255), and
+                                                    strips 7 and 11 with ``n`` = 2 and ``b`` = 0
 ``pix_tuser[0]`` in the first row of a strip        Strip 8, cut 100 beats in, which sends nothing
 ``pix_tlast`` on a beat other than 255, or missing  Strip 3, high on beat 77 of row 1 and beat 3 of row 3 and
                                                     low on beat 255 of row 2, and strip 6, high on beat 60 of
@@ -61,13 +63,41 @@ Case                                                Strips of ``high``
 ``pix_tuser[1]`` on a beat other than 255           Strip 5, on the start beat, beat 100 of row 1 and beat 254
                                                     of the last row
 ``pix_tuser[1]`` missing from the last row          Strip 7, two rows long, followed by a pause of 1,500
-                                                    clocks before the next start beat
-``pix_tuser[1]`` on beat 255 of an earlier row      Strip 6, which ends after row 1 of 3, so row 2 is
-                                                    discarded and counted only in ``ROWS``
+                                                    clocks before the next start beat, and strip 11, cut
+                                                    right after row 1 and followed by a pause of 1,000 clocks
+``pix_tuser[1]`` on beat 255 of an earlier row      Strip 6, which ends after row 1 of 3, and strip 12, which
+                                                    ends after its first row of 3, so the rows after the end
+                                                    beat are discarded and counted only in ``ROWS``
 =================================================== ==========================================================
 
-Strips 4 and 9 are whole, and strip 9 closes the case, so every broken strip
-has a strip after it.
+Strips 4, 9 and 13 are whole, and strip 13 closes the case, so every broken
+strip has a strip after it. Strip 10 has a cluster across rows 0 and 1,
+centred near column 1021. Cut at beat 255 of row 1, row 0 is judged with
+zeros under columns 1020 to 1023 and gains a maximum at column 1021 that the
+whole strip would not have. On the wire, a strip cut right after beat 511 is
+the same as a strip of two rows without ``pix_tuser[1]``, so strips 7 and 11
+stand for both rows of the table.
+
+After strip 13 the run sends strips 1 to 13 again, with both streams
+disturbed:
+
+* ``pix_tvalid`` gaps of 1 to 6 clocks before 20% of the beats, and of up to
+  200 clocks before 10% of the rows.
+* ``tmpl_tready`` high with a chance that is drawn again every 300 clocks
+  between 5% and 95%, starting at 60%, and low stretches of 200 to 2,000
+  clocks, each followed by 50 to 300 clocks high, started in 2 of every
+  1,000 clocks.
+* ``rst_n`` three times, with the outcome of the interface specification's
+  section "Resets alone". The first comes within 100 clocks after beat 20 of
+  strip 2, shortly after its start beat has cut strip 1. The second comes
+  within 60 clocks after beat 150 of the row that strip 6 discards after its
+  end beat. The third comes within 600 clocks after the last beat of strip
+  11, while strip 11 waits for the start beat of strip 12. The run fails if
+  a reset comes after the next start beat instead.
+
+In the sign-off run under Results, the resets came 36, 683 and 512 beats
+into strips 2, 6 and 11, and lost strips 1 and 2, 6 and 11. Every other strip
+of the second pass was checked under gaps and back-pressure.
 
 A strip that sends nothing has a single line in the expected list whose
 record field is all ones, which no record can be because ``x`` never reaches
@@ -75,29 +105,66 @@ record field is all ones, which no record can be because ``x`` never reaches
 strip after it arrives, and fails the run if it sends anything, the all-zero
 record included. The sink also fails a run when ``tmpl_tlast`` of a strip
 that ends at the next start beat (a cut strip, or one without
-``pix_tuser[1]``) comes before a later strip has started. Both checks were
-seen to fail once on a bad input, in a scratch build. With whole strip 4
-marked as sending nothing, the run failed on "strip 4 must send nothing",
-and with strip 7 given its ``pix_tuser[1]`` back while the sink still
-expected it to wait, on "strip 7: tlast came before the next start beat".
+``pix_tuser[1]``) comes before a later strip has started.
+
+When that start beat follows the last beat of a row (strips 7 and 11), the
+records of that row must wait for it as well. The model lists, for each such
+strip, the records that a candidate of its last row became or merged with,
+in the case's ``waiting.hex``. A merged record is listed even where it keeps
+the fields of an earlier, brighter candidate, because the merge cannot be
+made before the last row is judged. The sink fails a run when a listed record
+is taken before a later strip has started, and when the list is missing or
+names a record that the strip does not send. For a cut with ``b`` above 0 the
+specification says nothing about when the records of row ``n-1`` leave, and
+the sink checks only ``tmpl_tlast``.
+
+Every check of this section and every new strip was seen to fail once on a
+bad input, in a scratch build with the simulator or a scratch copy of the
+model:
+
+=============================================== ================================================================
+Bad input                                       Failure
+=============================================== ================================================================
+Whole strip 4 marked as sending nothing         "strip 4 must send nothing"
+Strip 7 given its ``pix_tuser[1]`` back, with   "strip 7: tlast came before the next start beat"
+the sink still expecting it to wait
+The same, with the waiting list unchanged       "strip 7: record 0de1b87d80038050 of its last row came before the
+                                                next start beat", for 20 records before the error limit
+Case without ``waiting.hex``                    "tests/cases/high/waiting.hex: line 0 is missing or names no
+                                                expected record"
+Model listing the records of the row before     Model check: "FAIL missing end holds the last row: got [],
+the last                                        expected [...]" and "FAIL cut after a row end holds that row"
+One line dropped from the waiting list          Model check of the case: "FAIL high: waiting records differ"
+Model judging the cut at beat 255 with the      "strip 10: record 0c57d8b460003fcb is not expected (record 124
+whole of the unfinished row                     of 123)"
+Model ignoring ``pix_tuser[1]`` on the first    "strip 12: record 8dbd985050000006 is not expected (record 1 of
+row's last beat                                 411)"
+Reset in strip 11 allowed up to 5,000 clocks    "rst_n planned after beat 512 of position 24 came at beat 1 of
+after its last beat, past the pause             position 25"
+=============================================== ================================================================
 
 Results
 -------
 
 The figures are from ``signoff run signoff/ctg.toml --only
-lock,design,bench,coverage,mutants`` on the working tree over commit 43dc5af,
+lock,design,bench,coverage,mutants`` on the working tree over commit a4cc534,
 with the tests above.
 
 =============================== =================== =========================
 Check                           Bar                 Result
 =============================== =================== =========================
-Bench                           every run passes    12 of 12, 27.0 s together
+Bench                           every run passes    12 of 12, 23.9 s together
 ``bench_row_cycles``            at most 256         256
 Lines covered                   90%                 100% (1,040 of 1,040)
 Branches covered                90%                 100% (432 of 432)
 Mutants caught                  26 of 30            29 of 30
 Control mutants caught          14 of 20            18 of 20
 =============================== =================== =========================
+
+The ``high`` run takes 2.8 s of the 23.9 s. Before its second pass it took
+1.3 s of 22.3 s, in ``signoff run signoff/ctg.toml --only lock,design,bench``
+on commit a4cc534 as committed. The same three mutants survive (22, 95 and
+109), and two others of the draw (1 and 6) were proved equivalent.
 
 Mutant 106, ``row_end`` inverted in the strip close of ``ctg_pix_rx.sv``
 (line 69), survived every run before the strips above were added. It is now
@@ -107,33 +174,44 @@ its records no longer match the model's.
 Known gaps
 ----------
 
-* Three mutants survive, and we found no test that can reach them:
+* Three mutants survive. We looked again for a test from the interface
+  specification and found none that a legal stream can make. A scratch copy
+  of the RTL with each of them passed all twelve runs with the tests above.
 
   - ``ctg_merge_split.sv`` line 364, bit 1 of the decide stage's distance key
-    inverted. The bit is the lowest bit of ``dy`` and changes the result only
-    in an exact tie of squared distance between the previous candidate of the
-    same row and another record, which the geometry of the maxima rule does
-    not allow.
-  - ``ctg_merge_split.sv`` line 615, ``closing`` never reset. After a reset
-    during a row close its only effect is one extra swap of two list banks
-    that are both empty. ``core_reset`` hits a row close two or three times a
-    run.
+    inverted. The key is that of the record that the candidate two clocks
+    earlier wrote with its own fields, and it only orders matches of equal
+    squared distance. A row close waits for the pipeline to empty, so that
+    candidate lies in the same row, at least two columns to the left, with
+    ``|dx|`` of 17 or more and ``|dy|`` of 15 at most. The flipped bit is the
+    lowest bit of ``dy``, so it can only change the choice against a record
+    whose ``dy`` is equal or one away. At equal squared distance that record
+    would need a ``dx^2`` within 31 of the first one, so the same ``|dx|``,
+    which leaves the same position or its mirror to the right in the same
+    row. Neither record can exist.
+  - ``ctg_merge_split.sv`` line 615, ``closing`` never reset. While the core
+    is in reset, every other term of the swap condition is at its reset
+    value, so the swap is enabled and ``closing`` clears at the first
+    ``clk`` edge. A ``rst_n`` pulse lasts at least 4 ``clk`` periods, so
+    nothing of the mutant is left when reset ends.
   - ``ctg_handshake_tx.sv`` line 57, ``delivered`` stuck at 1. The request
     shrinks to one ``hclk`` pulse, which still spans two ``clk`` edges at the
     specified clocks, so ``STATUS.THRESH_BUSY`` falls at most one ``clk``
-    period early and no AHB-Lite read can see it.
-* The broken streams run only in ``high``, with ``tmpl_tready`` high and no
-  pixel gaps but the one pause. They are not combined with back-pressure or
-  resets, and a cut on beat 255 of a row and an end beat on the first row's
-  last beat are not run.
-* For a strip without ``pix_tuser[1]`` the sink checks the timing of
-  ``tmpl_tlast`` only. That the records of its last row also wait for the
-  next start beat is not checked.
+    period before the set reaches the pending set. A STATUS read returns its
+    value at the end of its data phase, after the set has arrived, and a
+    start beat that software sends after that read always gets the new set.
+* In the second pass of ``high`` the resets lose strips 1, 2 and 6, so the
+  cuts with ``b`` = 100 and ``b`` = 1 and the early end of strip 6 are not
+  checked under gaps and back-pressure. Strips 10 and 12 stand in for them.
+  The pass runs at one seed.
+* For a cut with ``b`` above 0, when the records of the last complete row
+  leave is not checked, because the specification does not state it.
 * The read dropped at ``ctg_line_buffer.sv`` line 219, where a read meets
-  the write of the beat before it, is reached 26 times over the twelve runs
-  in a line and expression coverage build of the bench, by ``pixel_gaps``,
-  ``corners``, ``thresholds``, ``core_reset`` and both ``power_up`` runs,
-  and never by ``high``. Every one of those runs passes.
+  the write of the beat before it, is rare. A counter in a scratch copy of
+  the RTL saw one such read over the twelve runs, at 57 us in the first pass
+  of ``high``, and that run passes. The earlier figure of 26, none of them in
+  ``high``, came from a line and expression coverage build that we did not
+  repeat.
 * Zero-delay simulation cannot show a torn capture in a handshake. The
   handshake data registers load only under a synchronized request, which the
   sign-off crossing check holds to its structure.

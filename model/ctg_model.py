@@ -108,6 +108,7 @@ class StripResult:
     merged: int = 0
     edge: int = 0
     silent: bool = False  # no record at all, not even the all-zero one
+    waiting: list = field(default_factory=list)  # records held until the next start beat
 
     def counts(self):
         return {
@@ -125,6 +126,9 @@ class StripResult:
     def expected_words(self):
         """Record fields of the strip's lines in templates.hex."""
         return [SENDS_NOTHING] if self.silent else self.template_words()
+
+    def waiting_words(self):
+        return sorted(record.pack() for record in self.waiting)
 
 
 # PIXEL FUNCTION
@@ -330,6 +334,9 @@ def run_sent_strip(values, thresholds=Thresholds(), cut=None, tlast_flips=(), en
     are beats whose pix_tuser[1] is inverted. The strip ends after the first row whose
     last beat carries pix_tuser[1], and the beats after it count only in ROWS. A strip
     with no such row ends at the next start beat.
+
+    When that start beat follows the last beat of a row, the records that a candidate of
+    that row became or merged with are listed in waiting: they are held until it arrives.
     """
     values = np.asarray(values, dtype=np.int64)
     rows = values.shape[0]
@@ -342,18 +349,24 @@ def run_sent_strip(values, thresholds=Thresholds(), cut=None, tlast_flips=(), en
 
     closing = closing_beat(rows, cut, end_flips)
     complete, beats = divmod(sent, BEATS_PER_ROW)
+    trace = []
     if closing is not None:
         result = run_strip(values[:closing // BEATS_PER_ROW + 1], thresholds)
     elif complete == 0:
         result = StripResult(rows=0, silent=True)
     elif complete == rows:
-        result = run_strip(values, thresholds)
+        result = run_strip(values, thresholds, trace)
     else:
         judged = np.zeros((complete + 1,) + values.shape[1:], dtype=np.int64)
         judged[:complete] = values[:complete]
         judged[complete, :PIXELS_PER_BEAT * beats] = values[complete, :PIXELS_PER_BEAT * beats]
-        result = run_strip(judged, thresholds, judged_rows=complete)
+        result = run_strip(judged, thresholds, trace, judged_rows=complete)
     result.rows = complete
+
+    # records of the last row
+    if closing is None and complete > 0 and beats == 0:
+        joined = {trace[index].chosen for index, (row, _, _) in enumerate(result.candidates) if row == complete - 1}
+        result.waiting = [result.templates[index] for index in sorted(joined)]
 
     for beat in tlast_flips:
         if not 0 <= beat < sent:
@@ -486,16 +499,22 @@ def compare_case(folder):
     strips = load_case(folder)
     faults = load_faults(folder, strips)
     templates = []
+    waiting = []
     counts = []
     for index, (values, thresholds) in enumerate(strips):
         result = run_sent_strip(values, thresholds, **faults[index])
         templates += [index << 64 | word for word in result.expected_words()]
+        waiting += [index << 64 | word for word in result.waiting_words()]
         counts += list(result.counts().values())
     templates.append((1 << 80) - 1)
+    waiting.append((1 << 80) - 1)
 
     ok = True
     if read_hex(folder / "templates.hex") != templates:
         print(f"FAIL {folder.name}: templates differ")
+        ok = False
+    if read_hex(folder / "waiting.hex") != waiting:
+        print(f"FAIL {folder.name}: waiting records differ")
         ok = False
     if read_hex(folder / "counts.hex") != counts:
         print(f"FAIL {folder.name}: counts differ")
@@ -725,6 +744,22 @@ def check_stream_faults(checker):
     silent = run_sent_strip(strip, cut=100)
     checker.equal("cut in the first row sends nothing", (silent.silent, silent.expected_words()), (True, [SENDS_NOTHING]))
     checker.equal("empty strip has no expected line", run_strip(empty_strip(2)).expected_words(), [])
+
+    # Without an end beat, the records that the last row joins wait for the next start beat.
+    # The candidate at (2, 10) merges with the brighter record of (0, 10), which keeps its y.
+    strip = empty_strip(3)
+    for row, column, level in ((0, 10, 20), (1, 10, 8), (2, 10, 16), (2, 40, 20), (0, 70, 20)):
+        put_level(strip, row, column, level)
+    thresholds = Thresholds(50, 0, 32, 4)
+    held = run_sent_strip(strip, thresholds, end_flips=[3 * BEATS_PER_ROW - 1])
+    checker.equal("missing end holds the last row", [fields(record) for record in held.waiting],
+                  [(160, 2, 100, 228, 127, 1, 0), (640, 32, 100, 228, 127, 0, 0)])
+    checker.equal("cut after a row end holds that row",
+                  [fields(record) for record in run_sent_strip(strip, thresholds, cut=BEATS_PER_ROW).waiting],
+                  [(160, 0, 100, 228, 127, 0, 0), (1120, 0, 100, 228, 127, 0, 0)])
+    checker.equal("end beat in place holds nothing", run_sent_strip(strip, thresholds).waiting, [])
+    checker.equal("cut in mid-row holds nothing", run_sent_strip(strip, thresholds, cut=3 * BEATS_PER_ROW - 1).waiting, [])
+    checker.equal("held records are templates", set(held.waiting_words()) <= set(held.template_words()), True)
 
 
 def check_encoding(checker):

@@ -17,6 +17,7 @@ module ctg_tb;
   localparam int RESET_FLUSH = 2;              // rst_n while the block closes a strip, stream waits
   localparam int RESET_STALLED = 3;            // the same with tmpl_tready held low
   localparam int RESET_ROW_END = 4;            // rst_n just after a row's last beat, stream goes on
+  localparam int RESET_AFTER_BEAT = 5;         // rst_n some clocks after a given beat of the strip
   localparam int BUS_RESET_WRITE_FIRST = 1;
   localparam int BUS_RESET_READ_FIRST = 2;
 
@@ -137,6 +138,9 @@ module ctg_tb;
   string order = "together";
   int seed = 1;
   int passes = 1;
+  int repeat_from = 0;                         // first case strip of every pass after the first
+  int stressed_pass = -1;                      // gaps and back-pressure from this pass on
+  int stress_from = MAX_SCHEDULE;
   bit junk_thresholds = 1'b0;
   bit varied_bus = 1'b0;
   bit protocol_run = 1'b0;
@@ -148,6 +152,10 @@ module ctg_tb;
   int schedule_length = 0;
   int strip_gap [MAX_SCHEDULE];                // idle clocks before a position, -1 waits for a reset
   int core_reset_kind [MAX_SCHEDULE];
+  int reset_beat [MAX_SCHEDULE];               // RESET_AFTER_BEAT: beats of the strip accepted first
+  int reset_wait [MAX_SCHEDULE];               // then up to this many clocks
+  int strip_reset_beat [MAX_STRIPS];           // the same for a case strip in the stressed passes, -1 for none
+  int strip_reset_wait [MAX_STRIPS];
   int bus_reset_kind [MAX_SCHEDULE];           // applied before the position's thresholds are written
   logic [63:0] random_state = 64'd1;
 
@@ -564,10 +572,27 @@ module ctg_tb;
         holding_position = -1;
       end
       while (thresholds_ready <= position || source.hold) source.idle(1);
+      if (position == stress_from) stress_streams();
       source.send_strip(schedule[position]);
     end
     source.idle(1);
     pixels_done = 1'b1;
+  endtask
+
+  // Random pix_tvalid gaps, long gaps at row starts, and random and long tmpl_tready stalls
+  task automatic stress_streams();
+    $display("gaps and back-pressure from position %0d on", stress_from);
+    source.valid_percent = 80;
+    source.gap_max = 6;
+    source.row_gap_percent = 10;
+    source.row_gap_max = 200;
+    sink.ready_percent = 60;
+    sink.vary_period = 300;
+    sink.stretch_percent = 2;
+    sink.stretch_min = 200;
+    sink.stretch_max = 2000;
+    sink.burst_min = 50;
+    sink.burst_max = 300;
   endtask
 
   // THRESHOLD AND BUS-RESET SCHEDULE
@@ -589,19 +614,26 @@ module ctg_tb;
   endtask
 
   // CLK-DOMAIN RESET
-  task automatic core_reset(input int kind);
+  task automatic core_reset(input int kind, input bit bus_held = 1'b0);
     logic [31:0] value;
     int low_edges;
     int id;
-    bus.acquire();
+    string lost;
+    if (!bus_held) bus.acquire();
     @(posedge clk);
     #(period_ns * random_range(1, 99) / 100.0);
     rst_n = 1'b0;
     if (kind == RESET_MID) $display("rst_n asserted at %0t ns in the middle of a strip", $realtime);
+    else if (kind == RESET_AFTER_BEAT)
+      $display("rst_n asserted at %0t ns, %0d beats into strip %0d of the case", $realtime, source.beats_into_strip,
+               schedule[source.starts_accepted - 1]);
     else if (kind == RESET_ROW_END) $display("rst_n asserted at %0t ns just after a row", $realtime);
     else if (kind == RESET_FLUSH) $display("rst_n asserted at %0t ns while a strip is closed", $realtime);
     else $display("rst_n asserted at %0t ns while a closed strip waits on tmpl_tready", $realtime);
     repeat (4) @(posedge clk);
+    lost = "";
+    foreach (sink.open_strips[index]) lost = {lost, $sformatf(" %0d", sink.open_strips[index])};
+    $display("rst_n loses the open strips of the case:%s", lost == "" ? " none" : lost);
     sink.discard();
     source.clear_stalls();
     reset_epoch++;
@@ -617,7 +649,7 @@ module ctg_tb;
 
     // first hclk cycle after the release
     @(posedge hclk);
-    if (kind == RESET_MID || kind == RESET_ROW_END) begin
+    if (kind == RESET_MID || kind == RESET_ROW_END || kind == RESET_AFTER_BEAT) begin
       request_snapshot();
       read_counts();
       for (int index = 0; index < CASE_COUNTS; index++) expected_counts[index] = 32'd0;
@@ -656,6 +688,22 @@ module ctg_tb;
           target = GROUPS_PER_ROW * random_range(2, source.strip_rows[schedule[position]] - 1) + random_range(18, 23);
         while (source.beats_into_strip < target && source.starts_accepted == position + 1) @(posedge clk);
         core_reset(core_reset_kind[position]);
+      end
+      // The bus is taken before the beat, so that the reset cannot wait on a bus sequence.
+      if (core_reset_kind[position] == RESET_AFTER_BEAT) begin
+        while (source.starts_accepted <= position) @(posedge clk);
+        while (thresholds_ready < (position + 2 < schedule_length ? position + 2 : schedule_length)
+               && source.starts_accepted == position + 1)
+          @(posedge clk);
+        bus.acquire();
+        while (source.beats_into_strip < reset_beat[position] && source.starts_accepted == position + 1)
+          @(posedge clk);
+        target = random_range(0, reset_wait[position]);
+        for (int waited = 0; waited < target && source.starts_accepted == position + 1; waited++) @(posedge clk);
+        if (source.starts_accepted != position + 1 || source.beats_into_strip < reset_beat[position])
+          note_error($sformatf("rst_n planned after beat %0d of position %0d came at beat %0d of position %0d",
+                               reset_beat[position], position, source.beats_into_strip, source.starts_accepted - 1));
+        core_reset(RESET_AFTER_BEAT, 1'b1);
       end
       if (core_reset_kind[position] == RESET_FLUSH || core_reset_kind[position] == RESET_STALLED) begin
         while (holding_position != position + 1) @(posedge clk);
@@ -1061,6 +1109,12 @@ module ctg_tb;
       strip_gap[position] = 0;
       core_reset_kind[position] = 0;
       bus_reset_kind[position] = 0;
+      reset_beat[position] = 0;
+      reset_wait[position] = 0;
+    end
+    for (int strip = 0; strip < MAX_STRIPS; strip++) begin
+      strip_reset_beat[strip] = -1;
+      strip_reset_wait[strip] = 0;
     end
     bus.junk_idle = 1'b1;
     source.junk_idle = 1'b1;
@@ -1142,8 +1196,20 @@ module ctg_tb;
         sink.burst_min = 50;
         sink.burst_max = 300;
       end
+      // The case once as it is, then again from strip 1 with gaps, back-pressure and
+      // rst_n: just after strip 2 cuts strip 1, in the row that strip 6 discards after
+      // its end beat, and while strip 11 waits for the next start beat.
       "high": begin
         case_name = "high";
+        passes = 2;
+        repeat_from = 1;
+        stressed_pass = 1;
+        strip_reset_beat[2] = 20;
+        strip_reset_wait[2] = 100;
+        strip_reset_beat[6] = 2 * GROUPS_PER_ROW + 150;
+        strip_reset_wait[6] = 60;
+        strip_reset_beat[11] = 2 * GROUPS_PER_ROW;
+        strip_reset_wait[11] = 600;
       end
       // The thresholds case gives every strip but the first its own set, so a
       // set that is lost or replaced by the defaults shows in the records.
@@ -1212,7 +1278,13 @@ module ctg_tb;
     load_case();
     schedule_length = 0;
     for (int pass = 0; pass < passes; pass++) begin
-      for (int strip = 0; strip < strip_count && schedule_length < MAX_SCHEDULE; strip++) begin
+      if (pass == stressed_pass) stress_from = schedule_length;
+      for (int strip = pass > 0 ? repeat_from : 0; strip < strip_count && schedule_length < MAX_SCHEDULE; strip++) begin
+        if (stressed_pass >= 0 && pass >= stressed_pass && strip_reset_beat[strip] >= 0) begin
+          core_reset_kind[schedule_length] = RESET_AFTER_BEAT;
+          reset_beat[schedule_length] = strip_reset_beat[strip];
+          reset_wait[schedule_length] = strip_reset_wait[strip];
+        end
         schedule[schedule_length] = strip;
         schedule_length++;
       end

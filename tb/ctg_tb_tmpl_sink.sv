@@ -30,6 +30,8 @@ module ctg_tb_tmpl_sink
   int expected_count [MAX_STRIPS];
   bit silent [MAX_STRIPS];               // sends nothing, not even the all-zero record
   bit waits_for_start [MAX_STRIPS];      // ends at the next start beat, set by the caller
+  logic [79:0] waiting_words [0:MAX_TEMPLATES];
+  bit held [logic [79:0]];               // strip and record held until the next start beat
 
   // READY SHAPE
   int ready_percent = 100;               // chance of tmpl_tready high in a cycle
@@ -129,6 +131,27 @@ module ctg_tb_tmpl_sink
       note_error($sformatf("%s has no end marker", path));
       ok = 1'b0;
     end
+
+    // records held until the next start beat
+    // A missing file leaves the first word at zero, which no line can be.
+    for (index = 0; index <= MAX_TEMPLATES; index++) waiting_words[index] = '0;
+    held.delete();
+    path = {folder, "/waiting.hex"};
+    $readmemh(path, waiting_words);
+    for (index = 0; index < MAX_TEMPLATES && waiting_words[index] !== TEMPLATE_END; index++) begin
+      strip = int'(waiting_words[index][79:64]);
+      if ($isunknown(waiting_words[index]) || waiting_words[index] == '0 || strip >= strip_count
+          || !expects(strip, waiting_words[index][RECORD_BITS-1:0])) begin
+        note_error($sformatf("%s: line %0d is missing or names no expected record", path, index));
+        ok = 1'b0;
+        return;
+      end
+      held[waiting_words[index]] = 1'b1;
+    end
+    if (index == MAX_TEMPLATES) begin
+      note_error($sformatf("%s has no end marker", path));
+      ok = 1'b0;
+    end
   endtask
 
   // tmpl_tready low for a number of clocks from the next edge on
@@ -200,6 +223,9 @@ module ctg_tb_tmpl_sink
       if (last !== (collect_received == collect_expected))
         note_error($sformatf("strip %0d: tlast %b on record %0d of %0d", collect_case, last, collect_received,
                              collect_expected));
+      if (held.exists({16'(collect_case), record}) && open_strips.size() < 2)
+        note_error($sformatf("strip %0d: record %016h of its last row came before the next start beat",
+                             collect_case, record));
     end
 
     if (last === 1'b1) begin
