@@ -14,10 +14,14 @@ clock tree and logic:
 =========== ============ =============================================== ==============================
 Revision    ``clk``      Layout                                          Sign-off
 =========== ============ =============================================== ==============================
-``ctg``     10.0 ns      Run R19, commit 4d72ce8                         SIGNOFF PASS (R19)
-``ctg_104`` 9.615 ns     Timing ECO round 1 on the routed database of    SIGNOFF PASS (R21)
-                         R19
+``ctg``     10.0 ns      Run R19, commit 4d72ce8, rebuilt unchanged in   SIGNOFF PASS (R19, R22),
+                         R22                                             release bars (R23)
+``ctg_104`` 9.615 ns     Timing ECO round 1 on the routed database of    SIGNOFF PASS (R21, R22),
+                         R19                                             release bars (R23)
 =========== ============ =============================================== ==============================
+
+Both are release 1.0, commit a4cc534, built from a clean checkout by
+``make signoff`` (R22) and passed by ``make release`` (R23).
 
 Figures that rest on the SRAMs' typical-only views are estimates (see
 `Estimates`_).

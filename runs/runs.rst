@@ -11,8 +11,10 @@ were trial builds, recorded in the R12 record, and R14 the trial builds
 recorded in the R19 record. Overflow is left out where the run's log was
 not kept. R20 is the 104 MHz stepping, timed at 9.615 ns on sign-off's
 extraction, with hold at ff_n40C_1v95; its round 0 is the frozen base of
-commit 4d72ce8, and R21 the whole sign-off of its round 1. Records of the
-runs are beside this file. signoff.csv is
+commit 4d72ce8, and R21 the whole sign-off of its round 1. R22 is ``make
+signoff`` of both revisions from a clean checkout of commit a4cc534 (one row
+for each revision, the second at 9.615 ns), and R23 the release bars of both
+on R22's layouts. Records of the runs are beside this file. signoff.csv is
 generated: the sign-off command's ``--record`` wrote the rows of ``ctg``
 from run R19 and those of ``ctg_104`` from R21, and the record check
 compares later runs with it. Route-stage rows give the flow's own
@@ -40,4 +42,8 @@ R20   4d72ce8  ECO round 0  +0.340     0         +0.013 --        --     5.327  
 R20   (dev)    ECO round 1  +0.340     0         +0.031 --        0      5.327       r20_eco_round1.rst
 R20   (dev)    sign-off     +0.343     0         +0.031 --        0      5.327       r20_eco_round1.rst
 R21   f0010e9  sign-off     +0.343     0         +0.031 --        0      5.327       r20_eco_round1.rst
+R22   a4cc534  sign-off     +0.728     0         +0.014 254       0      5.327       r22_release.rst
+R22   a4cc534  sign-off     +0.343     0         +0.031 --        0      5.327       r22_release.rst
+R23   a4cc534  release      +0.728     0         +0.014 --        0      5.327       r22_release.rst
+R23   a4cc534  release      +0.343     0         +0.031 --        0      5.327       r22_release.rst
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================

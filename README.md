@@ -15,14 +15,21 @@ on the frozen routed database, for 104 MHz.
 The picture is the finished layout of run R19 (commit 4d72ce8), drawn by
 `make final-picture` and reduced to 400 pixels wide by `make doc-picture`.
 
-There are two revisions. The base `ctg` is signed off at 100 MHz: **SIGNOFF
-PASS** in run R19, `make signoff` from a clean checkout of commit 4d72ce8 in
-a checkout where the lock check runs, 29 checks passed (lock and goals among
-them; record written by `--record`) and then every check of our own; a
-second whole run of the same database compared the record and passed 30
-checks (runs/excerpts/r19_signoff_record.txt). The
-stepping `ctg_104` runs at 104 MHz on the frozen routed database of R19,
-after one ECO round (R20) that repaired hold at six ends: **SIGNOFF PASS** in run R21, a whole sign-off of that round with 30 checks passed, frozen and goals among them (runs/r20_eco_round1.rst, runs/excerpts/r21_signoff_pass.txt).
+Release 1.0 is commit a4cc534. From a clean checkout of it beside the
+locked files, `make signoff` rebuilt both revisions from RTL to GDS, the ECO
+rounds included, and passed (run R22): **SIGNOFF PASS** for `ctg` at 100 MHz
+with 30 checks, **SIGNOFF PASS** for `ctg_104` at 104 MHz with 31 checks
+(frozen and goals among them), and every check of our own on both. `make
+release` then passed the sign-off command's release bars on both layouts
+(run R23, `signoff run --release`, SIGNOFF PASS for each). The record is
+runs/r22_release.rst, with excerpts in runs/excerpts/r22_make_signoff.txt and
+runs/excerpts/r23_release.txt.
+
+There are two revisions. The base `ctg` runs at 100 MHz. Its layout was
+first signed off in run R19 (commit 4d72ce8), and R22 rebuilt the same
+database bit for bit. The stepping `ctg_104` runs at 104 MHz on the frozen
+routed database of the base, after one ECO round (R20) that repaired hold at
+six ends, and was first signed off in run R21 (runs/r20_eco_round1.rst).
 The table gives each target against the measured figures, with the run
 (runs/runs.rst); the hand-off notes are in doc/integration.rst.
 
@@ -41,7 +48,7 @@ The table gives each target against the measured figures, with the run
 | Coverage | 90% lines and branches | 100% lines, 100% branches (R19) | 100% lines, 100% branches (R21) |
 | Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 18 of 20 (R19) | 29 of 30, 18 of 20 (R21) |
 | Scan shift, reset check | every chain, no unknown output | 16 of 16 chains, no unknown output (R19) | 16 of 16 chains, no unknown output (R20) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (R19, commit 4d72ce8) | SIGNOFF PASS (R21, round 1 of commit 6511951) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (R19, commit 4d72ce8); again in R22 and with the release bars in R23 (commit a4cc534) | SIGNOFF PASS (R21, round 1 of commit 6511951); again in R22 and with the release bars in R23 (commit a4cc534) |
 
 ## What is closed and what is open
 
@@ -51,8 +58,17 @@ every unit, the self-checking testbench with its twelve runs, constraints for
 both modes and the stepping, the flow from synthesis to GDS and hand-off views
 (abstract LEF, Liberty at ss, tt and ff, netlist, SPEF at each corner, and a
 flat SDC for each mode), and the ECO stage (eco/) with its own limit check.
-`make signoff` passes as one command on the base, with the lock compared, the
-die within the outline goal and every own check passing.
+`make signoff` passes as one command on both revisions, with the lock
+compared, the die within the outline goal and every own check passing, and
+`make release` passes the release bars of both (R22, R23, release 1.0).
+
+After the release, commit a76adf6 extended the testbench (the broken streams
+again under gaps, back-pressure and resets, cuts at a row's last beat, and
+the records that must wait for the next start beat). Its function sign-off
+(`signoff run --only lock,design,bench,coverage,mutants`) passed on that tree
+with the figures in doc/verification.rst. The bench is no input of the
+layout, so both databases stay those of the release, but the release runs
+did not include the new tests.
 
 Base freeze: the 100 MHz base is frozen at commit 4d72ce8, whose `make`
 rebuilds the signed-off database of R19. Its RTL, constraints and flow change
@@ -63,9 +79,6 @@ files is in the hand-off views (flat SDCs), which leaves the database as it
 was.
 
 Open:
-- Release 1.0 is not named: `make signoff` of both revisions from one clean
-  checkout, followed by `signoff run --release` at both levels, has not been
-  run. The base and the stepping were signed off in separate runs (R19, R21).
 - Global routing ahead of detailed routing still overflows (254 tracks on
   233 edges in R19, all with free physical tracks), against the flow's aim of
   none; detailed routing ends without a marker. The causes found and the one
@@ -73,6 +86,11 @@ Open:
 - Hold at ff has little in hand on the base (+0.014 ns).
 - The clock tree meets its insertion limit by 0.25 ns, and the insertion moved
   by up to 0.6 ns between outlines a few microns apart.
+- The testbench's remaining gaps and the three surviving mutants, with the
+  reasons we found no test for them, are listed in doc/verification.rst
+  under Known gaps.
+- The hook for setup repair in an ECO round stands ready but is unused,
+  because the frozen base met 9.615 ns without a setup round.
 
 ## Use
 
