@@ -89,13 +89,14 @@ $(BUILD)/2_pdn.odb: $(BUILD)/.pdn
 	$(call run,2_pdn,$(FLOW_ENV) $(PNR) flow/pdn.tcl)
 
 # FEED POINTS
-# The sign-off configuration takes the PDN stage's feed points, one at each
-# end of every met5 strap. Run this after every change of the outline or the
-# grid, and commit the configuration with the new points.
+# The sign-off configurations take the PDN stage's feed points, one at each
+# end of every met5 strap, from the part that they share. Run this after
+# every change of the outline or the grid, and commit that file with the new
+# points.
 .PHONY: power-sources
 
 power-sources: $(BUILD)/2_pdn.odb
-	$(PYTHON) scripts/power_sources.py --points $(BUILD)/power_sources.txt --config $(SIGNOFF_CONFIG)
+	$(PYTHON) scripts/power_sources.py --points $(BUILD)/power_sources.txt --config $(POWER_CONFIG)
 
 # PLACEMENT
 # The merge-split decision loop is also timed at the 104 MHz stepping's period.
@@ -186,16 +187,16 @@ POWER_BAD_LOG = $(BUILD)/logs/check_power_sources_bad.log
 .PHONY: check-power-sources check-power-sources-bad
 
 check-power-sources: $(BUILD)/6_final.odb
-	$(POWER_CHECK) --config $(SIGNOFF_CONFIG)
+	$(POWER_CHECK) --config $(POWER_CONFIG)
 
 # The check must refuse a copy of the configuration without its last VGND
 # point, which leaves exactly one strap end unfed.
 check-power-sources-bad: $(BUILD)/6_final.odb
 	@mkdir -p $(BUILD)/bad $(BUILD)/logs
-	sed -E '/^sources\.VGND = /s/, \[[^]]*\]\]$$/]/' $(SIGNOFF_CONFIG) > $(BUILD)/bad/ctg.toml
-	@if cmp -s $(SIGNOFF_CONFIG) $(BUILD)/bad/ctg.toml; then \
+	sed -E '/^sources\.VGND = /s/, \[[^]]*\]\]$$/]/' $(POWER_CONFIG) > $(BUILD)/bad/ctg_common.toml
+	@if cmp -s $(POWER_CONFIG) $(BUILD)/bad/ctg_common.toml; then \
 	  echo "check-power-sources-bad: the copy still has every VGND point"; exit 1; \
-	elif $(POWER_CHECK) --config $(BUILD)/bad/ctg.toml > $(POWER_BAD_LOG) 2>&1; then \
+	elif $(POWER_CHECK) --config $(BUILD)/bad/ctg_common.toml > $(POWER_BAD_LOG) 2>&1; then \
 	  echo "check-power-sources-bad: the check passed a strap end without a point"; exit 1; \
 	elif ! grep -q 'FAIL, 1 strap end without a point, 0 points on no strap end, 0 points on the wrong net' \
 	    $(POWER_BAD_LOG); then \

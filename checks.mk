@@ -2,7 +2,11 @@
 # Included by the Makefile. Sign-off runs each get their own folder, because
 # a run empties its folder first.
 SIGNOFF ?= signoff
+# Cores of a whole sign-off run of a stepping. The layouts take THREADS.
+SIGNOFF_JOBS ?= 8
 SIGNOFF_CONFIG = signoff/ctg.toml
+# The feed points, which every revision shares
+POWER_CONFIG = signoff/ctg_common.toml
 SIGNOFF_OUT = build/signoff
 LAYOUT_NETLIST = $(BUILD)/4_groute.v
 
@@ -171,9 +175,9 @@ loop-timing: $(BUILD)/3_place.odb
 
 # SIGN-OFF
 # Rebuilds the level to GDS and its views, runs the whole sign-off, then our
-# own checks on the final layout. The 104 MHz stepping follows on that layout
-# as the frozen base (eco-signoff), and the target fails at the end if
-# anything missed in either.
+# own checks on the final layout. The 104 MHz and 110 MHz steppings follow on
+# that layout as the frozen base (eco-signoff of each), and the target fails
+# at the end if anything missed in any of them.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
 FINAL_NETLIST = $(BUILD)/views_out/ctg.v
@@ -194,19 +198,21 @@ signoff:
 	$(MAKE) clock-report || echo clock-report >> $(SIGNOFF_MISSED)
 	$(MAKE) equiv-final || echo equivalence >> $(SIGNOFF_MISSED)
 	$(MAKE) SCAN_NETLIST=$(FINAL_NETLIST) scan-shift reset-check || echo scan-shift or reset-check >> $(SIGNOFF_MISSED)
-	$(MAKE) eco-signoff || echo "stepping (eco-signoff)" >> $(SIGNOFF_MISSED)
+	$(MAKE) eco-signoff STEPPING=ctg_104 || echo "ctg_104 (eco-signoff)" >> $(SIGNOFF_MISSED)
+	$(MAKE) eco-signoff STEPPING=ctg_110 || echo "ctg_110 (eco-signoff)" >> $(SIGNOFF_MISSED)
 	@if [ -s $(SIGNOFF_MISSED) ]; then echo "signoff: missed $$(paste -sd, $(SIGNOFF_MISSED))"; exit 1; fi
 
 # RELEASE
-# The release bars of both revisions, on the layouts that make signoff left
-# in build/: nothing may be open in either. Both runs are made, and the
-# target fails at the end if either missed.
+# The release bars of the three revisions, on the layouts that make signoff
+# left in build/: nothing may be open in any. Every run is made, and the
+# target fails at the end if any missed.
 RELEASE_MISSED = $(SIGNOFF_OUT)/release_missed.txt
 
 release:
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(RELEASE_MISSED)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/ctg-release || echo ctg >> $(RELEASE_MISSED)
-	$(ECO_SIGNOFF) -D round=$(lastword $(ECO_ROUNDS)) --release --out $(ECO_BUILD)/signoff-release || echo ctg_104 >> $(RELEASE_MISSED)
+	$(MAKE) eco-release STEPPING=ctg_104 || echo ctg_104 >> $(RELEASE_MISSED)
+	$(MAKE) eco-release STEPPING=ctg_110 || echo ctg_110 >> $(RELEASE_MISSED)
 	@if [ -s $(RELEASE_MISSED) ]; then echo "release: missed $$(paste -sd, $(RELEASE_MISSED))"; exit 1; fi
 
 # README PICTURE

@@ -1,25 +1,30 @@
-# TIMING ECO OF THE 104 MHZ STEPPING
+# TIMING ECO OF A STEPPING
 # Rounds of timing repair on a copy of the frozen base's routed database.
 # Round 0 is that copy. Each later round starts from the round before, with
 # that round's extracted parasitics, and is finished, streamed and written
-# out as the base is, in a folder of its own.
-ECO_BUILD ?= build/ctg_104
+# out as the base is, in a folder of its own. STEPPING names the revision,
+# whose period, constraints and rounds stand in eco/STEPPING/stepping.mk and
+# whose edits stand in eco/STEPPING/roundN.tcl.
+STEPPING ?= ctg_104
+ifeq ($(wildcard eco/$(STEPPING)/stepping.mk),)
+$(error STEPPING=$(STEPPING) has no eco/$(STEPPING)/stepping.mk)
+endif
+include eco/$(STEPPING)/stepping.mk
+ECO_BUILD = build/$(STEPPING)
+ECO_CONFIG = signoff/$(STEPPING).toml
 ECO_FROZEN ?= $(BUILD)
-ECO_ROUNDS ?= 1
-ECO_PERIOD ?= 9.615
-ECO_SDC ?= constraints/ctg_func_104.sdc
 ECO_LIMIT_PCT ?= 4
 ECO_LAST = $(ECO_BUILD)/round$(lastword $(ECO_ROUNDS))
 
 ECO_START = $(ECO_BUILD)/round0
 ECO_VIEWS = $(notdir $(VIEWS))
 ECO_HANDOFF = $(notdir $(HANDOFF))
-ECO_MODES = func_104:$(ECO_SDC) shift:constraints/ctg_shift.sdc
+ECO_MODES = func:$(ECO_SDC) shift:$(SHIFT_SDC)
 ECO_SCRIPTS = flow/settings.tcl flow/corners.tcl flow/hooks.tcl $(wildcard $(PNR_HOOKS)/*.tcl) $(FLOW_SDCS) $(ECO_SDC)
 ECO_NEAR_NS ?= 0.1
 ECO_CHECK = $(PYTHON) scripts/check_eco.py --liberty $(CELL_LIB) --cell-lef $(CELL_LEF) --limit-pct $(ECO_LIMIT_PCT)
 
-.PHONY: eco eco-start eco-check eco-check-bad eco-equiv eco-timing-round0 eco-clock-report eco-scan eco-signoff \
+.PHONY: eco eco-start eco-check eco-check-bad eco-equiv eco-timing-round0 eco-clock-report eco-scan eco-signoff eco-release \
   $(foreach n,$(ECO_ROUNDS),eco-round$(n) eco-check-round$(n) eco-timing-round$(n) eco-equiv-round$(n))
 
 # $(call eco_run,folder,log,command): run a step into the folder's logs, with its wall time
@@ -46,14 +51,14 @@ ECO_FROZEN_FILES = $(addprefix $(ECO_FROZEN)/,6_final.odb 6_final.def 6_final.gd
 
 eco-start: $(ECO_START)/6_final.odb
 
-$(ECO_START)/.inputs: signoff/ctg_104.toml FORCE
+$(ECO_START)/.inputs: $(ECO_CONFIG) $(POWER_CONFIG) FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(ECO_FROZEN_FILES) signoff/ctg_104.toml; } | sha256sum > $@.new
+	@{ sha256sum $(ECO_FROZEN_FILES) $(ECO_CONFIG) $(POWER_CONFIG); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 $(ECO_START)/6_final.odb: $(ECO_START)/.inputs
-	@if ! grep -qxF -f $(ECO_FROZEN)/power_sources.txt signoff/ctg_104.toml; then \
-	  echo "eco: the feed points in signoff/ctg_104.toml are not those of $(ECO_FROZEN)/power_sources.txt"; exit 1; \
+	@if ! grep -qxF -f $(ECO_FROZEN)/power_sources.txt $(POWER_CONFIG); then \
+	  echo "eco: the feed points in $(POWER_CONFIG) are not those of $(ECO_FROZEN)/power_sources.txt"; exit 1; \
 	fi
 	@mkdir -p $(ECO_START)/views $(ECO_START)/views_out
 	cp $(addprefix $(ECO_FROZEN)/views/,$(ECO_VIEWS)) $(ECO_START)/views/
@@ -68,7 +73,7 @@ $(ECO_START)/6_final.odb: $(ECO_START)/.inputs
 # 0.19 ns slower at ss than sign-off's, while the same timer agreed with
 # sign-off on sign-off's.
 ECO_PARASITICS ?= signoff
-ECO_SIGNOFF = $(SIGNOFF) run signoff/ctg_104.toml -j $(THREADS) -D build=$(ECO_FROZEN) -D eco=$(ECO_BUILD)
+ECO_SIGNOFF = $(SIGNOFF) run $(ECO_CONFIG) -D build=$(ECO_FROZEN) -D eco=$(ECO_BUILD)
 ECO_SCENES = ss_100C_1v60 ff_n40C_1v95
 
 # $(call eco_spef,round,corner)
@@ -82,17 +87,17 @@ endif
 # of the round's own
 define eco_parasitics
 $(foreach c,$(CORNERS),$(ECO_BUILD)/round$(1)/signoff/parasitics/$(c).spef) &: $(ECO_BUILD)/round$(1)/6_final.odb
-	$(ECO_SIGNOFF) -D round=$(1) --only parasitics --out $(ECO_BUILD)/round$(1)/signoff > $(ECO_BUILD)/round$(1)/signoff.log 2>&1 || \
+	$(ECO_SIGNOFF) -j $(THREADS) -D round=$(1) --only parasitics --out $(ECO_BUILD)/round$(1)/signoff > $(ECO_BUILD)/round$(1)/signoff.log 2>&1 || \
 	  { tail -20 $(ECO_BUILD)/round$(1)/signoff.log; exit 1; }
 	tail -3 $(ECO_BUILD)/round$(1)/signoff.log
 endef
 
 # ROUNDS
 # $(call eco_round,before,round): the rules of one round. The round's edits
-# stand in eco/roundN.tcl, and eco/round.tcl places and routes them.
+# stand in eco/STEPPING/roundN.tcl, and eco/round.tcl places and routes them.
 define eco_round
 $(ECO_BUILD)/round$(2)/.round: $(ECO_BUILD)/round$(1)/6_final.odb $(foreach c,$(ECO_SCENES),$(call eco_spef,$(1),$(c))) \
-    $(ECO_SCRIPTS) eco/round.tcl eco/round$(2).tcl FORCE
+    $(ECO_SCRIPTS) eco/round.tcl eco/$(STEPPING)/round$(2).tcl FORCE
 	$$(call stamp,$(PNR) $(ECO_PERIOD))
 
 $(ECO_BUILD)/round$(2)/5_route.odb: $(ECO_BUILD)/round$(2)/.round
@@ -100,7 +105,7 @@ $(ECO_BUILD)/round$(2)/5_route.odb: $(ECO_BUILD)/round$(2)/.round
 	cp $(addprefix $(ECO_START)/views/,$(ECO_VIEWS)) $(ECO_BUILD)/round$(2)/views/
 	$$(call eco_run,$(ECO_BUILD)/round$(2),round,FLOW_BUILD=$(ECO_BUILD)/round$(2) FLOW_SDC=$(LAYOUT_SDC) \
 	  FLOW_HOOKS=$(PNR_HOOKS) CLK_PERIOD=$(ECO_PERIOD) ECO_START=$(ECO_BUILD)/round$(1)/6_final.odb \
-	  ECO_SPEFS='$(foreach c,$(ECO_SCENES),$(c) $(call eco_spef,$(1),$(c)))' ECO_EDITS=eco/round$(2).tcl \
+	  ECO_SPEFS='$(foreach c,$(ECO_SCENES),$(c) $(call eco_spef,$(1),$(c)))' ECO_EDITS=eco/$(STEPPING)/round$(2).tcl \
 	  $(PNR) eco/round.tcl)
 
 $(ECO_BUILD)/round$(2)/6_final.odb: $(ECO_BUILD)/round$(2)/5_route.odb flow/finish.tcl flow/libraries.tcl
@@ -144,7 +149,8 @@ endef
 
 # TIMING OF A ROUND
 # Both modes at ss and ff, one session each, with the ends of each class
-# under ECO_NEAR_NS.
+# under ECO_NEAR_NS. The worst path of each class, and the path to each end
+# of ECO_AIMED, go in full into the session's .paths file.
 # $(call eco_timing,round)
 define eco_timing
 	@mkdir -p $(ECO_BUILD)/round$(1)/logs
@@ -153,6 +159,7 @@ define eco_timing
 	  FLOW_BUILD=$(ECO_BUILD)/round$(1) FLOW_HOOKS=$(PNR_HOOKS) TIMING_CORNER=$(c) \
 	  TIMING_DB=$(ECO_BUILD)/round$(1)/6_final.odb TIMING_SPEF=$(call eco_spef,$(1),$(c)) \
 	  TIMING_SDC=$(word 2,$(subst :, ,$(m))) TIMING_SLACK_MAX=$(ECO_NEAR_NS) TIMING_REPORT=$$log.ends \
+	  TIMING_PATHS=$$log.paths TIMING_ENDS='$(ECO_AIMED)' \
 	  $(PNR) eco/timing.tcl > $$log.log 2>&1 || { tail -20 $$log.log; exit 1; }; \
 	  echo "mode $(firstword $(subst :, ,$(m))), $(ECO_PARASITICS) parasitics"; \
 	  grep -A5 -E '^$(c) (setup|hold)' $$log.log | grep -v '^--';))
@@ -219,15 +226,20 @@ eco-scan:
 # The rounds, then the whole sign-off of the last round and our own checks on
 # it. Every step runs, and the target fails at the end if any missed. The
 # sign-off stands on a line without $(MAKE), because make -n runs such lines.
-ECO_SIGNOFF_OUT ?= $(ECO_BUILD)/signoff
+ECO_SIGNOFF_OUT = $(ECO_BUILD)/signoff
 ECO_MISSED = $(ECO_BUILD)/missed.txt
 
 eco-signoff:
 	$(MAKE) eco
 	@rm -f $(ECO_MISSED)
-	$(ECO_SIGNOFF) -D round=$(lastword $(ECO_ROUNDS)) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || echo sign-off >> $(ECO_MISSED)
+	$(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) -D round=$(lastword $(ECO_ROUNDS)) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || echo sign-off >> $(ECO_MISSED)
 	$(MAKE) eco-check eco-check-bad || echo eco-check >> $(ECO_MISSED)
 	$(MAKE) eco-clock-report || echo clock-report >> $(ECO_MISSED)
 	$(MAKE) eco-equiv || echo equivalence >> $(ECO_MISSED)
 	$(MAKE) eco-scan || echo scan-shift or reset-check >> $(ECO_MISSED)
 	@if [ -s $(ECO_MISSED) ]; then echo "eco-signoff: missed $$(paste -sd, $(ECO_MISSED))"; exit 1; fi
+
+# RELEASE BARS OF THE STEPPING
+# On the last round that eco-signoff left.
+eco-release:
+	$(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) -D round=$(lastword $(ECO_ROUNDS)) --release --out $(ECO_BUILD)/signoff-release

@@ -138,7 +138,10 @@ foreach {side check} {max setup min hold} {
     }
     if {[info exists ::env(TIMING_ENDS)]} {
       foreach end_name $::env(TIMING_ENDS) {
-        set end [get_pins [string map {[ \\[ ] \\]} $end_name]]
+        set end [get_pins -quiet [string map {[ \\[ ] \\]} $end_name]]
+        if {[llength $end] != 1} {
+          error "timing: the aimed end $end_name names [llength $end] pins, not one"
+        }
         puts $full [format "=== %s %s aimed end %s" $corner $check $end_name]
         puts $full [report_full_path $side {} $end]
       }
