@@ -27,3 +27,17 @@ ctg_104,setup_slack_ns,0.342905
 ctg_104,synth_cells,89492
 ctg_104,timed_endpoints,116542
 ctg_104,wire_length_um,6.503e+06
+ctg_110,bench_row_cycles,256
+ctg_110,cell_area_um2,1.47367e+06
+ctg_110,core_area_um2,5.32658e+06
+ctg_110,die_area_um2,5.42475e+06
+ctg_110,excepted_endpoints,1062
+ctg_110,exceptions,12
+ctg_110,hold_slack_ns,0.031386
+ctg_110,max_delays_ns,47
+ctg_110,period_ns,9.091
+ctg_110,power_mw,310.173
+ctg_110,setup_slack_ns,0.058963
+ctg_110,synth_cells,89492
+ctg_110,timed_endpoints,116542
+ctg_110,wire_length_um,6.50291e+06
