@@ -10,8 +10,8 @@ slots, and sends one 64-bit template record per cluster on a 64-bit
 AXI4-Stream. An AHB-Lite slave sets the thresholds and reads the counts.
 
 It is one flat sky130hd level of about 85,000 cells and twelve SRAM macros.
-The base revision is signed off at 100 MHz. The next stepping reaches 104 MHz
-by timing ECO rounds on the frozen routed database.
+The base revision is signed off at 100 MHz. Two steppings reach 104 MHz and
+110 MHz by timing ECO rounds on the frozen routed database.
 
 The ports, registers and exact function are in the interface specification
 (doc/interface.rst). The units and their internal streams are in
@@ -143,11 +143,12 @@ Clock       Port         Mode ``func``    Mode ``shift``     Uncertainty setup /
 ``hclk``    ``hclk``     20 ns, async.    40 ns              0.60 / 0.05 ns (shift 1.20)
 =========== ============ ================ ================== ===========================
 
-The 104 MHz stepping runs ``clk`` at 9.615 ns and keeps 0.30 ns of setup
-uncertainty, 12 ps above 3% of its period, because it includes the base
-limits. Corners are ss_100C_1v60 (setup), ff_n40C_1v95 (hold) and
-tt_025C_1v80 (power and IR drop), with 5% OCV on cells and nets and 10% on
-the SRAMs, whose models are typical only. Figures that rest on those models
+The 104 MHz stepping runs ``clk`` at 9.615 ns and the 110 MHz stepping at
+9.091 ns. Both keep 0.30 ns of setup uncertainty, because they include the
+base limits. That is 12 ps and 27 ps above 3% of their periods.
+Corners are ss_100C_1v60 (setup), ff_n40C_1v95 (hold) and tt_025C_1v80
+(power and IR drop), with 5% OCV on cells and nets and 10% on the SRAMs,
+whose models are typical only. Figures that rest on those models
 are estimates.
 
 ``rst_n`` is asynchronous at the pin. Its assertion and its release both
@@ -443,4 +444,69 @@ stepping waits for a whole run that passes.
 ``make eco-signoff`` runs the rounds, the whole sign-off of the last round,
 and then our own checks on it: the ECO check and its refusal of the broken
 copy, the clock report at every corner, both netlist proofs, the scan shift
-and the reset check. ``make signoff`` runs it after the base's own part.
+and the reset check. The ECO stage serves every stepping: ``STEPPING`` names
+it (``ctg_104`` by default), eco/STEPPING/stepping.mk gives its period,
+constraints and rounds, and eco/STEPPING/roundN.tcl the edits of each round.
+``make signoff`` runs ``eco-signoff`` for each stepping after the base's own
+part.
+
+Timing ECO of the 110 MHz stepping
+----------------------------------
+
+The stepping ``ctg_110`` runs ``clk`` at 9.091 ns on the same frozen
+database, under the same rules and limit, and with the same checks as the
+104 MHz stepping. Its rounds start from a copy of the frozen base in a build
+folder of their own, so that the 4% are counted against the frozen netlist
+for this stepping alone and no 104 MHz round stands in its history. Its
+constraints are the func ones at 9.091 ns (``ctg_func_110.sdc``), every port
+budget stays in ns, and the power workload runs at 9.091 ns. The sign-off
+configurations of the three revisions share one file for what they have in
+common, the feed points among them, and the two steppings another for the
+frozen base and the files of a round.
+
+The frozen base at 9.091 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The period is 0.524 ns shorter than at 104 MHz, so the ends that kept less
+than that at 9.615 ns come short or close. Ends are classed as before, with
+the SRAM class taking an SRAM at either end and the FIFO class only the
+enables of its row gates. On sign-off's extraction of the frozen database,
+at 9.615 ns in R20 and at 9.091 ns in R24:
+
+==================== ============== ============== ==================================
+Class                9.615 ns (R20) 9.091 ns (R24) Worst end at 9.091 ns
+==================== ============== ============== ==================================
+FIFO row gate        +0.340 ns      -0.184 ns      ``write_bank`` to row 26's gate
+Decision loop        +0.552 ns      +0.028 ns      ``a_record`` to ``a_match``
+SRAM                 +0.586 ns      +0.062 ns      ``zero_position`` to a ``csb1``
+Other                --             +0.094 ns      FIFO head sum to the divisor
+Ports                +0.694 ns      +0.170 ns      ``pix_tuser[0]`` to its gate
+==================== ============== ============== ==================================
+
+R20 counted the ``csb1`` end as other and gave only the nearest end of each
+class.
+
+Only one end misses. The row gates are clocked about 1.5 ns earlier than the
+flops that drive their enables, and the worst of them is reached through a
+detour of the base's repair tree with two weak buffers on it. The decision
+loop is limited by a ripple carry of five full adders in the distance
+compare (3.85 ns of 8.25 ns), whose structure the frozen netlist keeps, so
+only its cells' sizes and places are free.
+
+Rounds at 110 MHz
+~~~~~~~~~~~~~~~~~
+
+A round repairs setup at ss first, with the test ports held at 0 as in
+``func``, because the layout constraints leave ``scan_en`` free and would
+otherwise send the repair after a path from ``scan_en`` to the row gates'
+test enables that no sign-off mode has. It then repairs hold at ff as the
+104 MHz round does. The setup repair is the ECO stage's hook, which may
+size, move and buffer data cells but neither restructures logic nor places
+the die again, and its margin is 0.1 ns over the estimates, to allow for the
+rerouted nets' extraction.
+
+Round 1 (R24) closed every class. It resized 41 cells and added five hold
+buffers, 46 instances in all (0.038%, against the specification's 4%, or
+4,839), and took setup at ss from -0.184 to +0.058 ns, with the decision loop now the limit
+and the row gate at +0.302 ns. Hold at ff is +0.031 ns. No second round was
+needed. The record is runs/r24_eco_110.rst.

@@ -1,16 +1,17 @@
-RNN ECO round N of the 104 MHz stepping
-=======================================
+RNN ECO round N of a stepping
+=============================
 
-Say which frozen base the round starts from (its run and commit) and which
-round before it, and give the misses that the round was meant to mend, by
-class, from the timing report of the round before:
+Say which stepping the round belongs to, which frozen base it starts from
+(its run and commit) and which round before it, and give the misses that
+the round was meant to mend, by class, from the timing report of the round
+before, with the worst path of each class from its .paths file:
 
 .. code-block:: text
 
    ss_100C_1v60 setup WNS   ...  ns  TNS   ...  ns  ends under 0.100 ns ...
      merge_split_loop ends   ...  WNS   ...  ns  TNS   ...  ns
 
-Then the edits of eco/roundN.tcl in a sentence or two, with their margins,
+Then the edits of eco/STEPPING/roundN.tcl in a sentence or two, with their margins,
 and what the repair reported (cells resized, buffers added, ends left).
 
 Results
@@ -34,7 +35,7 @@ Antenna violations                    --              ...
 Run time of the round                 --              ... s
 ===================================== =============== ===============
 
-A few lines of the ECO check (``make eco-check-roundN``), such as:
+A few lines of the ECO check (``make STEPPING=... eco-check-roundN``), such as:
 
 .. code-block:: text
 
@@ -46,5 +47,5 @@ Not checked
 -----------
 
 List what was not run on this round, such as the netlist proof
-(``make eco-equiv-roundN``), the whole sign-off, or the corners that were
+(``make STEPPING=... eco-equiv-roundN``), the whole sign-off, or the corners that were
 not timed, and any miss that stays open with its reason.
