@@ -8,7 +8,7 @@ data with it system-synchronously on ``clk``. The ports, registers and
 behaviour are in the interface specification, and the sizes and margins
 behind this note are derived in the plan.
 
-The block comes in two revisions with the same outline, pins, power grid,
+The block comes in three revisions with the same outline, pins, power grid,
 clock tree and logic:
 
 =========== ============ =============================================== ==============================
@@ -18,10 +18,15 @@ Revision    ``clk``      Layout                                          Sign-of
                          R22                                             release bars (R23)
 ``ctg_104`` 9.615 ns     Timing ECO round 1 on the routed database of    SIGNOFF PASS (R21, R22),
                          R19                                             release bars (R23)
+``ctg_110`` 9.091 ns     Timing ECO round 1 of its own on the routed     SIGNOFF PASS (R25, R26)
+                         database of R19 (R24)
 =========== ============ =============================================== ==============================
 
-Both are release 1.0, commit a4cc534, built from a clean checkout by
-``make signoff`` (R22) and passed by ``make release`` (R23).
+``ctg`` and ``ctg_104`` are release 1.0, commit a4cc534, built from a clean
+checkout by ``make signoff`` (R22) and passed by ``make release`` (R23).
+``ctg_110`` is not in a release yet. ``make signoff`` from a clean checkout
+of commit 983576a built and passed all three revisions (R26), but the
+release bars have not run on its layouts.
 
 Figures that rest on the SRAMs' typical-only views are estimates (see
 `Estimates`_).
@@ -107,9 +112,15 @@ VPWR   11.5 mV, 0.64% (732.3, 1368.2)           42.5 mV, 2.36%
 VGND   11.0 mV, 0.61% (774.2, 1463.4)           43.0 mV, 2.39%
 ====== ============== ========================= ===========================
 
-The grid of ``ctg_104`` is that of ``ctg``, and its switching current grows
-with the clock rate: its sign-off (R21) read 11.9 mV (0.66%) on VPWR and
-11.4 mV (0.63%) on VGND, which leaves 42.1 and 42.6 mV for the chip's grid.
+The grids of ``ctg_104`` and ``ctg_110`` are that of ``ctg``, and their
+switching current grows with the clock rate:
+
+=========== ======== ============== ============== ==============================
+Revision    ``clk``  VPWR           VGND           Run
+=========== ======== ============== ============== ==============================
+``ctg_104`` 9.615 ns 11.9 mV, 0.66% 11.4 mV, 0.63% Sign-off IR check, R21
+``ctg_110`` 9.091 ns 12.6 mV, 0.70% 12.0 mV, 0.67% Sign-off IR check, R25
+=========== ======== ============== ============== ==============================
 
 Clocks
 ------
@@ -149,28 +160,41 @@ midway between early and late arrival, so it differs from the clock report's
 by up to 0.06 ns.
 
 The clock tree of ``ctg_104`` is that of R19, and our clock report on its
-ECO round 1 gives the same figures at every corner.
+ECO round 1 gives the same figures at every corner. ``ctg_110`` has the same
+tree cells, places and sinks, but its round resized one flop on a leaf net
+and the router moved the wires of nine clock nets, so its ``clk`` figures
+differ by a few picoseconds (clock report, R24):
+
+======== ============= ========= ======== ======== ============
+Clock    Corner        Insertion Mean     Skew     Port spread
+======== ============= ========= ======== ======== ============
+``clk``  ss_100C_1v60  4.242 ns  3.910 ns 0.551 ns -0.160 ns
+``clk``  tt_025C_1v80  2.359 ns  2.183 ns 0.302 ns -0.082 ns
+``clk``  ff_n40C_1v95  1.564 ns  1.464 ns 0.181 ns -0.049 ns
+======== ============= ========= ======== ======== ============
+
+Its ``hclk`` figures are those of R19.
 
 Port budgets
 ------------
 
 The neighbours' share of each path, outside the block and measured from the
-mean clock arrival, is given in ns and is the same for both revisions. The
+mean clock arrival, is given in ns and is the same for every revision. The
 block's share is the period less the outside budget and the setup
 uncertainty (0.30 ns on ``clk``, 0.60 ns on ``hclk``). Every minimum outside
 delay is 0 ns, and hold uncertainty is 0.05 ns.
 
-==================== ===================================== ======== ========= ========= =========
-Interface            Ports                                 Clock    Outside   Inside at Inside at
-                                                                    (max)     10 ns     9.615 ns
-==================== ===================================== ======== ========= ========= =========
-Pixel stream         ``pix_*``, both directions            ``clk``  3.8 ns    5.9 ns    5.515 ns
-Template stream      ``tmpl_*``, both directions           ``clk``  4.8 ns    4.9 ns    4.515 ns
-AHB-Lite             ``h*`` with ``hresetn``, both         ``hclk`` 9.0 ns    10.4 ns   10.4 ns
+==================== ===================================== ======== ========= ========= ========= =========
+Interface            Ports                                 Clock    Outside   Inside at Inside at Inside at
+                                                                    (max)     10 ns     9.615 ns  9.091 ns
+==================== ===================================== ======== ========= ========= ========= =========
+Pixel stream         ``pix_*``, both directions            ``clk``  3.8 ns    5.9 ns    5.515 ns  4.991 ns
+Template stream      ``tmpl_*``, both directions           ``clk``  4.8 ns    4.9 ns    4.515 ns  3.991 ns
+AHB-Lite             ``h*`` with ``hresetn``, both         ``hclk`` 9.0 ns    10.4 ns   10.4 ns   10.4 ns
                      directions
-Scan, ``clk``        ``scan_in[14:0]``, ``scan_out[14:0]`` ``clk``  2.0 ns    7.7 ns    7.315 ns
-Scan, ``hclk``       ``scan_in[15]``, ``scan_out[15]``     ``hclk`` 4.0 ns    15.4 ns   15.4 ns
-==================== ===================================== ======== ========= ========= =========
+Scan, ``clk``        ``scan_in[14:0]``, ``scan_out[14:0]`` ``clk``  2.0 ns    7.7 ns    7.315 ns  6.791 ns
+Scan, ``hclk``       ``scan_in[15]``, ``scan_out[15]``     ``hclk`` 4.0 ns    15.4 ns   15.4 ns   15.4 ns
+==================== ===================================== ======== ========= ========= ========= =========
 
 * ``rst_n`` has an input delay of 0 ns and a bound of 10 ns from the pin to
   its synchronizers, with no hold check.
@@ -215,7 +239,8 @@ Test
 =========== =========== ============= ============================== ========
 Mode        ``scan_en`` ``test_mode`` ``clk``                        ``hclk``
 =========== =========== ============= ============================== ========
-Mission     0           0             10 ns (``ctg_104``: 9.615 ns)  20 ns
+Mission     0           0             10 ns (``ctg_104``: 9.615 ns,  20 ns
+                                      ``ctg_110``: 9.091 ns)
 Shift       1           1             40 ns from the tester          40 ns
 =========== =========== ============= ============================== ========
 
@@ -249,6 +274,7 @@ Revision    ``clk``  Total        SRAMs     Clock     Run
 =========== ======== ============ ========= ========= =================================
 ``ctg``     10 ns    289.9 mW     137.3 mW  40.5 mW   Sign-off power check, R19
 ``ctg_104`` 9.615 ns 298.0 mW                         Sign-off power check, R21
+``ctg_110`` 9.091 ns 310.2 mW                         Sign-off power check, R25
 =========== ======== ============ ========= ========= =================================
 
 Leakage is 0.15 mW. The totals are estimates, because the SRAMs' share
@@ -296,6 +322,53 @@ Power, IR drop                  289.9 mW, 0.64% (estimates)  298.0 mW, 0.66% (es
 DRC, LVS, antennas              0 markers, clean, 0 nets     0 markers, clean, 0 nets
 =============================== ============================ ================================
 
+``ctg_110`` was made the same way, from its own copy of the routed database
+of R19, so that nothing of ``ctg_104`` is in it. Its round 1 (R24) resized
+40 cells on the setup paths that 9.091 ns left short or close, mostly on the
+enables of the FIFO row gates and the merge-split decision loop, and
+repaired hold at ff as the 104 MHz round did:
+
+================================== ==================================
+Item                               Round 1 against R19
+================================== ==================================
+Resized, moved, added buffers      41, 0, 5 (46 instances, 0.038%)
+Flops                              28,198, unchanged (one resized)
+Clock-tree cells and clock nets    6,215 and 6,217, unchanged in cells
+                                   and connections, 9 nets rewired
+Macros                             12, not moved, turned or changed
+Pins                               1,006, unchanged
+Supply wires                       Unchanged on both nets
+================================== ==================================
+
+The whole sign-off of round 1 (R25) passed, with the frozen check finding no
+change of logic, clock tree, ports, pins, pin order or outline. Its figures
+against the base:
+
+=============================== ============================ ================================
+Figure                          ``ctg``, R19 sign-off, 10 ns ``ctg_110``, round 1, 9.091 ns
+=============================== ============================ ================================
+Setup slack at ss (``func``)    +0.728 ns                    +0.059 ns (round 0: -0.184 ns)
+Hold slack at ff                +0.014 ns                    +0.031 ns (round 0: +0.013 ns)
+Equivalence                     Finished netlist with RTL:   With R19's netlist and with the
+                                equivalent                   RTL: equivalent
+Scan shift, 16 chains           Passed                       Passed
+Clock report                    Met at every corner          Met at every corner (R24),
+                                                             insertion within 5 ps of R19
+                                                             (see `Clocks`_)
+Power, IR drop                  289.9 mW, 0.64% (estimates)  310.2 mW, 0.70% (estimates)
+DRC, LVS, antennas              0 markers, clean, 0 nets     0 markers, clean, 0 nets
+=============================== ============================ ================================
+
+The setup slack at ss is the decision loop's, a ripple carry of five full
+adders that the frozen netlist keeps (plan, section Timing ECO of the 110
+MHz stepping).
+
+The hand-off views of ``ctg_110`` are written from its round 1 as those of
+the other revisions are: GDS, abstract LEF, netlist, SPEF and Liberty at
+each corner, and a flat SDC for each mode, whose func file times ``clk`` at
+9.091 ns. The outline, pins, grid and port budgets in ns are those of
+``ctg``, so the chip can place any of the three revisions in one slot.
+
 Estimates
 ---------
 
@@ -305,5 +378,5 @@ rest on those views and are estimates:
 
 * the timing of every path that starts or ends at an SRAM pin, at every
   corner (the read data into its capture flops among them),
-* the power of both revisions, of which the SRAMs take 137.3 mW in R19,
+* the power of every revision, of which the SRAMs take 137.3 mW in R19,
 * the static IR drop of both rails, whose currents follow that power.

@@ -8,7 +8,7 @@ quadratic fit, merges or splits neighbouring candidates in a window of slots,
 and sends one 64-bit template per cluster on a 64-bit AXI4-Stream. An AHB-Lite
 slave sets the thresholds and reads the counts. It is one flat sky130hd level
 with twelve SRAM macros, built for 100 MHz at ss_100C_1v60 and, by timing ECO
-on the frozen routed database, for 104 MHz.
+on the frozen routed database, for 104 MHz and 110 MHz.
 
 ![Routed layout](doc/layout.png)
 
@@ -25,42 +25,52 @@ release` then passed the sign-off command's release bars on both layouts
 runs/r22_release.rst, with excerpts in runs/excerpts/r22_make_signoff.txt and
 runs/excerpts/r23_release.txt.
 
-There are two revisions. The base `ctg` runs at 100 MHz. Its layout was
+There are three revisions. The base `ctg` runs at 100 MHz. Its layout was
 first signed off in run R19 (commit 4d72ce8), and R22 rebuilt the same
 database bit for bit. The stepping `ctg_104` runs at 104 MHz on the frozen
 routed database of the base, after one ECO round (R20) that repaired hold at
 six ends, and was first signed off in run R21 (runs/r20_eco_round1.rst).
+The stepping `ctg_110` runs at 110 MHz on its own copy of the same frozen
+database, after one ECO round (R24) that resized 40 cells for setup, mostly on
+the FIFO row-gate enables and the decision loop, and one port buffer and five
+added buffers for hold, and was first signed off in run R25
+(runs/r24_eco_110.rst). `make signoff` from a clean checkout of commit
+983576a then rebuilt all three revisions, the rounds of both steppings
+included, and passed (run R26, runs/r26_make_signoff.rst): SIGNOFF PASS for
+each, with every check of our own. `ctg_110` is not in a release yet.
 The table gives each target against the measured figures, with the run
 (runs/runs.rst); the hand-off notes are in doc/integration.rst.
 
-| Target | Specification | `ctg`, 100 MHz (R19: commit 4d72ce8) | `ctg_104`, 104 MHz (R20, R21: ECO round 1 of commit 6511951 on R19) |
-|---|---|---|---|
-| Throughput (`bench_row_cycles`) | at most 256 clocks per strip row | 256 (R19) | 256 (R21) |
-| Size | about 85,000 cells, 12 macros | 89,492 synthesized cells at `SLOTS` = 20, 12 macros (R19) | the same netlist, 6 instances touched (0.005%, limit 4%) (R20) |
-| Outline | 1.4:1, 56% utilization; die at most 5.45 mm2 | 1968.80 x 2755.36 um die (5.425 mm2); 46.2% at the floorplan, 56.96% finished (R19) | the same outline, frozen (R21) |
-| Setup at ss_100C_1v60 | no negative slack | +0.728 ns at 10 ns (R19) | +0.343 ns at 9.615 ns (R21) |
-| Hold, every corner | no negative slack | +0.014 ns at ff (R19) | +0.031 ns at ff (R21) |
-| Clock tree, clk | insertion at most 4.5 ns, skew at most 0.6 ns, port registers within 0.25 ns | 4.247 ns, 0.551 ns, -0.163 ns at ss; met at tt and ff (R19) | unchanged by the round, same figures (R20) |
-| Static IR drop | at most 3% per rail | 0.64% worst rail, an estimate (R19) | 0.66% worst rail, an estimate (R21) |
-| Power at tt, workload | recorded | 289.9 mW, an estimate (R19) | 298.0 mW at 9.615 ns, an estimate (R21) |
-| Routing | no router marker, no DRC | 0 router markers, 0 deck markers, 0 antenna nets (R19) | 0 router markers, 0 deck markers, 0 antenna nets (R21) |
-| LVS, gate-level simulation, equivalence | pass | pass; our proof pairs all 28,743 registers (R19) | pass; proved equal to the frozen netlist and to the RTL (R20, R21) |
-| Coverage | 90% lines and branches | 100% lines, 100% branches (R19) | 100% lines, 100% branches (R21) |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 18 of 20 (R19) | 29 of 30, 18 of 20 (R21) |
-| Scan shift, reset check | every chain, no unknown output | 16 of 16 chains, no unknown output (R19) | 16 of 16 chains, no unknown output (R20) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (R19, commit 4d72ce8); again in R22 and with the release bars in R23 (commit a4cc534) | SIGNOFF PASS (R21, round 1 of commit 6511951); again in R22 and with the release bars in R23 (commit a4cc534) |
+| Target | Specification | `ctg`, 100 MHz (R19: commit 4d72ce8) | `ctg_104`, 104 MHz (R20, R21: ECO round 1 of commit 6511951 on R19) | `ctg_110`, 110 MHz (R24, R25: ECO round 1 on R19) |
+|---|---|---|---|---|
+| Throughput (`bench_row_cycles`) | at most 256 clocks per strip row | 256 (R19) | 256 (R21) | 256 (R25) |
+| Size | about 85,000 cells, 12 macros | 89,492 synthesized cells at `SLOTS` = 20, 12 macros (R19) | the same netlist, 6 instances touched (0.005%, limit 4%) (R20) | the same netlist, 46 instances touched (0.038%, limit 4%) (R24) |
+| Outline | 1.4:1, 56% utilization; die at most 5.45 mm2 | 1968.80 x 2755.36 um die (5.425 mm2); 46.2% at the floorplan, 56.96% finished (R19) | the same outline, frozen (R21) | the same outline, frozen (R25) |
+| Setup at ss_100C_1v60 | no negative slack | +0.728 ns at 10 ns (R19) | +0.343 ns at 9.615 ns (R21) | +0.059 ns at 9.091 ns (R25) |
+| Hold, every corner | no negative slack | +0.014 ns at ff (R19) | +0.031 ns at ff (R21) | +0.031 ns at ff (R25) |
+| Clock tree, clk | insertion at most 4.5 ns, skew at most 0.6 ns, port registers within 0.25 ns | 4.247 ns, 0.551 ns, -0.163 ns at ss; met at tt and ff (R19) | unchanged by the round, same figures (R20) | 4.242 ns, 0.551 ns, -0.160 ns at ss; met at tt and ff (R24) |
+| Static IR drop | at most 3% per rail | 0.64% worst rail, an estimate (R19) | 0.66% worst rail, an estimate (R21) | 0.70% worst rail, an estimate (R25) |
+| Power at tt, workload | recorded | 289.9 mW, an estimate (R19) | 298.0 mW at 9.615 ns, an estimate (R21) | 310.2 mW at 9.091 ns, an estimate (R25) |
+| Routing | no router marker, no DRC | 0 router markers, 0 deck markers, 0 antenna nets (R19) | 0 router markers, 0 deck markers, 0 antenna nets (R21) | 0 router markers, 0 deck markers, 0 antenna nets (R25) |
+| LVS, gate-level simulation, equivalence | pass | pass; our proof pairs all 28,743 registers (R19) | pass; proved equal to the frozen netlist and to the RTL (R20, R21) | pass; proved equal to the frozen netlist and to the RTL (R24, R25) |
+| Coverage | 90% lines and branches | 100% lines, 100% branches (R19) | 100% lines, 100% branches (R21) | 100% lines, 100% branches (R25) |
+| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 18 of 20 (R19) | 29 of 30, 18 of 20 (R21) | 29 of 30, 18 of 20 (R25) |
+| Scan shift, reset check | every chain, no unknown output | 16 of 16 chains, no unknown output (R19) | 16 of 16 chains, no unknown output (R20) | 16 of 16 chains, no unknown output (R24, R25) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (R19, commit 4d72ce8); again in R22 and with the release bars in R23 (commit a4cc534) | SIGNOFF PASS (R21, round 1 of commit 6511951); again in R22 and with the release bars in R23 (commit a4cc534) | SIGNOFF PASS (R25, round 1 on a development tree); again in R26 from a clean checkout of commit 983576a |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/interface.rst, with the outcome of streams
 against the rules), the reference model and its cases, the full-size RTL of
 every unit, the self-checking testbench with its twelve runs, constraints for
-both modes and the stepping, the flow from synthesis to GDS and hand-off views
+both modes and the steppings, the flow from synthesis to GDS and hand-off views
 (abstract LEF, Liberty at ss, tt and ff, netlist, SPEF at each corner, and a
-flat SDC for each mode), and the ECO stage (eco/) with its own limit check.
-`make signoff` passes as one command on both revisions, with the lock
-compared, the die within the outline goal and every own check passing, and
-`make release` passes the release bars of both (R22, R23, release 1.0).
+flat SDC for each mode), and the ECO stage (eco/) with its own limit check,
+which serves both steppings.
+`make signoff` passes as one command on all three revisions, with the lock
+compared, the die within the outline goal and every own check passing (R26).
+`make release` passed the release bars of the first two (R22, R23, release
+1.0).
 
 After the release, commit a76adf6 extended the testbench (the broken streams
 again under gaps, back-pressure and resets, cuts at a row's last beat, and
@@ -68,7 +78,7 @@ the records that must wait for the next start beat). Its function sign-off
 (`signoff run --only lock,design,bench,coverage,mutants`) passed on that tree
 with the figures in doc/verification.rst. The bench is no input of the
 layout, so both databases stay those of the release, but the release runs
-did not include the new tests.
+did not include the new tests. The sign-offs of R26 include them.
 
 Base freeze: the 100 MHz base is frozen at commit 4d72ce8, whose `make`
 rebuilds the signed-off database of R19. Its RTL, constraints and flow change
@@ -89,8 +99,12 @@ Open:
 - The testbench's remaining gaps and the three surviving mutants, with the
   reasons we found no test for them, are listed in doc/verification.rst
   under Known gaps.
-- The hook for setup repair in an ECO round stands ready but is unused,
-  because the frozen base met 9.615 ns without a setup round.
+- Release 1.1 is not named yet. `make signoff` of all three revisions from
+  a clean checkout of commit 983576a passed (R26, runs/r26_make_signoff.rst),
+  but `make release` of the three on R26's layouts has not run: on this
+  machine each whole sign-off takes over an hour, most of it in the DRC deck.
+- `ctg_110` keeps 0.058 ns of setup slack at ss in the decision loop, whose
+  ripple carry of five full adders the frozen netlist keeps.
 
 ## Use
 
@@ -108,22 +122,28 @@ checks against signoff/pending, equivalence of the routed netlist and the
 feed-point check. `make signoff` rebuilds the level to GDS and its views,
 runs the whole sign-off and then our own checks on the final layout
 (floorplan, utilization, feed points, clock report, equivalence, scan shift,
-reset check), and then the stepping's part (`make eco-signoff`: the ECO
-rounds, the stepping's whole sign-off, and the ECO check, clock report, both
-netlist proofs, scan shift and reset check on the last round). Every step
+reset check), and then each stepping's part (`make eco-signoff
+STEPPING=ctg_104`, then `STEPPING=ctg_110`: the ECO rounds, the stepping's
+whole sign-off, and the ECO check, clock report, both netlist proofs, scan
+shift and reset check on the last round). Every step
 runs, and the target fails at the end, naming what missed;
 `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. `make release` then runs
-the sign-off command's release bars (`signoff run --release`) on both
-revisions' layouts that `make signoff` left in build/.
+the sign-off command's release bars (`signoff run --release`) on the three
+revisions' layouts that `make signoff` left in build/. The ECO targets
+(`eco`, `eco-roundN`, `eco-timing-roundN`, `eco-check`, `eco-equiv`,
+`eco-signoff`, `eco-release`) take the stepping from `STEPPING` (default
+`ctg_104`), whose period, constraints and rounds stand in
+eco/STEPPING/stepping.mk.
 
 Other targets: `make cases` (regenerates tests/cases from the model),
 `make synth`, `floorplan`, `pdn`, `place`, `groute`, `cts`, `repair`,
 `route`, `final`, `gds`, `views`, `picture`, `bench`, `early`, `equiv`,
 `loop-timing`, `clock-report`, and `power-sources`, which writes the
-sign-off configuration's feed points from the power grid as built and must
+sign-off configurations' shared feed points from the power grid as built and must
 run after every change of the outline. `THREADS` sets the thread count of
-every tool run (default 4), and a stage runs again only when the content of
-its inputs changes.
+every tool run (default 4), `SIGNOFF_JOBS` the cores of a stepping's whole
+sign-off (default 8), and a stage runs again only when the content of its
+inputs changes.
 
 The project needs the sign-off command `signoff` installed on the machine; only
 its SIGNOFF PASS counts as signed off. The synthesis, place-and-route,
@@ -140,7 +160,7 @@ step, are described in tools/README.rst.
 | tests/cases/ | generated stimulus and expected results |
 | constraints/ | SDC for modes `func` and `shift` |
 | flow/ | floorplan, power grid, placement, scan and routing stages |
-| scripts/ | own checks and helper scripts |
+| scripts/ | own checks and scripts |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | doc/ | plan, interface specification, units, design review |
 | runs/ | table of runs and a record of each run that decided something |
