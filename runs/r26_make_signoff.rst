@@ -47,6 +47,15 @@ Scan shift                          16 of 16 chains       16 of 16 chains       
 Reset check                         passed                passed                passed
 =================================== ===================== ===================== =====================
 
+The mutants check passed in each revision with 28 of 30 mutants caught and
+18 of 20 in control, where the function sign-off after commit a76adf6 read
+29 of 30 (doc/verification.rst). The difference is mutant 1, a constant bit
+of ``retire_x_bound`` in ``ctg_merge_split.sv`` (line 704). The sign-off
+command proved it equivalent before; here its proof, which the command runs
+under a limit of 20 s of CPU time, wrote an empty log and the mutant was
+counted as surviving. The other survivors are the three listed under Known
+gaps in doc/verification.rst. No test changed.
+
 The lines of the log that give each check's result, the figures and our own
 checks' summaries are in runs/excerpts/r26_make_signoff.txt.
 
