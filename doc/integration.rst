@@ -14,19 +14,21 @@ clock tree and logic:
 =========== ============ =============================================== ==============================
 Revision    ``clk``      Layout                                          Sign-off
 =========== ============ =============================================== ==============================
-``ctg``     10.0 ns      Run R19, commit 4d72ce8, rebuilt unchanged in   SIGNOFF PASS (R19, R22),
-                         R22                                             release bars (R23)
-``ctg_104`` 9.615 ns     Timing ECO round 1 on the routed database of    SIGNOFF PASS (R21, R22),
-                         R19                                             release bars (R23)
-``ctg_110`` 9.091 ns     Timing ECO round 1 of its own on the routed     SIGNOFF PASS (R25, R26)
-                         database of R19 (R24)
+``ctg``     10.0 ns      Run R19, commit 4d72ce8, rebuilt unchanged in   SIGNOFF PASS (R19, R22,
+                         R22 and R26                                     R26), release bars (R23,
+                                                                         R27)
+``ctg_104`` 9.615 ns     Timing ECO round 1 on the routed database of    SIGNOFF PASS (R21, R22,
+                         R19                                             R26), release bars (R23,
+                                                                         R27)
+``ctg_110`` 9.091 ns     Timing ECO round 1 of its own on the routed     SIGNOFF PASS (R25, R26),
+                         database of R19 (R24)                           release bars (R27)
 =========== ============ =============================================== ==============================
 
 ``ctg`` and ``ctg_104`` are release 1.0, commit a4cc534, built from a clean
 checkout by ``make signoff`` (R22) and passed by ``make release`` (R23).
-``ctg_110`` is not in a release yet. ``make signoff`` from a clean checkout
-of commit 983576a built and passed all three revisions (R26), but the
-release bars have not run on its layouts.
+All three are release 1.1, commit 983576a, built from a clean checkout by
+``make signoff`` (R26) and passed by ``make release`` (R27). ``ctg`` and
+``ctg_104`` have the same layouts and figures in both releases.
 
 Figures that rest on the SRAMs' typical-only views are estimates (see
 `Estimates`_).

@@ -51,10 +51,12 @@ The mutants check passed in each revision with 28 of 30 mutants caught and
 18 of 20 in control, where the function sign-off after commit a76adf6 read
 29 of 30 (doc/verification.rst). The difference is mutant 1, a constant bit
 of ``retire_x_bound`` in ``ctg_merge_split.sv`` (line 704). The sign-off
-command proved it equivalent before; here its proof, which the command runs
-under a limit of 20 s of CPU time, wrote an empty log and the mutant was
-counted as surviving. The other survivors are the three listed under Known
-gaps in doc/verification.rst. No test changed.
+command proved it equivalent before; here its proofs, which the command
+runs under limits of 20 and 40 s of CPU time, reached no verdict and the
+mutant was counted as surviving. Its logs are empty and do not say why;
+the R27 record gives the timing of the attempts (runs/r27_release.rst).
+The other survivors are the three listed under Known gaps in
+doc/verification.rst. No test changed.
 
 The lines of the log that give each check's result, the figures and our own
 checks' summaries are in runs/excerpts/r26_make_signoff.txt.
@@ -72,8 +74,10 @@ deck's threads itself, and ``-j 8`` did not change them.
 Not run
 -------
 
-* ``make release`` has not run on these layouts, so release 1.1 is not
-  named. With three whole sign-offs of over an hour each, it did not fit
-  in the time left after this run.
+* ``make release`` did not run in the same session: with three whole
+  sign-offs of over an hour each, it did not fit in the time left after
+  this run. It ran later on these layouts, in the same checkout, as R27
+  (runs/r27_release.rst), and release 1.1 is commit 983576a with R26 and
+  R27.
 * CI from a clean clone of commit 983576a with an empty HOME passed (exit 0,
   11:57 to 12:33 UTC), alongside this run.

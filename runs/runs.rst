@@ -17,7 +17,8 @@ for each revision, the second at 9.615 ns), and R23 the release bars of both
 on R22's layouts. R24 is the 110 MHz stepping, timed at 9.091 ns on
 sign-off's extraction in the same way, and R25 the whole sign-off of its
 round 1. R26 is ``make signoff`` of the three revisions from a clean
-checkout of commit 983576a (one row each, at 10, 9.615 and 9.091 ns). Records of the runs are beside this file. signoff.csv is
+checkout of commit 983576a (one row each, at 10, 9.615 and 9.091 ns), and
+R27 the release bars of the three on R26's layouts (release 1.1). Records of the runs are beside this file. signoff.csv is
 generated: the sign-off command's ``--record`` wrote the rows of ``ctg``
 from run R19, those of ``ctg_104`` from R21 and those of ``ctg_110`` from
 R25, and the record check
@@ -56,4 +57,7 @@ R25   (dev)    sign-off     +0.059     0         +0.031 --        0      5.327  
 R26   983576a  sign-off     +0.728     0         +0.014 --        0      5.327       r26_make_signoff.rst
 R26   983576a  sign-off     +0.343     0         +0.031 --        0      5.327       r26_make_signoff.rst
 R26   983576a  sign-off     +0.059     0         +0.031 --        0      5.327       r26_make_signoff.rst
+R27   983576a  release      +0.728     0         +0.014 --        0      5.327       r27_release.rst
+R27   983576a  release      +0.343     0         +0.031 --        0      5.327       r27_release.rst
+R27   983576a  release      +0.059     0         +0.031 --        0      5.327       r27_release.rst
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================

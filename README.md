@@ -25,6 +25,17 @@ release` then passed the sign-off command's release bars on both layouts
 runs/r22_release.rst, with excerpts in runs/excerpts/r22_make_signoff.txt and
 runs/excerpts/r23_release.txt.
 
+Release 1.1 is commit 983576a, with the three revisions. From a clean
+checkout of it beside the locked files, `make signoff` rebuilt all three
+from RTL to GDS, the ECO rounds of both steppings included, and passed (run
+R26): **SIGNOFF PASS** for `ctg` (30 checks), `ctg_104` (31) and `ctg_110`
+at 110 MHz (31), and every check of our own on each. `make release` then
+passed the release bars on the three layouts (run R27, SIGNOFF PASS for
+each). The records are runs/r26_make_signoff.rst and runs/r27_release.rst,
+with excerpts in runs/excerpts/r26_make_signoff.txt and
+runs/excerpts/r27_release.txt. Release 1.0 stands: `ctg` and `ctg_104` of
+release 1.1 have the same layouts and figures.
+
 There are three revisions. The base `ctg` runs at 100 MHz. Its layout was
 first signed off in run R19 (commit 4d72ce8), and R22 rebuilt the same
 database bit for bit. The stepping `ctg_104` runs at 104 MHz on the frozen
@@ -37,11 +48,12 @@ added buffers for hold, and was first signed off in run R25
 (runs/r24_eco_110.rst). `make signoff` from a clean checkout of commit
 983576a then rebuilt all three revisions, the rounds of both steppings
 included, and passed (run R26, runs/r26_make_signoff.rst): SIGNOFF PASS for
-each, with every check of our own. `ctg_110` is not in a release yet.
+each, with every check of our own, and `make release` passed the release
+bars on the three (run R27, runs/r27_release.rst): release 1.1.
 The table gives each target against the measured figures, with the run
 (runs/runs.rst); the hand-off notes are in doc/integration.rst.
 
-| Target | Specification | `ctg`, 100 MHz (R19: commit 4d72ce8) | `ctg_104`, 104 MHz (R20, R21: ECO round 1 of commit 6511951 on R19) | `ctg_110`, 110 MHz (R24, R25: ECO round 1 on R19, on a development tree; R26: commit 983576a) |
+| Target | Specification | `ctg`, 100 MHz (R19: commit 4d72ce8) | `ctg_104`, 104 MHz (R20, R21: ECO round 1 of commit 6511951 on R19) | `ctg_110`, 110 MHz (R24, R25: ECO round 1 on R19, on a development tree; R26, R27: commit 983576a) |
 |---|---|---|---|---|
 | Throughput (`bench_row_cycles`) | at most 256 clocks per strip row | 256 (R19) | 256 (R21) | 256 (R25, R26) |
 | Size | about 85,000 cells, 12 macros | 89,492 synthesized cells at `SLOTS` = 20, 12 macros (R19) | the same netlist, 6 instances touched (0.005%, limit 4%) (R20) | the same netlist, 46 instances touched (0.038%, limit 4%) (R24, R26) |
@@ -54,9 +66,9 @@ The table gives each target against the measured figures, with the run
 | Routing | no router marker, no DRC | 0 router markers, 0 deck markers, 0 antenna nets (R19) | 0 router markers, 0 deck markers, 0 antenna nets (R21) | 0 router markers, 0 deck markers, 0 antenna nets (R25, R26) |
 | LVS, gate-level simulation, equivalence | pass | pass; our proof pairs all 28,743 registers (R19) | pass; proved equal to the frozen netlist and to the RTL (R20, R21) | pass; proved equal to the frozen netlist and to the RTL (R24, R25, R26) |
 | Coverage | 90% lines and branches | 100% lines, 100% branches (R19) | 100% lines, 100% branches (R21) | 100% lines, 100% branches (R25, R26) |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 18 of 20 (R19) | 29 of 30, 18 of 20 (R21) | 29 of 30, 18 of 20 (R25); 28 of 30, 18 of 20 in R26, where one proof of equivalence ran out of time |
+| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 18 of 20 (R19); 28 of 30, 18 of 20 in R26 and R27 (see Open) | 29 of 30, 18 of 20 (R21); 28 of 30, 18 of 20 in R26 and R27 (see Open) | 29 of 30, 18 of 20 (R25); 28 of 30, 18 of 20 in R26 and R27, where the sign-off command's proof of one mutant reached no verdict within its time limit |
 | Scan shift, reset check | every chain, no unknown output | 16 of 16 chains, no unknown output (R19) | 16 of 16 chains, no unknown output (R20) | 16 of 16 chains, no unknown output (R24, R25, R26) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (R19, commit 4d72ce8); again in R22 and with the release bars in R23 (commit a4cc534) | SIGNOFF PASS (R21, round 1 of commit 6511951); again in R22 and with the release bars in R23 (commit a4cc534) | SIGNOFF PASS (R25, round 1 on a development tree); again in R26 from a clean checkout of commit 983576a |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (R19, commit 4d72ce8); again in R22 and with the release bars in R23 (commit a4cc534); again in R26 and R27 (commit 983576a) | SIGNOFF PASS (R21, round 1 of commit 6511951); again in R22 and with the release bars in R23 (commit a4cc534); again in R26 and R27 (commit 983576a) | SIGNOFF PASS (R25, round 1 on a development tree); again in R26 from a clean checkout of commit 983576a, and with the release bars in R27 |
 
 ## What is closed and what is open
 
@@ -70,15 +82,15 @@ which serves both steppings.
 `make signoff` passes as one command on all three revisions, with the lock
 compared, the die within the outline goal and every own check passing (R26).
 `make release` passed the release bars of the first two (R22, R23, release
-1.0).
+1.0), and those of all three on R26's layouts (R27, release 1.1).
 
 After the release, commit a76adf6 extended the testbench (the broken streams
 again under gaps, back-pressure and resets, cuts at a row's last beat, and
 the records that must wait for the next start beat). Its function sign-off
 (`signoff run --only lock,design,bench,coverage,mutants`) passed on that tree
 with the figures in doc/verification.rst. The bench is no input of the
-layout, so both databases stay those of the release, but the release runs
-did not include the new tests. The sign-offs of R26 include them.
+layout, so both databases stay those of release 1.0, but its runs did not
+include the new tests. The runs of release 1.1 (R26, R27) include them.
 
 Base freeze: the 100 MHz base is frozen at commit 4d72ce8, whose `make`
 rebuilds the signed-off database of R19. Its RTL, constraints and flow change
@@ -99,10 +111,17 @@ Open:
 - The testbench's remaining gaps and the three surviving mutants, with the
   reasons we found no test for them, are listed in doc/verification.rst
   under Known gaps.
-- Release 1.1 is not named yet. `make signoff` of all three revisions from
-  a clean checkout of commit 983576a passed (R26, runs/r26_make_signoff.rst),
-  but `make release` of the three on R26's layouts has not run: on this
-  machine each whole sign-off takes over an hour, most of it in the DRC deck.
+- In R26 and R27 the mutants check read 28 of 30 (bar 26), where the
+  function sign-off after commit a76adf6 read 29 of 30: the sign-off
+  command's proofs of mutant 1, which it runs under limits of 20 and 40 s
+  of CPU time and which had found it equivalent before, ended without a
+  verdict in every revision, so the
+  mutant counted as surviving (runs/r26_make_signoff.rst,
+  runs/r27_release.rst).
+- A whole sign-off takes over an hour on this machine, most of it in the
+  DRC deck on the two threads that the sign-off command gives it, so `make
+  signoff` of the three revisions takes about five hours and `make release`
+  about four.
 - `ctg_110` keeps 0.058 ns of setup slack at ss in the decision loop, whose
   ripple carry of five full adders the frozen netlist keeps.
 
