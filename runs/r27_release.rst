@@ -9,8 +9,9 @@ one after the other, from 18:24 to 22:25 UTC, and exited 0. The lock check
 passed before the run (``signoff lock``: 0 of 6 locked files missing or
 changed, no pending row).
 
-Each run gave the same checks, items and figures as the same revision's
-sign-off in R26, with the release flag set in each report:
+Each run gave the same check lines and figures as the same revision's
+sign-off in R26 (compared on the two excerpts, times left out), with the
+release flag set in each report:
 
 .. code-block:: text
 
@@ -81,6 +82,7 @@ Not run
 
 * CI was not repeated in the release checkout. CI from a clean clone of
   commit 983576a with an empty HOME passed alongside R26 (11:57 to 12:33
-  UTC).
+  UTC), and from a clean clone of commit 00e4ea2, which added this record,
+  after R27 (22:31 to 23:02 UTC).
 * No own check runs in ``make release``; those of R26 stand for the same
   layouts.

@@ -18,11 +18,11 @@ on R22's layouts. R24 is the 110 MHz stepping, timed at 9.091 ns on
 sign-off's extraction in the same way, and R25 the whole sign-off of its
 round 1. R26 is ``make signoff`` of the three revisions from a clean
 checkout of commit 983576a (one row each, at 10, 9.615 and 9.091 ns), and
-R27 the release bars of the three on R26's layouts (release 1.1). Records of the runs are beside this file. signoff.csv is
-generated: the sign-off command's ``--record`` wrote the rows of ``ctg``
-from run R19, those of ``ctg_104`` from R21 and those of ``ctg_110`` from
-R25, and the record check
-compares later runs with it. Route-stage rows give the flow's own
+R27 the release bars of the three on R26's layouts (release 1.1). Records
+of the runs are beside this file. signoff.csv is generated: the sign-off
+command's ``--record`` wrote the rows of ``ctg`` from run R19, those of
+``ctg_104`` from R21 and those of ``ctg_110`` from R25, and the record
+check compares later runs with it. Route-stage rows give the flow's own
 extraction, sign-off rows the sign-off command's.
 
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================

@@ -55,17 +55,17 @@ The table gives each target against the measured figures, with the run
 
 | Target | Specification | `ctg`, 100 MHz (R19: commit 4d72ce8) | `ctg_104`, 104 MHz (R20, R21: ECO round 1 of commit 6511951 on R19) | `ctg_110`, 110 MHz (R24, R25: ECO round 1 on R19, on a development tree; R26, R27: commit 983576a) |
 |---|---|---|---|---|
-| Throughput (`bench_row_cycles`) | at most 256 clocks per strip row | 256 (R19) | 256 (R21) | 256 (R25, R26) |
+| Throughput (`bench_row_cycles`) | at most 256 clocks per strip row | 256 (R19) | 256 (R21) | 256 (R25, R26, R27) |
 | Size | about 85,000 cells, 12 macros | 89,492 synthesized cells at `SLOTS` = 20, 12 macros (R19) | the same netlist, 6 instances touched (0.005%, limit 4%) (R20) | the same netlist, 46 instances touched (0.038%, limit 4%) (R24, R26) |
-| Outline | 1.4:1, 56% utilization; die at most 5.45 mm2 | 1968.80 x 2755.36 um die (5.425 mm2); 46.2% at the floorplan, 56.96% finished (R19) | the same outline, frozen (R21) | the same outline, frozen (R25, R26) |
-| Setup at ss_100C_1v60 | no negative slack | +0.728 ns at 10 ns (R19) | +0.343 ns at 9.615 ns (R21) | +0.059 ns at 9.091 ns (R25, R26) |
-| Hold, every corner | no negative slack | +0.014 ns at ff (R19) | +0.031 ns at ff (R21) | +0.031 ns at ff (R25, R26) |
+| Outline | 1.4:1, 56% utilization; die at most 5.45 mm2 | 1968.80 x 2755.36 um die (5.425 mm2); 46.2% at the floorplan, 56.96% finished (R19) | the same outline, frozen (R21) | the same outline, frozen (R25, R26, R27) |
+| Setup at ss_100C_1v60 | no negative slack | +0.728 ns at 10 ns (R19) | +0.343 ns at 9.615 ns (R21) | +0.059 ns at 9.091 ns (R25, R26, R27) |
+| Hold, every corner | no negative slack | +0.014 ns at ff (R19) | +0.031 ns at ff (R21) | +0.031 ns at ff (R25, R26, R27) |
 | Clock tree, clk | insertion at most 4.5 ns, skew at most 0.6 ns, port registers within 0.25 ns | 4.247 ns, 0.551 ns, -0.163 ns at ss; met at tt and ff (R19) | unchanged by the round, same figures (R20) | 4.242 ns, 0.551 ns, -0.160 ns at ss; met at tt and ff (R24, R26) |
-| Static IR drop | at most 3% per rail | 0.64% worst rail, an estimate (R19) | 0.66% worst rail, an estimate (R21) | 0.70% worst rail, an estimate (R25, R26) |
-| Power at tt, workload | recorded | 289.9 mW, an estimate (R19) | 298.0 mW at 9.615 ns, an estimate (R21) | 310.2 mW at 9.091 ns, an estimate (R25, R26) |
-| Routing | no router marker, no DRC | 0 router markers, 0 deck markers, 0 antenna nets (R19) | 0 router markers, 0 deck markers, 0 antenna nets (R21) | 0 router markers, 0 deck markers, 0 antenna nets (R25, R26) |
+| Static IR drop | at most 3% per rail | 0.64% worst rail, an estimate (R19) | 0.66% worst rail, an estimate (R21) | 0.70% worst rail, an estimate (R25, R26, R27) |
+| Power at tt, workload | recorded | 289.9 mW, an estimate (R19) | 298.0 mW at 9.615 ns, an estimate (R21) | 310.2 mW at 9.091 ns, an estimate (R25, R26, R27) |
+| Routing | no router marker, no DRC | 0 router markers, 0 deck markers, 0 antenna nets (R19) | 0 router markers, 0 deck markers, 0 antenna nets (R21) | 0 router markers, 0 deck markers, 0 antenna nets (R25, R26, R27) |
 | LVS, gate-level simulation, equivalence | pass | pass; our proof pairs all 28,743 registers (R19) | pass; proved equal to the frozen netlist and to the RTL (R20, R21) | pass; proved equal to the frozen netlist and to the RTL (R24, R25, R26) |
-| Coverage | 90% lines and branches | 100% lines, 100% branches (R19) | 100% lines, 100% branches (R21) | 100% lines, 100% branches (R25, R26) |
+| Coverage | 90% lines and branches | 100% lines, 100% branches (R19) | 100% lines, 100% branches (R21) | 100% lines, 100% branches (R25, R26, R27) |
 | Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 18 of 20 (R19); 28 of 30, 18 of 20 in R26 and R27 (see Open) | 29 of 30, 18 of 20 (R21); 28 of 30, 18 of 20 in R26 and R27 (see Open) | 29 of 30, 18 of 20 (R25); 28 of 30, 18 of 20 in R26 and R27, where the sign-off command's proof of one mutant reached no verdict within its time limit |
 | Scan shift, reset check | every chain, no unknown output | 16 of 16 chains, no unknown output (R19) | 16 of 16 chains, no unknown output (R20) | 16 of 16 chains, no unknown output (R24, R25, R26) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (R19, commit 4d72ce8); again in R22 and with the release bars in R23 (commit a4cc534); again in R26 and R27 (commit 983576a) | SIGNOFF PASS (R21, round 1 of commit 6511951); again in R22 and with the release bars in R23 (commit a4cc534); again in R26 and R27 (commit 983576a) | SIGNOFF PASS (R25, round 1 on a development tree); again in R26 from a clean checkout of commit 983576a, and with the release bars in R27 |
@@ -115,9 +115,8 @@ Open:
   function sign-off after commit a76adf6 read 29 of 30: the sign-off
   command's proofs of mutant 1, which it runs under limits of 20 and 40 s
   of CPU time and which had found it equivalent before, ended without a
-  verdict in every revision, so the
-  mutant counted as surviving (runs/r26_make_signoff.rst,
-  runs/r27_release.rst).
+  verdict in every revision, so the mutant counted as surviving
+  (runs/r26_make_signoff.rst, runs/r27_release.rst).
 - A whole sign-off takes over an hour on this machine, most of it in the
   DRC deck on the two threads that the sign-off command gives it, so `make
   signoff` of the three revisions takes about five hours and `make release`
