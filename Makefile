@@ -8,7 +8,12 @@ include tools/tools.mk
 # again only when the content of its inputs changes: a stage depends on a
 # stamp that holds a hash of its inputs and its command, and the stamp is
 # rewritten only when that hash changes.
-BUILD ?= build/ctg
+# LEVEL=ctg_compact lays out the base's netlist as the compact derivative,
+# in a folder of its own, with its settings read after the base's.
+LEVEL ?= ctg
+LEVEL_SETTINGS = $(if $(filter-out ctg,$(LEVEL)),flow/$(LEVEL).tcl)
+SETTINGS = flow/settings.tcl $(LEVEL_SETTINGS)
+BUILD ?= build/$(LEVEL)
 NETLIST ?= $(SYNTH_DIR)/ctg.v
 FUNC_SDC ?= constraints/ctg_func.sdc
 LAYOUT_SDC ?= constraints/ctg_layout.sdc
@@ -26,14 +31,17 @@ VIEWS = $(foreach m,$(MACROS),$(BUILD)/views/$(m).lef $(BUILD)/views/$(m)_TT_1p8
 OPENROAD ?= openroad
 PYTHON ?= python3
 
-FLOW_ENV = FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(LAYOUT_SDC) FLOW_HOOKS=$(PNR_HOOKS)
-COMMON = flow/settings.tcl flow/libraries.tcl flow/hooks.tcl $(wildcard $(PNR_HOOKS)/*.tcl) $(VIEWS)
+FLOW_ENV = FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(LAYOUT_SDC) FLOW_HOOKS=$(PNR_HOOKS) \
+  FLOW_LEVEL_SETTINGS=$(LEVEL_SETTINGS)
+COMMON = $(SETTINGS) flow/libraries.tcl flow/hooks.tcl $(wildcard $(PNR_HOOKS)/*.tcl) $(VIEWS)
 
-# $(call stamp,command): hash of the prerequisites' content and the command
+# $(call stamp,command): hash of the prerequisites' content and the command.
+# The new hash takes a name of its own, because the levels' flows may stamp
+# the shared synthesis at the same time.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(subst ','\'',$(1))'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@{ echo '$(subst ','\'',$(1))'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 # $(call run,log,command): run a stage into its log, with its wall time
@@ -74,7 +82,7 @@ $(BUILD)/.floorplan: $(NETLIST) $(COMMON) flow/floorplan.py flow/netlist.py flow
 	$(call stamp,$(PNR))
 
 $(BUILD)/1_floorplan.odb: $(BUILD)/.floorplan
-	$(PYTHON) flow/floorplan.py --netlist $(NETLIST) --settings flow/settings.tcl \
+	$(PYTHON) flow/floorplan.py --netlist $(NETLIST) --settings $(SETTINGS) \
 	  --liberty $(CELL_LIB) --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) --lef $(MACRO_LEFS) \
 	  --plan $(BUILD)/floorplan_plan.tcl --region-table $(BUILD)/region_table.rst
 	$(call run,1_floorplan,$(FLOW_ENV) $(PNR) flow/floorplan.tcl)
@@ -104,7 +112,7 @@ LOOP_PERIOD ?= 9.615
 LOOP_SCOPE ?= u_merge_split.*
 place: $(BUILD)/3_place.odb
 
-$(BUILD)/.global: $(BUILD)/2_pdn.odb $(FLOW_SDCS) $(COMMON) flow/global_place.tcl FORCE
+$(BUILD)/.global: $(BUILD)/2_pdn.odb $(FLOW_SDCS) $(COMMON) flow/global_place.tcl flow/group_registers.tcl FORCE
 	$(call stamp,$(PNR))
 
 $(BUILD)/3_1_global.odb: $(BUILD)/.global
@@ -115,7 +123,7 @@ $(BUILD)/.place: $(BUILD)/3_1_global.odb $(FLOW_SDCS) $(COMMON) $(DESIGN_RTL) fl
 	$(call stamp,$(PNR) $(LOOP_PERIOD) $(LOOP_SCOPE))
 
 $(BUILD)/3_place.odb: $(BUILD)/.place
-	$(PYTHON) flow/scan_stitch.py --def $(BUILD)/3_1_global.def --settings flow/settings.tcl \
+	$(PYTHON) flow/scan_stitch.py --def $(BUILD)/3_1_global.def --settings $(SETTINGS) \
 	  --cell-lef $(CELL_LEF) --rtl $(DESIGN_RTL) --out $(BUILD)/3_2_scan_chains.tcl \
 	  > $(BUILD)/logs/3_2_scan_chains.log
 	$(call run,3_place,$(FLOW_ENV) $(PNR) flow/place.tcl)
@@ -138,7 +146,7 @@ congestion: $(BUILD)/4_groute_congestion.txt
 
 $(BUILD)/4_groute_congestion.txt: $(BUILD)/4_groute.odb flow/congestion_bins.py flow/netlist.py
 	$(PYTHON) flow/congestion_bins.py --def $(BUILD)/3_place.def --report $(BUILD)/4_groute_congestion.rpt \
-	  --settings flow/settings.tcl --cell-lef $(CELL_LEF) --lef $(MACRO_LEFS) \
+	  --settings $(SETTINGS) --cell-lef $(CELL_LEF) --lef $(MACRO_LEFS) \
 	  --png $(BUILD)/4_groute_congestion.png > $@
 
 # PICTURE
@@ -156,7 +164,7 @@ $(BUILD)/final.png: $(BUILD)/6_final.odb flow/picture.tcl
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl)
 
 # OWN CHECK
-CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --cell-lef $(CELL_LEF) \
+CHECK = $(PYTHON) scripts/check_floorplan.py --settings $(SETTINGS) --cell-lef $(CELL_LEF) \
   --lef $(MACRO_LEFS) --rtl $(DESIGN_RTL)
 
 check-floorplan: $(BUILD)/3_place.odb

@@ -4,10 +4,15 @@
 SIGNOFF ?= signoff
 # Cores of a whole sign-off run of a stepping. The layouts take THREADS.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_CONFIG = signoff/ctg.toml
-# The feed points, which every revision shares
-POWER_CONFIG = signoff/ctg_common.toml
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
+# The feed points, which the base and its steppings share and a derivative
+# gives in its own configuration
+POWER_CONFIG = $(if $(LEVEL_SETTINGS),$(SIGNOFF_CONFIG),signoff/ctg_common.toml)
 SIGNOFF_OUT = build/signoff
+# The runs of a derivative go to folders named after it.
+LEVEL_PREFIX = $(if $(LEVEL_SETTINGS),$(LEVEL)-)
+# Every level that make signoff and CI build
+LEVELS = ctg ctg_compact
 LAYOUT_NETLIST = $(BUILD)/4_groute.v
 
 .PHONY: cases model-check bench function early netlist equiv ci loop-timing equiv-final signoff release
@@ -28,7 +33,7 @@ function:
 
 # EARLY SIGN-OFF ON THE PLACED DESIGN
 early: $(BUILD)/3_place.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out $(SIGNOFF_OUT)/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out $(SIGNOFF_OUT)/$(LEVEL_PREFIX)early
 
 # EQUIVALENCE OF THE LAST LAYOUT NETLIST
 netlist: $(LAYOUT_NETLIST)
@@ -87,17 +92,28 @@ equiv-netlists-bad:
 	$(call equiv_refused,netlists,$(FINAL_NETLIST),$(EQUIV_NETLISTS) $(FINAL_NETLIST))
 
 # CI
-# The function checks, the flow at full size as far as it goes, the early run
-# on the placed design, the floorplan check and its refusal of a bad input,
+# The function checks and synthesis, then the layout checks of every level
+# side by side, each on its own share of the cores.
+.PHONY: ci-layout $(addprefix ci-,$(LEVELS))
+
+ci:
+	$(MAKE) model-check
+	$(MAKE) function
+	$(MAKE) synth
+	$(MAKE) -j $(words $(LEVELS)) -Orecurse $(addprefix ci-,$(LEVELS))
+
+$(addprefix ci-,$(LEVELS)): ci-%:
+	$(MAKE) -j1 LEVEL=$* ci-layout
+
+# The flow of one level at full size as far as it goes, the early run on the
+# placed design, the floorplan check and its refusal of a bad input,
 # equivalence of the last netlist, and the scan shift and reset checks on it
 # with their refusal of broken copies. Then detailed routing, equivalence of
 # the routed netlist with its clock tree and its refusal of a broken copy, the
 # finished layout's utilization, the feed points against the grid as built
 # with their refusal of a stale copy, and the sign-off command's routing and
 # slack checks against signoff/pending.
-ci:
-	$(MAKE) model-check
-	$(MAKE) function
+ci-layout:
 	$(MAKE) THREADS=$(THREADS) groute picture
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-bad
@@ -106,7 +122,7 @@ ci:
 	$(MAKE) final
 	$(MAKE) equiv-routed equiv-routed-bad
 	$(MAKE) check-utilization check-power-sources check-power-sources-bad
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,routing,slack --out $(SIGNOFF_OUT)/route
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,routing,slack --out $(SIGNOFF_OUT)/$(LEVEL_PREFIX)route
 
 # SCAN SHIFT AND RESET ON THE LAYOUT NETLIST
 # SCAN_NETLIST may name a later netlist of the same layout. The cells run
@@ -174,15 +190,20 @@ loop-timing: $(BUILD)/3_place.odb
 	@grep -E "Startpoint|Endpoint|data arrival|slack" $(BUILD)/logs/loop_timing.log
 
 # SIGN-OFF
-# Rebuilds the level to GDS and its views, runs the whole sign-off, then our
-# own checks on the final layout. The 104 MHz and 110 MHz steppings follow on
-# that layout as the frozen base (eco-signoff of each), and the target fails
-# at the end if anything missed in any of them.
+# Rebuilds each level to GDS and its views, runs its whole sign-off, then our
+# own checks on its final layout. The 104 MHz and 110 MHz steppings follow on
+# the base's layout as the frozen base (eco-signoff of each). The base with
+# its steppings and the compact derivative run side by side, and the target
+# fails at the end if anything missed in any of them.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
 FINAL_NETLIST = $(BUILD)/views_out/ctg.v
 SIGNOFF_FLAGS ?=
 SIGNOFF_MISSED = $(SIGNOFF_OUT)/missed.txt
+# Levels whose whole sign-offs run at once
+SIGNOFF_LEVELS ?= $(words $(LEVELS))
+
+.PHONY: signoff-level $(addprefix signoff-,$(LEVELS))
 
 equiv-final: views
 	$(EQUIV_LAYOUT) $(FINAL_NETLIST) $(BUILD)/equiv_final $(THREADS)
@@ -190,29 +211,37 @@ equiv-final: views
 # Every step runs, and the target fails at the end if any missed. The
 # sign-off stands on a line without $(MAKE), because make -n runs such lines.
 signoff:
-	$(MAKE) gds views
+	$(MAKE) synth
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_MISSED)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ctg || echo sign-off >> $(SIGNOFF_MISSED)
-	$(MAKE) check-floorplan check-utilization || echo floorplan or utilization >> $(SIGNOFF_MISSED)
-	$(MAKE) check-power-sources || echo feed points >> $(SIGNOFF_MISSED)
-	$(MAKE) clock-report || echo clock-report >> $(SIGNOFF_MISSED)
-	$(MAKE) equiv-final || echo equivalence >> $(SIGNOFF_MISSED)
-	$(MAKE) SCAN_NETLIST=$(FINAL_NETLIST) scan-shift reset-check || echo scan-shift or reset-check >> $(SIGNOFF_MISSED)
-	$(MAKE) eco-signoff STEPPING=ctg_104 || echo "ctg_104 (eco-signoff)" >> $(SIGNOFF_MISSED)
-	$(MAKE) eco-signoff STEPPING=ctg_110 || echo "ctg_110 (eco-signoff)" >> $(SIGNOFF_MISSED)
+	$(MAKE) -j $(SIGNOFF_LEVELS) $(addprefix signoff-,$(LEVELS))
 	@if [ -s $(SIGNOFF_MISSED) ]; then echo "signoff: missed $$(paste -sd, $(SIGNOFF_MISSED))"; exit 1; fi
 
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	$(MAKE) -j1 LEVEL=$* signoff-level || echo "$* (layout)" >> $(SIGNOFF_MISSED)
+
+signoff-level:
+	$(MAKE) gds views
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(LEVEL) || echo "$(LEVEL) sign-off" >> $(SIGNOFF_MISSED)
+	$(MAKE) check-floorplan check-utilization || echo "$(LEVEL) floorplan or utilization" >> $(SIGNOFF_MISSED)
+	$(MAKE) check-power-sources || echo "$(LEVEL) feed points" >> $(SIGNOFF_MISSED)
+	$(MAKE) clock-report || echo "$(LEVEL) clock-report" >> $(SIGNOFF_MISSED)
+	$(MAKE) equiv-final || echo "$(LEVEL) equivalence" >> $(SIGNOFF_MISSED)
+	$(MAKE) SCAN_NETLIST=$(FINAL_NETLIST) scan-shift reset-check || echo "$(LEVEL) scan-shift or reset-check" >> $(SIGNOFF_MISSED)
+	$(if $(LEVEL_SETTINGS),,$(MAKE) eco-signoff STEPPING=ctg_104 || echo "ctg_104 (eco-signoff)" >> $(SIGNOFF_MISSED))
+	$(if $(LEVEL_SETTINGS),,$(MAKE) eco-signoff STEPPING=ctg_110 || echo "ctg_110 (eco-signoff)" >> $(SIGNOFF_MISSED))
+
 # RELEASE
-# The release bars of the three revisions, on the layouts that make signoff
+# The release bars of the four levels, on the layouts that make signoff
 # left in build/: nothing may be open in any. Every run is made, and the
 # target fails at the end if any missed.
 RELEASE_MISSED = $(SIGNOFF_OUT)/release_missed.txt
 
 release:
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(RELEASE_MISSED)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/ctg-release || echo ctg >> $(RELEASE_MISSED)
+	$(SIGNOFF) run signoff/ctg.toml --release --out $(SIGNOFF_OUT)/ctg-release || echo ctg >> $(RELEASE_MISSED)
 	$(MAKE) eco-release STEPPING=ctg_104 || echo ctg_104 >> $(RELEASE_MISSED)
 	$(MAKE) eco-release STEPPING=ctg_110 || echo ctg_110 >> $(RELEASE_MISSED)
+	$(SIGNOFF) run signoff/ctg_compact.toml --release --out $(SIGNOFF_OUT)/ctg_compact-release || echo ctg_compact >> $(RELEASE_MISSED)
 	@if [ -s $(RELEASE_MISSED) ]; then echo "release: missed $$(paste -sd, $(RELEASE_MISSED))"; exit 1; fi
 
 # README PICTURE

@@ -15,7 +15,7 @@ HANDOFF = $(VIEWS_OUT)/ctg.lef $(VIEWS_OUT)/ctg.v $(VIEWS_OUT)/ctg_func.sdc $(VI
 # CLOCK TREE
 cts: $(BUILD)/4_1_cts.odb
 
-$(BUILD)/.cts: $(BUILD)/3_place.odb $(FLOW_SDCS) $(BACKEND) flow/cts.tcl FORCE
+$(BUILD)/.cts: $(BUILD)/3_place.odb $(FLOW_SDCS) $(BACKEND) flow/cts.tcl flow/clock_trunk.tcl FORCE
 	$(call stamp,$(PNR))
 
 $(BUILD)/4_1_cts.odb: $(BUILD)/.cts

@@ -60,3 +60,17 @@ proc report_scene_slack {} {
     }
   }
 }
+
+# SINK ARRIVALS
+# Each sink's arrival of the rising clock edge is taken midway between its
+# early and late values, as the constraints' mean arrival takes it, so the
+# derates of the constraints widen neither figure.
+proc rising_arrival {clock pin} {
+  with_output_to_variable text {report_arrival -digits 6 $pin}
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  expr {($early + $late) / 2}
+}

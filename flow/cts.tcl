@@ -8,26 +8,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 # CLOCK TREES
-# The skew bound leaves half of the 0.6 ns allowed for routing and the other
-# corners. Inverters join the large buffers because they take about half a
-# buffer's delay at ss, which cut the insertion delay from 7.6 to 5.1 ns.
-# The smallest inverter slowed the upper levels. A sink slew aim of 0.18 ns
-# at ss took the routed skew from 0.63 to 0.51 ns for 0.09 ns more insertion,
-# where a skew bound of 0.25 ns cost 0.7 ns of insertion. A FIFO row gate's
-# registers lie spread along the row's bit columns, and with the builder's
-# own clusters its trees missed 4.5 ns of insertion and 0.6 ns of skew at ss
-# in run R14 (4.66 and 0.62 ns). Clusters of up to 32 sinks over 150 um met
-# both (4.15 and 0.46 ns). Clock nets get no non-default rule, because the
-# double spacing quadrupled the overflow ahead of detailed routing (run R15).
-set cts_max_skew 0.3
-set cts_max_sink_slew 0.18
-set cts_cluster_size 32
-set cts_cluster_diameter 150
-set cts_root_cell sky130_fd_sc_hd__clkbuf_16
-set cts_cells {
-  sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16
-}
+# The builder's settings stand in flow/settings.tcl.
 set_placement_padding -masters $tie_cell -left 1 -right 1
+if {[info exists trunk_clock]} {
+  source flow/clock_trunk.tcl
+}
 flow_hook clock_tree
 
 # LEGALIZATION
@@ -39,6 +24,18 @@ estimate_parasitics -placement
 report_cts
 report_clock_latency -digits 3
 report_clock_skew -digits 3
+
+# TRUNK BUDGET
+# The trunk's delay at ss is judged here, before routing.
+if {[info exists trunk_clock]} {
+  set root_pin [get_pins [lindex $trunk_buffers end]/$output]
+  report_arrival -digits 3 $root_pin
+  set root [rising_arrival $trunk_clock $root_pin]
+  if {$root eq "" || $root > $trunk_budget} {
+    error "clock trunk: arrival '$root' ns at the root, over the budget of $trunk_budget ns"
+  }
+  puts [format "clock trunk: %.3f ns at the root, budget %.3f ns" $root $trunk_budget]
+}
 report_design_area
 
 write_db $build/4_1_cts.odb

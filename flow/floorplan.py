@@ -145,7 +145,24 @@ def arrange(settings, core, lb, cl, lb_pins, cl_pins):
     south_pins = (lb_right, x_cl_south)
     gaps = {"north": x_cl_north - lb_right, "south": x_cl_south - lb_right}
 
+    # The walls' channels, where units of the band may take free rows. A
+    # column channel fills from the band's edge, a row channel across.
+    lb_cols = (x_left + lb_w, x_right)
+    channel_boxes = {
+        "north west edge": ((x0, band[3], x_left, y1), "up"),
+        "north line-buffer columns": ((lb_cols[0], band[3], lb_cols[1], y1), "up"),
+        "north gap": ((lb_right, band[3], x_cl_north, y1), "up"),
+        "north write rows": ((x_left, inner_lb + lb_h, lb_right, outer_lb), None),
+        "north list rows": ((x_cl_north, lower_cl + cl_h, x_cl_north + cl_w, upper_cl), None),
+        "south west edge": ((x0, y0, x_left, band[1]), "down"),
+        "south line-buffer columns": ((lb_cols[0], y0, lb_cols[1], band[1]), "down"),
+        "south gap": ((lb_right, y0, x_cl_south, band[1]), "down"),
+        "south write rows": ((x_left, outer_lb_s + lb_h, lb_right, inner_lb_s), None),
+        "south list rows": ((x_cl_south, lower_cl_s + cl_h, x_cl_south + cl_w, upper_cl_s), None),
+    }
+
     geometry = {
+        "channel_boxes": channel_boxes,
         "band_lo": band[1],
         "band_hi": band[3],
         "east_pins": east_pins,
@@ -301,7 +318,7 @@ def subtract(box, holes):
     return pieces
 
 
-def blockages(settings, slots, lb, cl, core, geometry, captures):
+def blockages(settings, slots, lb, cl, core, geometry, captures, fences=()):
     """Placement blockages of the walls, as (box, density); density None is
     a soft blockage. The pin-access strips along the macro edges, the row
     channels but for the capture regions, and the mouths of the column
@@ -362,9 +379,73 @@ def blockages(settings, slots, lb, cl, core, geometry, captures):
             boxes.append(((left, bottom - depth, right, bottom), None))
         else:
             boxes.append(((left, top, right, top + depth), None))
+    # The wall fences are cut out of every blockage.
+    holes = [box for _, _, box in fences]
+    if holes:
+        boxes = [(piece, density) for box, density in boxes for piece in subtract(box, holes)]
     boxes = [(tuple(round(v, 3) for v in box), density) for box, density in boxes
              if box[2] - box[0] > 1 and box[3] - box[1] > 1]
     return boxes, gaps
+
+
+# WALL FENCES
+def wall_fences(settings, core, geometry, areas):
+    """Fences in the walls' channels for the units that leave the band, as
+    (channel, prefixes, box). A column channel fills from the band's edge in
+    the order of the settings, at the wall density, and a row channel gives
+    its whole length. Pin-access strips along the macros stay free."""
+    strip = settings.num("pin_strip")
+    row = settings.num("row_height")
+    density = settings.num("wall_density")
+    x0, y0, x1, y1 = core
+    filled = {}
+    fences = []
+    problems = []
+    for index, (channel, prefixes) in enumerate(wall_units(settings)):
+        (a, b, c, d), grow = geometry["channel_boxes"][channel]
+        a = a if a <= x0 + 1e-6 else a + strip
+        c = c if c >= x1 - 1e-6 else c - strip
+        need = areas[index] / density
+        if grow is None:
+            box = (a, b + strip, c, d - strip)
+            if need > (box[2] - box[0]) * (box[3] - box[1]):
+                problems.append(f"{channel} holds {(box[2] - box[0]) * (box[3] - box[1]):.0f} um2, "
+                                f"{fence_units(prefixes)} need {need:.0f}")
+        else:
+            rows = math.ceil(need / (c - a) / row - 1e-9)
+            if grow == "up":
+                start = filled.get(channel, b)
+                box = (a, start, c, round(start + rows * row, 3))
+                filled[channel] = box[3]
+                full = box[3] > d - strip
+            else:
+                start = filled.get(channel, d)
+                box = (a, round(start - rows * row, 3), c, start)
+                filled[channel] = box[1]
+                full = box[1] < b + strip
+            if full:
+                problems.append(f"{channel} is too short for {fence_units(prefixes)}, "
+                                f"which need {need:.0f} um2")
+        fences.append((channel, prefixes, tuple(round(v, 3) for v in box)))
+    return fences, problems
+
+
+def wall_units(settings):
+    items = netlist.tcl_list(settings.values.get("wall_units", ""))
+    return [(channel, units.split()) for channel, units in zip(items[0::2], items[1::2])]
+
+
+def fence_units(prefixes):
+    """A short name for the units of a fence: the first, and how many more."""
+    return prefixes[0] + (f" and {len(prefixes) - 1} more" if len(prefixes) > 1 else "")
+
+
+def fence_of(name, prefixes):
+    plain = name.lstrip("\\")
+    for index, group in enumerate(prefixes):
+        if any(plain.startswith(prefix + ".") for prefix in group):
+            return index
+    return None
 
 
 # REGION TABLE
@@ -412,16 +493,20 @@ def free_area(rects, slots, lb, cl, placement_blockages=(), step=1.0):
 
 
 def region_rows(settings, core, slots, lb, cl, unit_area, wrapper_area, taps, placement_blockages,
-                captures, cell_gaps):
+                captures, cell_gaps, fences=(), fence_area=()):
     """Room and cells of each region. The walls' channels are left to the
-    wires, so only the middle band, the capture regions and the cell gaps
-    have room. The macro wrappers fill the capture regions, and the cells of
-    the top level and the taps are shared over the regions by room."""
+    wires, so only the middle band, the capture regions, the cell gaps and
+    the wall fences have room. The macro wrappers fill the capture regions,
+    and the cells of the top level and the taps are shared over the regions
+    by room."""
     total = free_area([core], slots, lb, cl, placement_blockages)
     room = {
         "capture regions": sum((c - a) * (d - b) for a, b, c, d in captures),
         "south gap": free_area(cell_gaps, slots, lb, cl, placement_blockages),
     }
+    fence_names = [f"{channel}: {fence_units(prefixes)}" for channel, prefixes, _ in fences]
+    for name, (_, _, (a, b, c, d)) in zip(fence_names, fences):
+        room[name] = (c - a) * (d - b)
     room["middle band"] = total - sum(room.values())
     regions = settings.dict_of_lists("regions")
     demand = collections.Counter()
@@ -432,10 +517,11 @@ def region_rows(settings, core, slots, lb, cl, unit_area, wrapper_area, taps, pl
     cells = {
         "capture regions": wrapper_area,
         "south gap": demand["south gap"],
-        "middle band": sum(groups.values()) - wrapper_area,
+        "middle band": sum(groups.values()) - wrapper_area - sum(fence_area),
     }
+    cells.update(zip(fence_names, fence_area))
     rows = []
-    for name in ("middle band", "south gap", "capture regions"):
+    for name in ["middle band", "south gap", "capture regions"] + fence_names:
         need = cells[name] + shared * room[name] / total
         rows.append((name, f"{room[name]:.0f}", f"{need:.0f}", f"{100 * need / room[name]:.1f}"))
     rows += [("  " + name, "", f"{value:.0f}", "") for name, value in groups.items()]
@@ -454,7 +540,7 @@ def rst_table(header, body):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--cell-lef", required=True)
@@ -535,9 +621,23 @@ def main():
         wrapper_area += wrapper
         captures.append(capture_box(settings, lb if kind == "line_buffer" else cl, capture_pins[kind],
                                     x, y, orient, wrapper, core[1]))
-    placement_blockages, cell_gaps = blockages(settings, slots, lb, cl, core, geometry, captures)
+    # Units that leave the band for the walls, with the unnamed cells that
+    # feed only them.
+    prefixes = [units for _, units in wall_units(settings)]
+    fence_members = collections.defaultdict(list)
+    if prefixes:
+        def fence_label(name):
+            index = fence_of(name, prefixes)
+            return f"fence {index}" if index is not None else unit_of(name, split_units)
+        for name, label in design.attribute_units(fence_label).items():
+            if label.startswith("fence ") and name in area:
+                fence_members[int(label.split()[1])].append(name)
+    fence_area = [sum(area[name] for name in fence_members[index]) for index in range(len(prefixes))]
+    fences, fence_problems = wall_fences(settings, core, geometry, fence_area) if prefixes else ([], [])
+    problems += fence_problems
+    placement_blockages, cell_gaps = blockages(settings, slots, lb, cl, core, geometry, captures, fences)
     regions_table = region_rows(settings, core, slots, lb, cl, unit_area, wrapper_area, taps,
-                                placement_blockages, captures, cell_gaps)
+                                placement_blockages, captures, cell_gaps, fences, fence_area)
     crowded = [f"the {name} would be {use}% full" for name, room, need, use in regions_table
                if use and float(use) > 100 * settings.num("region_density_limit")]
     rows = [(unit, unit_cells[unit], f"{unit_area[unit]:.0f}", f"{100 * unit_area[unit] / cell_area:.1f}",
@@ -596,6 +696,12 @@ def main():
         out.write("}\nset placement_blockages {\n")
         for box, density in placement_blockages:
             out.write("  {{" + " ".join(str(v) for v in box) + "} " + ("soft" if density is None else str(int(density))) + "}\n")
+        out.write("}\nset wall_fences {\n")
+        for index, (channel, units, box) in enumerate(fences):
+            out.write(f"  {{{{{channel}}} {{{' '.join(str(v) for v in box)}}} {{\n")
+            for name in sorted(fence_members[index]):
+                out.write(f"    {{{name.lstrip(chr(92))}}}\n")
+            out.write("  }}\n")
         out.write("}\nset pin_places {\n")
         for name, layer, x, y in pins:
             out.write(f"  {{{{{name}}} {layer} {x} {y}}}\n")

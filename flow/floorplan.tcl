@@ -93,5 +93,25 @@ foreach {name capture} $captures {
   puts "capture region of $name: $members cells in $capture"
 }
 
+# WALL FENCES
+# Units that leave the band stand in fences in the walls' free rows, and
+# no other cell stands there.
+foreach fence $wall_fences {
+  lassign $fence channel box members
+  set region [odb::dbRegion_create $block "wall_[llength [$block getRegions]]"]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $units)}}]
+  set count 0
+  foreach name $members {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "floorplan: fence in $channel names $name, which the netlist lacks"
+    }
+    $region addInst $inst
+    incr count
+  }
+  puts "wall fence in $channel: $count cells in $box"
+}
+
 write_db $build/1_floorplan.odb
 write_def $build/1_floorplan.def

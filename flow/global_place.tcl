@@ -13,6 +13,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # placer, they once swelled the cells until the rest overflowed. With the
 # present walls they change the overflow by a few gcells either way.
 set_placement_padding -masters $tie_cell -left 1 -right 1
+if {[info exists group_gate_pattern]} {
+  source flow/group_registers.tcl
+}
 global_placement -timing_driven -density $place_density
 
 write_db $build/3_1_global.odb

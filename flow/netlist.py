@@ -4,10 +4,15 @@ import re
 
 # SETTINGS
 class Settings:
-    """The set lines of flow/settings.tcl."""
+    """The set lines of flow/settings.tcl, and of a derivative's settings
+    after it, whose lines replace the base's."""
 
-    def __init__(self, path):
+    def __init__(self, paths):
         self.values = {}
+        for path in [paths] if isinstance(paths, str) else paths:
+            self.read(path)
+
+    def read(self, path):
         text = open(path).read()
         for match in re.finditer(r"^set\s+(\w+)\s+", text, re.M):
             start = end = match.end()

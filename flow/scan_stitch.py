@@ -91,7 +91,7 @@ def order_strip(units, band):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--cell-lef", nargs="+", required=True)
     parser.add_argument("--rtl", nargs="*", default=[])
     parser.add_argument("--out", required=True)

@@ -93,6 +93,27 @@ set tie_separation 5
 set port_buffer_cell sky130_fd_sc_hd__buf_4
 set case_ports {scan_en test_mode}
 
+# CLOCK TREES
+# The skew bound leaves half of the 0.6 ns allowed for routing and the other
+# corners. Inverters join the large buffers because they take about half a
+# buffer's delay at ss, which cut the insertion delay from 7.6 to 5.1 ns.
+# The smallest inverter slowed the upper levels. A sink slew aim of 0.18 ns
+# at ss took the routed skew from 0.63 to 0.51 ns for 0.09 ns more insertion,
+# where a skew bound of 0.25 ns cost 0.7 ns of insertion. A FIFO row gate's
+# registers lie spread along the row's bit columns, and with the builder's
+# own clusters its trees missed 4.5 ns of insertion and 0.6 ns of skew at ss
+# in run R14 (4.66 and 0.62 ns). Clusters of up to 32 sinks over 150 um met
+# both (4.15 and 0.46 ns). Clock nets get no non-default rule, because the
+# double spacing quadrupled the overflow ahead of detailed routing (run R15).
+set cts_max_skew 0.3
+set cts_max_sink_slew 0.18
+set cts_cluster_size 32
+set cts_cluster_diameter 150
+set cts_root_cell sky130_fd_sc_hd__clkbuf_16
+set cts_cells {
+  sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16
+}
+
 # GLOBAL ROUTE
 set signal_layers met1-met4
 set clock_layers met3-met4
@@ -102,3 +123,10 @@ set clock_layers met3-met4
 # via stacks are taken off their capacity already, so they keep every track:
 # with 0.1 the same routes overflowed by one track on 36 edges, against 4.
 set layer_adjustments {met1 0.3 met2 0.2 met3 0.0 met4 0.0}
+
+# DERIVATIVES
+# A derivative of the block keeps these settings and replaces those that its
+# own file sets again.
+if {[info exists ::env(FLOW_LEVEL_SETTINGS)] && $::env(FLOW_LEVEL_SETTINGS) ne ""} {
+  source $::env(FLOW_LEVEL_SETTINGS)
+}

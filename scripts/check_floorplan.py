@@ -10,9 +10,16 @@ PASS_THROUGH = re.compile(r"__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf|
 
 
 # INPUTS
-def read_settings(path):
+def read_settings(paths):
+    """The set lines of the settings files, a later file's replacing an
+    earlier one's."""
     values = {}
-    text = open(path).read()
+    for path in paths:
+        read_set_lines(open(path).read(), values)
+    return values
+
+
+def read_set_lines(text, values):
     for match in re.finditer(r"^set\s+(\w+)\s+", text, re.M):
         start = end = match.end()
         if text[start] == "{":
@@ -27,7 +34,6 @@ def read_settings(path):
             while end < len(text) and not text[end].isspace():
                 end += 1
             values[match.group(1)] = text[start:end]
-    return values
 
 
 def read_lef(paths):
@@ -389,7 +395,7 @@ def main():
     parser.add_argument("--placed", required=True)
     parser.add_argument("--later", nargs="*", default=[])
     parser.add_argument("--finished")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--cell-lef", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--rtl", nargs="*", default=[])
@@ -400,6 +406,9 @@ def main():
     report = Report()
     target = 100 * float(settings["utilization"])
     tolerance = 100 * float(settings["utilization_tolerance"])
+    # A derivative may hold its finished layout to a band of its own.
+    low = 100 * float(settings.get("utilization_min", target / 100 - tolerance / 100))
+    high = 100 * float(settings.get("utilization_max", target / 100 + tolerance / 100))
     row_height = float(settings["row_height"])
 
     # The outline is sized for the finished cells, so the floorplan holds the
@@ -415,8 +424,10 @@ def main():
     if args.finished:
         netlist_area = std_area
         value, count, std_area, *_ = utilization(Layout(args.finished), cells, row_height)
-        report.result(f"utilization of the finished layout within {target:.0f} +/- {tolerance:.0f}%",
-                      abs(value - target) <= tolerance,
+        band = (f"within {target:.0f} +/- {tolerance:.0f}%" if "utilization_min" not in settings
+                else f"between {low:g} and {high:g}%")
+        report.result(f"utilization of the finished layout {band}",
+                      low - 1e-9 <= value <= high + 1e-9,
                       f"{value:.2f}% ({count} cells with taps, {std_area / 1e6:.4f} mm2, "
                       f"{std_area / netlist_area:.3f} times the floorplan's cells)")
 

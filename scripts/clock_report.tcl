@@ -17,20 +17,6 @@ set skew_limit $::env(CLOCK_SKEW_NS)
 set spread_limit $::env(CLOCK_PORT_SPREAD_NS)
 set block [ord::get_db_block]
 
-# SINK ARRIVALS
-# Each sink's arrival of the rising clock edge is taken midway between its
-# early and late values, as the constraints' mean arrival takes it, so the
-# derates of the constraints widen neither figure.
-proc rising_arrival {clock pin} {
-  with_output_to_variable text {report_arrival -digits 6 $pin}
-  set head "($clock ^) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    return ""
-  }
-  expr {($early + $late) / 2}
-}
-
 # PORT REGISTERS
 # A register counts when a data input port reaches its D or SCD pin, or its
 # Q reaches an output port, through buffers and inverters and at most two
@@ -124,6 +110,7 @@ foreach port [$block getBTerms] {
 # FIGURES BY CLOCK
 # The clock gates pass the edge on to their registers and are no sinks.
 set misses {}
+set figures {}
 foreach clock {clk hclk} {
   set arrivals {}
   set flops {}
@@ -161,6 +148,7 @@ foreach clock {clk hclk} {
     }
   }
 
+  dict set figures $clock [dict create insertion $last skew $skew]
   puts "clock $clock at $::env(CLOCK_CORNER): [dict size $arrivals] sinks, [dict size $flops] flops, $unreached unreached"
   puts [format "  insertion  %6.3f ns  limit %5.3f  %s" $last $insertion_limit $last_pin]
   puts [format "  earliest   %6.3f ns               %s" $first $first_pin]
@@ -179,6 +167,36 @@ foreach clock {clk hclk} {
   }
   if {abs($spread) > $spread_limit} {
     lappend misses "$clock port spread"
+  }
+}
+
+# TRUNK
+# Where a placed trunk carries clk to the root, its delay and the delay
+# below the root are given against the derivative's budgets at ss. The
+# budgets share out the limits and are reported, not judged.
+if {[info exists trunk_clock]} {
+  set trunk {}
+  foreach inst [$block getInsts] {
+    if {[string match ${trunk_clock}_trunk_* [$inst getName]]} {
+      lappend trunk [$inst getName]
+    }
+  }
+  set root ""
+  if {[llength $trunk]} {
+    set root_pin [get_pins -of_objects [get_cells [lindex [lsort -dictionary $trunk] end]] -filter "direction == output"]
+    set root [rising_arrival $trunk_clock $root_pin]
+  }
+  if {$root eq ""} {
+    puts "clock report: no arrival at the trunk's root"
+    lappend misses "$trunk_clock trunk unread"
+  } else {
+    dict with figures $trunk_clock {
+      puts [format "clock %s trunk at %s: %d cells" $trunk_clock $::env(CLOCK_CORNER) [llength $trunk]]
+      puts [format "  trunk      %6.3f ns  budget at ss %5.3f" $root $trunk_budget]
+      puts [format "  below root %6.3f ns  budget at ss %5.3f" [expr {$insertion - $root}] $below_root_budget]
+      puts [format "  insertion  %6.3f ns  budget at ss %5.3f" $insertion $insertion_budget]
+      puts [format "  skew       %6.3f ns  budget at ss %5.3f" $skew $skew_budget]
+    }
   }
 }
 
