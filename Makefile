@@ -9,9 +9,11 @@ include tools/tools.mk
 # stamp that holds a hash of its inputs and its command, and the stamp is
 # rewritten only when that hash changes.
 # LEVEL=ctg_compact lays out the base's netlist as the compact derivative,
-# in a folder of its own, with its settings read after the base's.
+# in a folder of its own, with its settings read after the base's. A trial
+# layout adds a settings file of its own (TRIAL) and a folder (BUILD).
 LEVEL ?= ctg
-LEVEL_SETTINGS = $(if $(filter-out ctg,$(LEVEL)),flow/$(LEVEL).tcl)
+TRIAL ?=
+LEVEL_SETTINGS = $(strip $(if $(filter-out ctg,$(LEVEL)),flow/$(LEVEL).tcl) $(TRIAL))
 SETTINGS = flow/settings.tcl $(LEVEL_SETTINGS)
 BUILD ?= build/$(LEVEL)
 NETLIST ?= $(SYNTH_DIR)/ctg.v
@@ -32,7 +34,7 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 
 FLOW_ENV = FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(LAYOUT_SDC) FLOW_HOOKS=$(PNR_HOOKS) \
-  FLOW_LEVEL_SETTINGS=$(LEVEL_SETTINGS)
+  FLOW_LEVEL_SETTINGS='$(LEVEL_SETTINGS)'
 COMMON = $(SETTINGS) flow/libraries.tcl flow/hooks.tcl $(wildcard $(PNR_HOOKS)/*.tcl) $(VIEWS)
 
 # $(call stamp,command): hash of the prerequisites' content and the command.
@@ -55,7 +57,7 @@ define run
 	fi
 endef
 
-.PHONY: synth floorplan pdn place groute congestion picture final-picture check-floorplan check-floorplan-bad check-utilization clean FORCE
+.PHONY: synth floorplan pdn place groute congestion congestion-repair picture final-picture check-floorplan check-floorplan-bad check-utilization clean FORCE
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/ctg.v
@@ -148,6 +150,14 @@ $(BUILD)/4_groute_congestion.txt: $(BUILD)/4_groute.odb flow/congestion_bins.py 
 	$(PYTHON) flow/congestion_bins.py --def $(BUILD)/3_place.def --report $(BUILD)/4_groute_congestion.rpt \
 	  --settings $(SETTINGS) --cell-lef $(CELL_LEF) --lef $(MACRO_LEFS) \
 	  --png $(BUILD)/4_groute_congestion.png > $@
+
+# The same after timing repair, with the global route ahead of detailed
+# routing: the density of the band's slices and the overflow by region.
+congestion-repair: $(BUILD)/5_route.odb flow/congestion_bins.py flow/netlist.py
+	$(PYTHON) flow/congestion_bins.py --def $(BUILD)/4_2_repair.def --report $(BUILD)/5_1_groute_congestion.rpt \
+	  --settings $(SETTINGS) --cell-lef $(CELL_LEF) --lef $(MACRO_LEFS) \
+	  --png $(BUILD)/4_2_repair_congestion.png > $(BUILD)/4_2_repair_congestion.txt
+	@cat $(BUILD)/4_2_repair_congestion.txt
 
 # PICTURE
 picture: $(BUILD)/place.png

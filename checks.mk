@@ -200,8 +200,9 @@ loop-timing: $(BUILD)/3_place.odb
 FINAL_NETLIST = $(BUILD)/views_out/ctg.v
 SIGNOFF_FLAGS ?=
 SIGNOFF_MISSED = $(SIGNOFF_OUT)/missed.txt
-# Levels whose whole sign-offs run at once
+# Levels whose whole sign-offs run at once, and the cores of each
 SIGNOFF_LEVELS ?= $(words $(LEVELS))
+LEVEL_JOBS ?= 7
 
 .PHONY: signoff-level $(addprefix signoff-,$(LEVELS))
 
@@ -213,7 +214,7 @@ equiv-final: views
 signoff:
 	$(MAKE) synth
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_MISSED)
-	$(MAKE) -j $(SIGNOFF_LEVELS) $(addprefix signoff-,$(LEVELS))
+	$(MAKE) -j $(SIGNOFF_LEVELS) SIGNOFF_JOBS=$(LEVEL_JOBS) $(addprefix signoff-,$(LEVELS))
 	@if [ -s $(SIGNOFF_MISSED) ]; then echo "signoff: missed $$(paste -sd, $(SIGNOFF_MISSED))"; exit 1; fi
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
@@ -221,7 +222,7 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 
 signoff-level:
 	$(MAKE) gds views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(LEVEL) || echo "$(LEVEL) sign-off" >> $(SIGNOFF_MISSED)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(LEVEL) || echo "$(LEVEL) sign-off" >> $(SIGNOFF_MISSED)
 	$(MAKE) check-floorplan check-utilization || echo "$(LEVEL) floorplan or utilization" >> $(SIGNOFF_MISSED)
 	$(MAKE) check-power-sources || echo "$(LEVEL) feed points" >> $(SIGNOFF_MISSED)
 	$(MAKE) clock-report || echo "$(LEVEL) clock-report" >> $(SIGNOFF_MISSED)

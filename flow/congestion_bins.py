@@ -191,6 +191,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--png")
     parser.add_argument("--scale", type=float, default=2.0)
+    parser.add_argument("--slice", type=float, default=300.0, help="width of the band's slices, um")
     args = parser.parse_args()
 
     settings = netlist.Settings(args.settings)
@@ -245,6 +246,32 @@ def main():
         spread.append((unit, f"{area / 1000:.0f}k",
                        ", ".join(f"{name} {100 * value / area:.0f}%" for name, value in where.most_common(4))))
     print(rst_table(("Unit", "Area", "Where (share of the unit)"), spread))
+
+    # BAND DENSITY BY SLICE
+    # The open area between the walls, in slices across the data flow from
+    # west to east, each with its cells and largest units.
+    slices = collections.defaultdict(collections.Counter)
+    slice_room = collections.Counter()
+    width = args.slice
+    step = 6.9
+    y = core[1] + step / 2
+    while y < core[3]:
+        x = core[0] + step / 2
+        while x < core[2]:
+            if regions.name(x, y).startswith("open"):
+                slice_room[int((x - core[0]) // width)] += step * step
+            x += step
+        y += step
+    for name, master, x, y, area, unit in labelled:
+        if regions.name(x, y).startswith("open"):
+            slices[int((x - core[0]) // width)][unit] += area
+    body = []
+    for index in sorted(slice_room):
+        cell_area = sum(slices[index].values())
+        top = ", ".join(f"{unit} {area / 1000:.0f}k" for unit, area in slices[index].most_common(3) if unit != "taps")
+        body.append((f"{core[0] + index * width:.0f} to {core[0] + (index + 1) * width:.0f}",
+                     f"{slice_room[index] / 1000:.0f}k", f"{100 * cell_area / slice_room[index]:.1f}", top))
+    print(rst_table(("Band slice, x (um)", "Free", "Cells (%)", "Largest units"), body))
 
     worst = sorted(gcells, key=lambda g: -g[3])[:12]
     print(rst_table(("Gcell (um)", "Dir", "Overflow", "Region"),

@@ -126,7 +126,9 @@ set layer_adjustments {met1 0.3 met2 0.2 met3 0.0 met4 0.0}
 
 # DERIVATIVES
 # A derivative of the block keeps these settings and replaces those that its
-# own file sets again.
-if {[info exists ::env(FLOW_LEVEL_SETTINGS)] && $::env(FLOW_LEVEL_SETTINGS) ne ""} {
-  source $::env(FLOW_LEVEL_SETTINGS)
+# own files set again, in their order.
+if {[info exists ::env(FLOW_LEVEL_SETTINGS)]} {
+  foreach level_settings $::env(FLOW_LEVEL_SETTINGS) {
+    source $level_settings
+  }
 }
