@@ -5,4 +5,4 @@
 # repaired for slew as well.
 repair_routed_timing -rounds $routed_rounds -setup_margin $routed_setup_margin \
   -hold_margin $routed_hold_margin -hold_args {-hold_missed_only} -extract_args [list -ext_model_file $routed_rules] \
-  -design_args {-case_ports} -route_args $route_options
+  -design_args [concat -case_ports $repair_design_options] -route_args $route_options
