@@ -36,6 +36,13 @@ set wall_units {
 set group_gate_pattern {u_cand_fifo.*u_row_gate.u_cell}
 set group_net_weight 8
 
+# Electrical repair keeps 10% of each capacitance limit in hand. The list
+# wrappers' capture registers stand in the row channel, so the read data of
+# the macro whose read pins face the band run round it, and one such pin of
+# R30 read 6% over its limit on sign-off's extraction where the flow's read
+# it within.
+set repair_design_options {-cap_margin 10}
+
 # CLOCK TRUNK
 # From the pin down the 40 um corridor at the north-east corner, then west
 # across the band to the centroid of the clk sinks

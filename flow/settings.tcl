@@ -91,6 +91,8 @@ set scan_chain_domains {
 set scan_enable scan_en
 set tie_separation 5
 set port_buffer_cell sky130_fd_sc_hd__buf_4
+# Options that a derivative adds to every electrical repair
+set repair_design_options {}
 set case_ports {scan_en test_mode}
 
 # CLOCK TREES
