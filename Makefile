@@ -187,7 +187,8 @@ check-utilization: $(BUILD)/6_final.odb
 	  --finished $(BUILD)/6_final.def
 
 # The check must refuse a placed design with one macro turned to an
-# orientation that the grid cannot reach.
+# orientation that the grid cannot reach, and one with a west pin moved
+# beside the macros of the north wall.
 check-floorplan-bad: $(BUILD)/3_place.odb
 	@mkdir -p $(BUILD)/bad
 	sed -E '0,/sky130_sram_1kbyte_1rw1r_32x256_8 \+ (FIXED|PLACED|FIRM)/s/(sky130_sram_1kbyte_1rw1r_32x256_8 \+ (FIXED|PLACED|FIRM) \( -?[0-9]+ -?[0-9]+ \)) [A-Z]+ ;/\1 E ;/' \
@@ -196,6 +197,16 @@ check-floorplan-bad: $(BUILD)/3_place.odb
 	  echo "check-floorplan-bad: the check passed a macro turned to E"; exit 1; \
 	else \
 	  echo "check-floorplan-bad: the check refused the broken copy, as it must"; \
+	fi
+	sed -E '/^ *- pix_tdata\[0\] \+ NET/,/;/s/\+ (FIXED|PLACED) \( (-?[0-9]+) -?[0-9]+ \)/+ \1 ( \2 2400000 )/' \
+	  $(BUILD)/3_place.def > $(BUILD)/bad/3_place_pin.def
+	@if $(CHECK) --floorplan $(BUILD)/1_floorplan.def --placed $(BUILD)/bad/3_place_pin.def > $(BUILD)/bad/check_pin.log; then \
+	  echo "check-floorplan-bad: the check passed a west pin beside a macro"; exit 1; \
+	elif ! grep -q "^FAIL  west pins on the band's edge: .*1 beside a macro" $(BUILD)/bad/check_pin.log; then \
+	  cat $(BUILD)/bad/check_pin.log; echo "check-floorplan-bad: the check failed, but not on the moved pin"; exit 1; \
+	else \
+	  grep "^FAIL" $(BUILD)/bad/check_pin.log; \
+	  echo "check-floorplan-bad: the check refused the moved pin, as it must"; \
 	fi
 
 # The feed points of the sign-off configuration against the met5 strap ends

@@ -230,6 +230,33 @@ def check_pins(report, layout, settings):
                   ", ".join(f"{sides[e]} {e}" for e in ("west", "east", "south", "corner")) + f" of a {width:.0f} x {height:.0f} um die")
 
 
+def check_west_pins(report, layout, cells, settings):
+    """The west pins stand on the band's edge, beside no macro, each on a
+    track of its own."""
+    reach = 100.0
+    beside = []
+    for name, (master, x, y, orient) in layout.components.items():
+        cell = cells.get(master)
+        if cell is None or x is None or cell["class"][:1] != ["BLOCK"]:
+            continue
+        height = cell["size"][0] if orient in ("E", "W", "FE", "FW") else cell["size"][1]
+        if x - layout.die[0] < reach:
+            beside.append((y, y + height))
+    heights = sorted(y for name, (net, direction, layer, x, y) in layout.pins.items()
+                     if x is not None and x - layout.die[0] < 1.0
+                     and any(fnmatch.fnmatchcase(base(name), p) for p in settings["pins_west"].split()))
+    if not heights:
+        report.result("west pins on the band's edge", False, "no west pin found")
+        return
+    wrong = [y for y in heights if any(low <= y <= high for low, high in beside)]
+    steps = [b - a for a, b in zip(heights, heights[1:])]
+    least = min(steps) if steps else 0.0
+    report.result("west pins on the band's edge", not wrong and least > 0,
+                  f"{len(heights)} pins from y = {heights[0]:.2f} to {heights[-1]:.2f} um, "
+                  f"{(heights[-1] - heights[0]) / max(len(steps), 1):.2f} um apart on average, at least {least:.2f}"
+                  + (f"; {len(wrong)} beside a macro, the first at y = {wrong[0]:.2f}" if wrong else ""))
+
+
 def sync_first_stages(layout, cells, rtl_files, driver):
     names = set()
     pattern = re.compile(r"\b(ctg_sync|ctg_reset_sync)\s*(#\s*\((?:[^()]|\([^()]*\))*\))?\s*(\w+)\s*\(")
@@ -438,6 +465,7 @@ def main():
 
     check_macros(report, placed, cells, float(settings["macro_halo"]), row_height)
     check_pins(report, placed, settings)
+    check_west_pins(report, placed, cells, settings)
     check_chains(report, placed, cells, settings, args.rtl)
     check_layers(report, settings)
 
