@@ -86,7 +86,10 @@ and buffer, but it found its way by sizing alone:
 * Setup: 44 resizes on 9 ends under the margin. The FIFO row-gate path
   took a ``sdfrtp_2`` for ``write_bank`` and larger buffers on the detour,
   and the decision loop about 30 resizes in the merge-split block, some of
-  them smaller cells on side loads. No buffer was added and nothing moved.
+  them smaller cells on side loads. No buffer was added. Legalization put
+  19 of the resized cells on other sites nearby, which the ECO check counts
+  as resized only (a comparison of the finished DEF with round 0, made on
+  the rebuild described below).
 * Hold: five ``clkbuf_1`` hold buffers and one port buffer a size smaller
   (``input37028``, ``buf_6`` to ``buf_4``), as in R20.
 
@@ -153,8 +156,33 @@ The ECO check (``make STEPPING=ctg_110 eco-check-round1``), against the
    pins: 1006, 0 changed
    ECO CHECK PASSED
 
-The check finds 41 cells on another cell than in the frozen database, where
-the repairs report 45 resized instances.
+The repairs report 45 resizes (44 for setup and one for hold), where the
+check finds 41 instances on another cell than in the frozen database. We
+traced the difference on a rebuild of the round on the current base
+(``make STEPPING=ctg_110 THREADS=4 SIGNOFF_JOBS=4 eco``, finished DEF with
+SHA-256 6b0ad625...), which gave the same repair counts and the same
+check counts. The four extra resizes fall on two instances, not four.
+``rebuffer35022`` (``inv_12``) and ``u_merge_split._34522_`` (``nand2_2``)
+were sized down in the first pass of the setup repair and back up to their
+frozen cells in its third. Each of them counts twice in the repair's total,
+and the check, which compares only the finished DEF with the frozen one,
+sees neither. Both also keep their frozen places.
+
+The round's log gives counts only, with 32 resizes after the first pass of
+the setup repair, a second pass taken back and 44 after the third. Its two
+DEFs (5_route.def and 6_final.def) hold the same 41 resized instances and
+5 new hold buffers, and nothing was removed. To name the rest, the round's
+edits were replayed from round 0 in a scratch folder outside the build
+tree, with the cell of every instance noted before and after each repair.
+The plain replay wrote a 5_route.def identical to the round's. After its
+setup repair 40 instances stood on another cell, and the hold repair
+changed only ``input37028``. A second replay, whose setup repair was set to
+end early, printed the same first rows as the round and stopped after the
+first pass with 32 resizes on 32 instances. The two instances above are in
+that set but not in the final 40, and the 12 resizes of the third pass
+match the 12 instances whose cell differs between the two states (these
+two and 10 that the first pass had left alone).
+
 ``make STEPPING=ctg_110 eco-check-bad`` refused the broken copy of round 1
 with a breach for the shifted macro and one for ``clkbuf_0_clk``.
 
@@ -224,8 +252,9 @@ and its excerpt is.
 Not checked
 -----------
 
-* The four resized instances that the repairs report beyond the check's
-  count were not traced.
+* The state after the first pass of the setup repair was read from the
+  replay that ended early, not from the round itself. The two printed the
+  same figures up to the end of that pass.
 * The flow's own extraction was not used for the round's figures.
 * In R24 the mission-mode slack after the setup repair was printed only by
   the repair, on its estimates (tools/logs/eco_repair_ctg_110_round1.txt).
