@@ -138,3 +138,55 @@ Second review
      - ``rst_n`` released before ``hresetn`` lets the first strip run with thresholds never loaded
      - ``pix_tready`` stays low after ``rst_n`` until a complete threshold set has arrived
      - ``power_up`` runs with either reset ending first
+
+Review of the compact derivative
+--------------------------------
+
+One reading of the requirements and the whole plan, hunting budget faults in
+the derivative's section and between it and the rest. The last two rows are
+faults that the derivative's own runs found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR18
+     - serious
+     - The band of the smaller core is 843 x 1887 um. The base's band cells (1.36 mm2 after repair) fill 85% of it, and moving only the line-buffer and list registers into the walls leaves it at 83 to 84%
+     - About 0.17 mm2 of band logic along the data flow into the walls' free rows, no band region above about 75% after repair. Three such moves failed on timing or routing, so only the list wrappers moved, and the FIFO row gates' registers were grouped instead
+     - Region table at the floorplan and band density by slice after repair in runs/r28_compact_layout.rst (R28 to R32). Missed: slices read 68 to 96% (R32), listed in signoff/pending. Global route ahead of detailed routing overflows 1 track (R32), against 254 in the base
+   * - DR19
+     - moderate
+     - A tree at 3.3 ns clocks the port registers about 0.95 ns before the base's, so neighbours balanced to the base lose that much of the pixel input's inside budget
+     - Ports stay timed from their clock's mean arrival, so the chip balances to the derivative's insertion; the integration notes and the hand-off Liberty give insertion and port spread at each corner
+     - Clock report at ss, tt and ff on the finished layout (R32) and the clock table of doc/integration.rst
+   * - DR20
+     - moderate
+     - A budget of 2.5 ns below the root is shorter than R19's own tree, so a 1.5 ns trunk gives about 4.6 ns
+     - Trunk at most 1.3 ns and at most 2.7 ns below the root, with grouped FIFO row-gate registers
+     - Trunk checked at CTS (1.223 ns, R32). Clock report at ss: trunk 1.370 ns routed, 2.850 ns below the root, insertion 4.220 ns, skew 0.386 ns (R32). The budgets of trunk and tree are missed by 0.07 and 0.15 ns on extracted wires, the limits are met
+   * - DR21
+     - moderate
+     - 805 west pins spread over the whole 2,670 um edge send about 275 nets per wall up beside the macros, which needs about 84 um of channel that no budget holds
+     - Pixel pins on the band's west edge as in the base, about 1.05 um apart
+     - Own floorplan check of pin sides and of the west pins beside no macro (1.02 um apart on average, R32), which refuses a copy with one pin moved beside the north wall
+   * - DR22
+     - minor
+     - Utilization within one point of 65% allows 64%, whose die (5.13 mm2) breaks the 5.12 mm2 limit
+     - Finished utilization held between 64.5 and 66%
+     - Own utilization check on the finished layout (65.73%, R32) and sign-off ``goals`` (die 5.001 mm2)
+   * - CR1
+     - moderate
+     - A gate's FIFO registers drawn to its centroid after placement pile up in the middle of the FIFO, because every gate's centroid lies there, and legalization then moves other cells up to 279 um (setup -5.1 ns)
+     - The gates' clock nets weigh eight times in global placement instead
+     - Placement trials in runs/r28_compact_layout.rst; r.m.s. distance of a gate's registers 6 x 19 um
+   * - CR2
+     - moderate
+     - A list bank's fence over its row channel also takes the capture registers of the macro whose read pins face the band, and one read-data pin then drove 29.3 fF against its 27.56 fF limit (R30)
+     - Electrical repair keeps 10% of each capacitance limit in hand in the derivative
+     - Sign-off ``electrical`` on R32

@@ -11,7 +11,8 @@ AXI4-Stream. An AHB-Lite slave sets the thresholds and reads the counts.
 
 It is one flat sky130hd level of about 85,000 cells and twelve SRAM macros.
 The base revision is signed off at 100 MHz. Two steppings reach 104 MHz and
-110 MHz by timing ECO rounds on the frozen routed database.
+110 MHz by timing ECO rounds on the frozen routed database, and a compact
+derivative lays out the same netlist at 65% utilization in a 5.0 mm2 die.
 
 The ports, registers and exact function are in the interface specification
 (doc/interface.rst). The units and their internal streams are in
@@ -510,3 +511,121 @@ buffers, 46 instances in all (0.038%, against the specification's 4%, or
 4,839), and took setup at ss from -0.184 to +0.058 ns, with the decision loop now the limit
 and the row gate at +0.302 ns. Hold at ff is +0.031 ns. No second round was
 needed. The record is runs/r24_eco_110.rst.
+
+Compact derivative
+------------------
+
+``ctg_compact`` is the frozen RTL and synthesized netlist of the base
+(89,492 cells at ``SLOTS`` = 20) in a smaller outline at 65% utilization,
+for a chip that needs area back. It keeps the base's clocks, modes,
+constraints, pin edges, layers, grid structure and limits, and its die must
+stay within 5.12 mm2. Only the outline, the arrangement and the clock
+structure change. ``make LEVEL=ctg_compact`` builds it in build/ctg_compact
+from the base's netlist, with flow/ctg_compact.tcl read after the base's
+settings, and signoff/ctg_compact.toml judges it. The base and its two
+steppings rebuild unchanged.
+
+Outline
+~~~~~~~
+
+The first layout (R28) used the base's growth of 1.232 and finished at
+63.45%, because its cells grew only 1.196 times from the floorplan. The
+outline is therefore sized for 1.196. The netlist's cells with their scan
+twins and the taps are 1.224 mm2 at the floorplan, so the free core is
+1.224 x 1.196 / 0.65 = 2.25 mm2, and with the twelve macros (2.664 mm2)
+the core is 4.907 mm2: 1869.4 x 2624.8 um in a 1889.7 x 2646.6 um die
+(5.001 mm2, 6.2% less than the base) with the base's core margins. The
+floorplan then stands at 54.6%, and the finished layout of R32 at 65.73%.
+Our own check holds the finished figure between 64.5 and 66%, because at
+64% the die would break its limit.
+
+Arrangement
+~~~~~~~~~~~
+
+The walls of the base keep their height, so the band between them is 826 um
+high, 103 um less than the base's, and its cells stand at 76% of its room
+at the floorplan against 65% in the base. We tried three ways to move about
+0.17 mm2 of band logic into the walls' free rows (runs/r28_compact_layout.rst):
+
+* the FIFO's last rows in the column channels north and south of the FIFO,
+  which missed setup by 4 ns on the read mux;
+* the subpixel unit in the north gap, which took the vertical tracks of the
+  wall's through nets and overflowed global routing there;
+* cells let into every wall channel at 40% density, which overflowed global
+  routing by 1,273 tracks.
+
+The walls' free rows are channels of 24 to 95 um whose tracks their own
+through nets need, and the units that could stand there have wide ports. So
+the arrangement is the base's, with one change: each list bank's wrapper
+stands in a fence over the row channel between its two macros. The band
+then reads 68 to 96% in slices of 300 um after repair, against the aim of
+about 75%, and that miss stays open. The layout still routes with at most
+one track of overflow ahead of detailed routing, where the base's overflowed
+by 254, because the FIFO row gates' clock nets no longer cross the FIFO.
+
+================================== ============ ==============================
+Region at the floorplan (R32)      Use (%)      Contents
+================================== ============ ==============================
+Middle band                        75.7         every unit but those below
+South gap                          88.5         AHB-Lite slave at its pins
+Capture regions                    42.1         line-buffer capture registers
+North list rows                    9.5          wrapper of list bank 0
+South list rows                    9.2          wrapper of list bank 1
+================================== ============ ==============================
+
+Channels are sized by the floorplan script as in the base: 33.8 um at the
+west edge, 55.8 um between the line-buffer columns, 58 um needed between
+line buffers and lists (the walls leave 108 and 115 um), 39.5 um for the
+line-buffer write rows, 33.5 um for their capture rows at the core edge,
+64.2 um between the list macros and 40 um for the clock corridor.
+
+Each FIFO row gate's registers stand together. Global placement weighs the
+512 gates' clock nets eight times, which brings a gate's registers from 119
+x 93 um to 6 x 19 um r.m.s. about their centroid without lengthening the
+FIFO's bit lines. Drawing them together by hand after placement failed,
+because every gate's centroid lies near the middle of the FIFO.
+
+Pins and grid
+~~~~~~~~~~~~~
+
+The edges are the base's. The 805 pixel pins stand on the west edge of the
+band, on met3, from y = 915.6 to 1733.0 um (1.02 um apart on average), so
+that no wall's west channel has to bring them to the band. Templates stand
+on the east edge, AHB-Lite, scan, ``test_mode`` and ``rst_n`` on the south
+edge, and ``clk`` at the north-east corner. The grid keeps the base's
+structure and pitch: met1 rails, met4 straps 108.56 um apart between the
+macros, met5 straps 54.4 um apart over everything, fed at their ends on the
+west and east edges (194 feed points).
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+A trunk of four ``clkinv_16`` runs from the pin down the corridor at the
+north-east corner and west across the band to a root at the centroid of the
+27,901 ``clk`` sinks, one cell at the pin and one every 790 um or less. Its
+nets take a rule of twice the width and spacing on met3 and met4, and the
+tree builder builds below the root with leaf clusters of up to 48 sinks
+over 200 um. The stage checks the trunk's delay at ss against its budget
+before routing.
+
+================= ========== ========== ==========
+Figure at ss      Budget     Limit      R32
+================= ========== ========== ==========
+Trunk, at CTS     1.3 ns     --         1.223 ns
+Trunk, routed     1.3 ns     --         1.370 ns
+Below the root    2.7 ns     --         2.850 ns
+Insertion         4.0 ns     4.5 ns     4.220 ns
+Skew              0.45 ns    0.6 ns     0.386 ns
+Port spread       --         0.25 ns    +0.161 ns
+================= ========== ========== ==========
+
+The limits hold at every corner. The trunk meets its budget at CTS and
+takes 0.15 ns more on extracted wires, because the wider rule adds
+capacitance where resistance hardly counts on these lengths. The tree below
+the root balances the far corners of the walls against the FIFO row gates
+and misses its share by 0.15 ns. Insertion therefore keeps 0.28 ns to the
+limit, not the 0.5 ns that the budgets aimed at. The ports stay timed from
+their clock's mean arrival, so the chip balances its clock to this block's
+insertion, which the integration notes give at each corner. An outline
+5.5 um wider and 5.4 um taller moved insertion by 0.064 ns and skew by
+0.018 ns at ss (R31).

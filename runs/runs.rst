@@ -23,7 +23,9 @@ of the runs are beside this file. signoff.csv is generated: the sign-off
 command's ``--record`` wrote the rows of ``ctg`` from run R19, those of
 ``ctg_104`` from R21 and those of ``ctg_110`` from R25, and the record
 check compares later runs with it. Route-stage rows give the flow's own
-extraction, sign-off rows the sign-off command's.
+extraction, sign-off rows the sign-off command's. R28 to R35 are layouts of
+the compact derivative ``ctg_compact`` (R31 a trial outline 5 um larger),
+and R32 is the one that stands.
 
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================
 Run   Commit   Stage        WNS (ns)   TNS (ns)  Hold   Overflow  DRC    Core (mm2)  Record
@@ -60,4 +62,12 @@ R26   983576a  sign-off     +0.059     0         +0.031 --        0      5.327  
 R27   983576a  release      +0.728     0         +0.014 --        0      5.327       r27_release.rst
 R27   983576a  release      +0.343     0         +0.031 --        0      5.327       r27_release.rst
 R27   983576a  release      +0.059     0         +0.031 --        0      5.327       r27_release.rst
+R28   (dev)    route        +0.664     0         +0.053 44        0      4.971       r28_compact_layout.rst
+R29   (dev)    route        +0.115     0         +0.023 229       0      4.907       r28_compact_layout.rst
+R30   1f31e28  route        +0.447     0         +0.046 0         0      4.907       r28_compact_layout.rst
+R31   1f31e28  route        +0.077     0         +0.012 3         0      4.932       r28_compact_layout.rst
+R32   f14fc99  route        +0.551     0         +0.034 1         0      4.907       r28_compact_layout.rst
+R33   (dev)    route        +0.462     0         +0.044 2         0      4.907       r28_compact_layout.rst
+R34   (dev)    route        +0.551     0         +0.034 1         0      4.907       r28_compact_layout.rst
+R35   (dev)    route        +0.493     0         +0.031 1         0      4.907       r28_compact_layout.rst
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================
