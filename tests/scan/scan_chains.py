@@ -6,8 +6,8 @@ import sys
 CHAINS = 16
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "HI", "LO", "SUM", "COUT", "COUT_N"}
 SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__sdf\w+")
-BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+")
-INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv)_\d+")
+BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+")
+INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|bufinv)_\d+")
 CLOCK_GATE = re.compile(r"sky130_fd_sc_hd__s?dlclkp_\d+")
 
 INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
