@@ -72,7 +72,10 @@ def main():
     out = db.Layout()
     out.dbu = layout.dbu
     out.create_cell(args.top).copy_tree(top)
-    out.write(args.out)
+    # Without the write time in its records, the same DEF gives the same file.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    out.write(args.out, options)
     print(f"gds: {args.out}: {len(placed)} masters placed, {copied} pin shapes copied to drawing")
 
 
