@@ -9,7 +9,8 @@ behaviour are in the interface specification, and the sizes and margins
 behind this note are derived in the plan.
 
 The block comes in three revisions with the same outline, pins, power grid,
-clock tree and logic:
+clock tree and logic, and in a compact derivative with the same logic and
+pins in a smaller outline (see `Compact derivative`_):
 
 =========== ============ =============================================== ==============================
 Revision    ``clk``      Layout                                          Sign-off
@@ -370,6 +371,80 @@ the other revisions are: GDS, abstract LEF, netlist, SPEF and Liberty at
 each corner, and a flat SDC for each mode, whose func file times ``clk`` at
 9.091 ns. The outline, pins, grid and port budgets in ns are those of
 ``ctg``, so the chip can place any of the three revisions in one slot.
+
+Compact derivative
+------------------
+
+``ctg_compact`` is the same netlist, ports, constraints and grid structure
+in a smaller outline, for a chip that needs area back. It is not a stepping
+of the base: its layout, clock tree and scan chains are its own, so it
+needs a slot of its own size and its own clock balance. Its figures come
+from R32 (commit f14fc99), the layout whose whole sign-off is recorded in
+runs/r32_compact_signoff.rst.
+
+========== ============================ ================ ===========
+Area       Size                         Lower left       Area
+========== ============================ ================ ===========
+Die        1889.68 x 2646.56 um         (0, 0)           5.001 mm2
+Core       1869.44 x 2624.80 um         (10.12, 10.88)   4.907 mm2
+========== ============================ ================ ===========
+
+Signals stay on met1 to met4 and met5 carries the supply straps only, as in
+the base.
+
+========== ====== ===== ========================= =====================================================
+Edge       Layer  Pins  Span                      Ports
+========== ====== ===== ========================= =====================================================
+West       met3   805   y = 915.6 to 1733.0 um    ``pix_tdata[799:0]``, ``pix_tvalid``, ``pix_tuser[1:0]``,
+                                                  ``pix_tlast``, ``pix_tready``
+East       met3   67    y = 1190.3 to 1459.6 um   ``tmpl_tdata[63:0]``, ``tmpl_tvalid``, ``tmpl_tlast``,
+                                                  ``tmpl_tready``
+South      met2   131   x = 1051.3 to 1170.9 um   AHB-Lite with ``hclk`` and ``hresetn``, ``rst_n``,
+                                                  ``test_mode``, ``scan_en``, ``scan_in[15:0]``,
+                                                  ``scan_out[15:0]``
+North      met2   1     x = 1886.23 um            ``clk``, at the north-east corner
+========== ====== ===== ========================= =====================================================
+
+The grid has the base's layers, widths, pitches and offsets. Its met5
+straps end on the west and east edges, where the chip feeds it:
+
+====== ====== =========== ====================== ==========================
+Net    Straps Feed points x                      y
+====== ====== =========== ====================== ==========================
+VPWR   48     96          0.80 and 1888.88 um    51.68 to 2608.48 um
+VGND   49     98          0.80 and 1888.88 um    24.48 to 2635.68 um
+====== ====== =========== ====================== ==========================
+
+signoff/ctg_compact.toml lists every point. Our clock report on the
+finished layout of R32, over the same 27,901 ``clk`` sinks and 321 ``hclk``
+sinks as in the base:
+
+======== ============= ========= ======== ======== ============
+Clock    Corner        Insertion Mean     Skew     Port spread
+======== ============= ========= ======== ======== ============
+``clk``  ss_100C_1v60  4.220 ns  3.992 ns 0.386 ns +0.161 ns
+``clk``  tt_025C_1v80  2.379 ns  2.217 ns 0.225 ns +0.131 ns
+``clk``  ff_n40C_1v95  1.594 ns  1.484 ns 0.154 ns +0.092 ns
+``hclk`` ss_100C_1v60  1.312 ns  1.297 ns 0.026 ns +0.015 ns
+``hclk`` tt_025C_1v80  0.760 ns  0.750 ns 0.024 ns -0.014 ns
+``hclk`` ff_n40C_1v95  0.524 ns  0.516 ns 0.021 ns -0.013 ns
+======== ============= ========= ======== ======== ============
+
+The mean arrival of ``clk`` is 0.08 ns later than the base's at ss, 0.03 ns
+at tt and 0.02 ns at ff. The port budgets are counted from that mean, as in
+the base, so the chip balances its clock spine to these figures, and the
+hand-off Liberty of each corner carries them in its arcs from ``clk``.
+
+Power at tt_025C_1v80 on the workload is 296.4 mW, of which 42.2 mW is
+the clock (40.5 mW in the base) and 137.3 mW the SRAMs, and the static drop
+is 12.4 mV (0.69%) on VPWR and 12.2 mV (0.68%) on VGND (sign-off power and
+IR checks, R32). Both are estimates, as in the base, and the chip's grid
+keeps at least 41.6 mV of the 54 mV that each rail may drop.
+
+The hand-off views are written as the base's, in build/ctg_compact: GDS,
+abstract LEF, netlist, SPEF and Liberty at ss, tt and ff, and a flat SDC
+for each mode. Scan has the same 16 chains on the same clocks, but their
+order follows this layout's placement.
 
 Estimates
 ---------

@@ -41,3 +41,17 @@ ctg_110,setup_slack_ns,0.058963
 ctg_110,synth_cells,89492
 ctg_110,timed_endpoints,116542
 ctg_110,wire_length_um,6.50291e+06
+ctg_compact,bench_row_cycles,256
+ctg_compact,cell_area_um2,1.43835e+06
+ctg_compact,core_area_um2,4.90691e+06
+ctg_compact,die_area_um2,5.00115e+06
+ctg_compact,excepted_endpoints,1066
+ctg_compact,exceptions,12
+ctg_compact,hold_slack_ns,0.01137
+ctg_compact,max_delays_ns,47
+ctg_compact,period_ns,10
+ctg_compact,power_mw,296.389
+ctg_compact,setup_slack_ns,0.702516
+ctg_compact,synth_cells,89492
+ctg_compact,timed_endpoints,116544
+ctg_compact,wire_length_um,5.99879e+06

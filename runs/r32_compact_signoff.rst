@@ -1,0 +1,80 @@
+R32 whole sign-off of the compact derivative
+============================================
+
+``make LEVEL=ctg_compact THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record
+signoff-level`` ran on the layout of commit f14fc99 (R32), from 02:56 to
+03:35 UTC. It ran the sign-off command in full on ``ctg_compact``, which
+gave **SIGNOFF PASS** with 29 checks passed, and then our own checks on the
+finished layout. The run wrote the ``ctg_compact`` rows of
+runs/signoff.csv, so its record check was not applicable. The layout was
+built in the working tree, not in a clean checkout, and the excerpt is
+runs/excerpts/r32_compact_signoff.txt.
+
+================================ ==========================================
+Figure (R32, sign-off)           ``ctg_compact``, 10 ns
+================================ ==========================================
+Die                              1889.68 x 2646.56 um, 5.001 mm2 (goal at
+                                 most 5.12 mm2)
+Setup slack at ss                +0.703 ns (``func``), +4.503 ns
+                                 (``shift``)
+Hold slack, every corner         +0.011 ns at ff
+Clock at ss (sign-off)           latency 3.977 ns at the mean, skew
+                                 0.440 ns, port skew 0.221 ns
+Power at tt, workload            296.4 mW, of which 42.2 mW clock and
+                                 137.3 mW SRAMs, an estimate
+Static IR drop                   VPWR 12.4 mV (0.69%), VGND 12.2 mV
+                                 (0.68%), estimates
+Wire length                      6.00 m (base 6.50 m)
+Router, deck and antenna markers 0, 0, 0
+Coverage                         100% of lines, 100% of branches
+Mutants caught                   29 of 30, 18 of 20 in control
+Throughput                       256 clocks per strip row
+================================ ==========================================
+
+The worst setup path runs from an input skid-buffer register
+(``u_pix_rx.rx_data[340]``) to a lane's cycle sum
+(``g_lane[1].u_lane.cycle_sum[47]``), in full in the excerpt. Hold at ff
+keeps only 11 ps, at a level with the base's 14 ps. The three mutants that
+survived are those listed under Known gaps in doc/verification.rst, so no
+mutant went without a verdict in this run.
+
+Our own checks
+--------------
+
+============================== ============================================
+Check                          Result on the finished layout
+============================== ============================================
+Floorplan and scan             passed, with the west pins 1.02 um apart on
+                               the band's edge and 16 chains
+Utilization                    65.73%, within 64.5 to 66%
+Feed points                    passed, 194 strap ends, each with one point
+Clock report, ss, tt, ff       met at every corner (doc/plan.rst)
+Equivalence with the RTL       EQUIVALENT, 28,743 registers paired
+Scan shift                     16 of 16 chains, after the fix below
+Reset check                    passed, no unknown output over 836 ``clk``
+                               and 418 ``hclk`` edges
+============================== ============================================
+
+The scan shift first failed before it could simulate. Our tracer of the
+chains stopped on chain 7, where the repair had put a ``bufbuf_8`` on a
+scan net, because it knew buffers only by the names ``buf``, ``clkbuf`` and
+the delay cells. It now passes ``bufbuf`` cells and inverts through
+``bufinv`` cells, and the shift then passed all 16 chains of the finished
+netlist. Its refusal of a chain one flop short, and the reset check's
+refusal of an uncleared ``tmpl_tvalid``, were run again on that netlist and
+still fail as they must.
+
+The GDS that this run judged was written before the GDS step stopped
+stamping the write time into its records (SHA-256 1d6dba2f...). The GDS
+made again from the same finished DEF (SHA-256 cd449dba...) by the present
+step (SHA-256 c932cc23...) differs from it only in the dates of 579
+library and cell records.
+
+Not run
+-------
+
+* ``make signoff`` of all four levels from a clean checkout and ``make
+  release`` were not run, so release 1.2 is not named.
+* The whole sign-offs of ``ctg``, ``ctg_104`` and ``ctg_110`` were not run
+  again. Their finished DEFs were rebuilt with the present scripts and equal
+  those of the earlier builds (see the README).

@@ -8,7 +8,8 @@ quadratic fit, merges or splits neighbouring candidates in a window of slots,
 and sends one 64-bit template per cluster on a 64-bit AXI4-Stream. An AHB-Lite
 slave sets the thresholds and reads the counts. It is one flat sky130hd level
 with twelve SRAM macros, built for 100 MHz at ss_100C_1v60 and, by timing ECO
-on the frozen routed database, for 104 MHz and 110 MHz.
+on the frozen routed database, for 104 MHz and 110 MHz. A compact derivative,
+`ctg_compact`, lays out the same netlist at 65% utilization in a 5.0 mm2 die.
 
 ![Routed layout](doc/layout.png)
 
@@ -36,7 +37,7 @@ with excerpts in runs/excerpts/r26_make_signoff.txt and
 runs/excerpts/r27_release.txt. Release 1.0 stands: `ctg` and `ctg_104` of
 release 1.1 have the same layouts and figures.
 
-There are three revisions. The base `ctg` runs at 100 MHz. Its layout was
+There are three revisions of the base's layout and one derivative. The base `ctg` runs at 100 MHz. Its layout was
 first signed off in run R19 (commit 4d72ce8), and R22 rebuilt the same
 database bit for bit. The stepping `ctg_104` runs at 104 MHz on the frozen
 routed database of the base, after one ECO round (R20) that repaired hold at
@@ -50,25 +51,35 @@ added buffers for hold, and was first signed off in run R25
 included, and passed (run R26, runs/r26_make_signoff.rst): SIGNOFF PASS for
 each, with every check of our own, and `make release` passed the release
 bars on the three (run R27, runs/r27_release.rst): release 1.1.
+The compact derivative `ctg_compact` lays out the base's synthesized netlist
+in a 1.4:1 outline 6.2% smaller, at 65.73% finished utilization, with a
+placed clock trunk and each FIFO row gate's registers placed together. Its
+layout of run R32 (commit f14fc99, runs/r28_compact_layout.rst) passed
+its whole sign-off, **SIGNOFF PASS** with 29 checks, and every check of our
+own (runs/r32_compact_signoff.rst). That run was made in the working tree,
+not from a clean checkout, and `make signoff` and `make release` of all
+four levels have not run since, so release 1.2 is not named yet. Its
+picture is doc/ctg_compact_layout.png.
+
 The table gives each target against the measured figures, with the run
 (runs/runs.rst); the hand-off notes are in doc/integration.rst.
 
-| Target | Specification | `ctg`, 100 MHz (R19: commit 4d72ce8) | `ctg_104`, 104 MHz (R20, R21: ECO round 1 of commit 6511951 on R19) | `ctg_110`, 110 MHz (R24, R25: ECO round 1 on R19, on a development tree; R26, R27: commit 983576a) |
-|---|---|---|---|---|
-| Throughput (`bench_row_cycles`) | at most 256 clocks per strip row | 256 (R19) | 256 (R21) | 256 (R25, R26, R27) |
-| Size | about 85,000 cells, 12 macros | 89,492 synthesized cells at `SLOTS` = 20, 12 macros (R19) | the same netlist, 6 instances touched (0.005%, limit 4%) (R20) | the same netlist, 46 instances touched (0.038%, limit 4%) (R24, R26) |
-| Outline | 1.4:1, 56% utilization; die at most 5.45 mm2 | 1968.80 x 2755.36 um die (5.425 mm2); 46.2% at the floorplan, 56.96% finished (R19) | the same outline, frozen (R21) | the same outline, frozen (R25, R26, R27) |
-| Setup at ss_100C_1v60 | no negative slack | +0.728 ns at 10 ns (R19) | +0.343 ns at 9.615 ns (R21) | +0.059 ns at 9.091 ns (R25, R26, R27) |
-| Hold, every corner | no negative slack | +0.014 ns at ff (R19) | +0.031 ns at ff (R21) | +0.031 ns at ff (R25, R26, R27) |
-| Clock tree, clk | insertion at most 4.5 ns, skew at most 0.6 ns, port registers within 0.25 ns | 4.247 ns, 0.551 ns, -0.163 ns at ss; met at tt and ff (R19) | unchanged by the round, same figures (R20) | 4.242 ns, 0.551 ns, -0.160 ns at ss; met at tt and ff (R24, R26) |
-| Static IR drop | at most 3% per rail | 0.64% worst rail, an estimate (R19) | 0.66% worst rail, an estimate (R21) | 0.70% worst rail, an estimate (R25, R26, R27) |
-| Power at tt, workload | recorded | 289.9 mW, an estimate (R19) | 298.0 mW at 9.615 ns, an estimate (R21) | 310.2 mW at 9.091 ns, an estimate (R25, R26, R27) |
-| Routing | no router marker, no DRC | 0 router markers, 0 deck markers, 0 antenna nets (R19) | 0 router markers, 0 deck markers, 0 antenna nets (R21) | 0 router markers, 0 deck markers, 0 antenna nets (R25, R26, R27) |
-| LVS, gate-level simulation, equivalence | pass | pass; our proof pairs all 28,743 registers (R19) | pass; proved equal to the frozen netlist and to the RTL (R20, R21) | pass; proved equal to the frozen netlist and to the RTL (R24, R25, R26) |
-| Coverage | 90% lines and branches | 100% lines, 100% branches (R19) | 100% lines, 100% branches (R21) | 100% lines, 100% branches (R25, R26, R27) |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 18 of 20 (R19); 28 of 30, 18 of 20 in R26 and R27 (see Open) | 29 of 30, 18 of 20 (R21); 28 of 30, 18 of 20 in R26 and R27 (see Open) | 29 of 30, 18 of 20 (R25); 28 of 30, 18 of 20 in R26 and R27, where the sign-off command's proof of one mutant reached no verdict within its time limit |
-| Scan shift, reset check | every chain, no unknown output | 16 of 16 chains, no unknown output (R19) | 16 of 16 chains, no unknown output (R20) | 16 of 16 chains, no unknown output (R24, R25, R26) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (R19, commit 4d72ce8); again in R22 and with the release bars in R23 (commit a4cc534); again in R26 and R27 (commit 983576a) | SIGNOFF PASS (R21, round 1 of commit 6511951); again in R22 and with the release bars in R23 (commit a4cc534); again in R26 and R27 (commit 983576a) | SIGNOFF PASS (R25, round 1 on a development tree); again in R26 from a clean checkout of commit 983576a, and with the release bars in R27 |
+| Target | Specification | `ctg`, 100 MHz (R19: commit 4d72ce8) | `ctg_104`, 104 MHz (R20, R21: ECO round 1 of commit 6511951 on R19) | `ctg_110`, 110 MHz (R24, R25: ECO round 1 on R19, on a development tree; R26, R27: commit 983576a) | `ctg_compact`, 100 MHz, 65% (R32: commit f14fc99) |
+|---|---|---|---|---|---|
+| Throughput (`bench_row_cycles`) | at most 256 clocks per strip row | 256 (R19) | 256 (R21) | 256 (R25, R26, R27) | 256 (R32) |
+| Size | about 85,000 cells, 12 macros | 89,492 synthesized cells at `SLOTS` = 20, 12 macros (R19) | the same netlist, 6 instances touched (0.005%, limit 4%) (R20) | the same netlist, 46 instances touched (0.038%, limit 4%) (R24, R26) | the base's netlist, 12 macros; 152,294 finished cells with taps (R32) |
+| Outline | 1.4:1, 56% utilization; die at most 5.45 mm2 | 1968.80 x 2755.36 um die (5.425 mm2); 46.2% at the floorplan, 56.96% finished (R19) | the same outline, frozen (R21) | the same outline, frozen (R25, R26, R27) | 1889.68 x 2646.56 um die (5.001 mm2, its own goal at most 5.12 mm2); 54.6% at the floorplan, 65.73% finished, within 64.5 to 66% (R32) |
+| Setup at ss_100C_1v60 | no negative slack | +0.728 ns at 10 ns (R19) | +0.343 ns at 9.615 ns (R21) | +0.059 ns at 9.091 ns (R25, R26, R27) | +0.703 ns at 10 ns (R32) |
+| Hold, every corner | no negative slack | +0.014 ns at ff (R19) | +0.031 ns at ff (R21) | +0.031 ns at ff (R25, R26, R27) | +0.011 ns at ff (R32) |
+| Clock tree, clk | insertion at most 4.5 ns, skew at most 0.6 ns, port registers within 0.25 ns | 4.247 ns, 0.551 ns, -0.163 ns at ss; met at tt and ff (R19) | unchanged by the round, same figures (R20) | 4.242 ns, 0.551 ns, -0.160 ns at ss; met at tt and ff (R24, R26) | 4.220 ns, 0.386 ns, +0.161 ns at ss; met at tt and ff (R32); the derivative's budgets of 1.3 ns for the trunk and 2.7 ns below the root missed by 0.07 and 0.15 ns (see Open) |
+| Static IR drop | at most 3% per rail | 0.64% worst rail, an estimate (R19) | 0.66% worst rail, an estimate (R21) | 0.70% worst rail, an estimate (R25, R26, R27) | 0.69% worst rail, an estimate (R32) |
+| Power at tt, workload | recorded | 289.9 mW, an estimate (R19) | 298.0 mW at 9.615 ns, an estimate (R21) | 310.2 mW at 9.091 ns, an estimate (R25, R26, R27) | 296.4 mW, an estimate (R32) |
+| Routing | no router marker, no DRC | 0 router markers, 0 deck markers, 0 antenna nets (R19) | 0 router markers, 0 deck markers, 0 antenna nets (R21) | 0 router markers, 0 deck markers, 0 antenna nets (R25, R26, R27) | 0 router markers, 0 deck markers, 0 antenna nets; 1 track of global-route overflow ahead of detailed routing (R32) |
+| LVS, gate-level simulation, equivalence | pass | pass; our proof pairs all 28,743 registers (R19) | pass; proved equal to the frozen netlist and to the RTL (R20, R21) | pass; proved equal to the frozen netlist and to the RTL (R24, R25, R26) | pass; our proof pairs all 28,743 registers (R32) |
+| Coverage | 90% lines and branches | 100% lines, 100% branches (R19) | 100% lines, 100% branches (R21) | 100% lines, 100% branches (R25, R26, R27) | 100% lines, 100% branches (R32) |
+| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 18 of 20 (R19); 28 of 30, 18 of 20 in R26 and R27 (see Open) | 29 of 30, 18 of 20 (R21); 28 of 30, 18 of 20 in R26 and R27 (see Open) | 29 of 30, 18 of 20 (R25); 28 of 30, 18 of 20 in R26 and R27, where the sign-off command's proof of one mutant reached no verdict within its time limit | 29 of 30, 18 of 20 (R32) |
+| Scan shift, reset check | every chain, no unknown output | 16 of 16 chains, no unknown output (R19) | 16 of 16 chains, no unknown output (R20) | 16 of 16 chains, no unknown output (R24, R25, R26) | 16 of 16 chains, no unknown output (R32) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (R19, commit 4d72ce8); again in R22 and with the release bars in R23 (commit a4cc534); again in R26 and R27 (commit 983576a) | SIGNOFF PASS (R21, round 1 of commit 6511951); again in R22 and with the release bars in R23 (commit a4cc534); again in R26 and R27 (commit 983576a) | SIGNOFF PASS (R25, round 1 on a development tree); again in R26 from a clean checkout of commit 983576a, and with the release bars in R27 | SIGNOFF PASS (R32, commit f14fc99, not from a clean checkout) |
 
 ## What is closed and what is open
 
@@ -83,6 +94,15 @@ which serves both steppings.
 compared, the die within the outline goal and every own check passing (R26).
 `make release` passed the release bars of the first two (R22, R23, release
 1.0), and those of all three on R26's layouts (R27, release 1.1).
+The compact derivative (`make LEVEL=ctg_compact`) has its plan, review
+rows DR18 to DR22, flow, sign-off configuration with its own feed points
+and record rows, integration notes and a whole sign-off that passed (R32).
+Its flow and early sign-off run in CI beside the base's. Rebuilt with the
+present scripts, the base's finished DEF equals the one that the scripts of
+release 1.1 built on this machine (SHA-256 2ddffe7d...), round 1 of
+`ctg_104` has the finished DEF of R20, R22 and R26 (c262ca28...), and round
+1 of `ctg_110` came out the same in two rebuilds (6b0ad625...), though no
+earlier record gives its hash.
 
 After the release, commit a76adf6 extended the testbench (the broken streams
 again under gaps, back-pressure and resets, cuts at a row's last beat, and
@@ -101,6 +121,22 @@ files is in the hand-off views (flat SDCs), which leaves the database as it
 was.
 
 Open:
+- Release 1.2 is not named. `make signoff` and `make release` of all four
+  levels from a clean checkout have not run; `make signoff` now runs the
+  base with its steppings beside the derivative. The whole sign-offs of
+  `ctg`, `ctg_104` and `ctg_110` were not run again on the present
+  scripts.
+- `ctg_compact`: the band between the walls reads 68 to 96% of its room
+  after repair, against the plan's aim of about 75%, because three moves of
+  band logic into the walls failed on timing or routing; its global route
+  ahead of detailed routing ends with 1 track of overflow; the trunk and
+  the tree below the root miss their budgets at ss by 0.07 and 0.15 ns, so
+  insertion is 4.220 ns against the 4.0 ns budget and keeps 0.28 ns to the
+  limit; hold at ff keeps 0.011 ns. The first three stand in signoff/pending
+  (runs/r28_compact_layout.rst).
+- The GDS step stamped the write time into its records until this change,
+  so no earlier GDS can be compared byte for byte. The base's GDS made
+  again from its DEF differed from the earlier one only in those dates.
 - Global routing ahead of detailed routing still overflows (254 tracks on
   233 edges in R19, all with free physical tracks), against the flow's aim of
   none; detailed routing ends without a marker. The causes found and the one
@@ -131,23 +167,27 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's own check, the function sign-off (lock, design, bench,
-coverage, mutants), the layout flow at full size through global route, the
+coverage, mutants) and synthesis, and then for the base and the compact
+derivative side by side: the layout flow at full size through global route, the
 early sign-off run on the placed design, the floorplan and scan check with its
 refusal of a broken input, equivalence of the global-route netlist with the
 RTL, the scan shift and reset checks with their refusal of broken copies, and
 then detailed routing, judged by the sign-off command's routing and slack
 checks against signoff/pending, equivalence of the routed netlist and the
-feed-point check. `make signoff` rebuilds the level to GDS and its views,
-runs the whole sign-off and then our own checks on the final layout
-(floorplan, utilization, feed points, clock report, equivalence, scan shift,
-reset check), and then each stepping's part (`make eco-signoff
+feed-point check. `make signoff` rebuilds each level to GDS and its views,
+the base beside the derivative, runs each whole sign-off and then our own
+checks on its final layout (floorplan, utilization, feed points, clock
+report, equivalence, scan shift, reset check), and after the base each
+stepping's part (`make eco-signoff
 STEPPING=ctg_104`, then `STEPPING=ctg_110`: the ECO rounds, the stepping's
 whole sign-off, and the ECO check, clock report, both netlist proofs, scan
 shift and reset check on the last round). Every step
 runs, and the target fails at the end, naming what missed;
 `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. `make release` then runs
-the sign-off command's release bars (`signoff run --release`) on the three
-revisions' layouts that `make signoff` left in build/. The ECO targets
+the sign-off command's release bars (`signoff run --release`) on the four
+levels' layouts that `make signoff` left in build/. `LEVEL=ctg_compact`
+gives any layout target the derivative, in build/ctg_compact, and
+`TRIAL=FILE BUILD=FOLDER` a trial with settings of its own (R31). The ECO targets
 (`eco`, `eco-roundN`, `eco-timing-roundN`, `eco-check`, `eco-equiv`,
 `eco-signoff`, `eco-release`) take the stepping from `STEPPING` (default
 `ctg_104`), whose period, constraints and rounds stand in
@@ -156,11 +196,13 @@ eco/STEPPING/stepping.mk.
 Other targets: `make cases` (regenerates tests/cases from the model),
 `make synth`, `floorplan`, `pdn`, `place`, `groute`, `cts`, `repair`,
 `route`, `final`, `gds`, `views`, `picture`, `bench`, `early`, `equiv`,
-`loop-timing`, `clock-report`, and `power-sources`, which writes the
-sign-off configurations' shared feed points from the power grid as built and must
-run after every change of the outline. `THREADS` sets the thread count of
-every tool run (default 4), `SIGNOFF_JOBS` the cores of a stepping's whole
-sign-off (default 8), and a stage runs again only when the content of its
+`loop-timing`, `clock-report`, `congestion-repair` (the band's density
+by slice after repair), and `power-sources`, which writes the level's feed
+points (the base's shared part, or the derivative's own configuration) from
+the power grid as built and must run after every change of the outline. `THREADS` sets the thread count of
+every tool run (default 4), `SIGNOFF_JOBS` the cores of a whole sign-off
+(default 8, and 7 for each of the levels that `make signoff` runs side by
+side), and a stage runs again only when the content of its
 inputs changes.
 
 The project needs the sign-off command `signoff` installed on the machine; only
@@ -179,7 +221,7 @@ step, are described in tools/README.rst.
 | constraints/ | SDC for modes `func` and `shift` |
 | flow/ | floorplan, power grid, placement, scan and routing stages |
 | scripts/ | own checks and scripts |
-| signoff/ | sign-off configuration, locked limits, pending list |
+| signoff/ | sign-off configurations of each level, locked limits, pending list |
 | doc/ | plan, interface specification, units, design review |
 | runs/ | table of runs and a record of each run that decided something |
 | tools/ | all that names the team's tools |
