@@ -1,9 +1,9 @@
 # CLOCK TRUNK
 # Large clock cells carry the clock from its pin to a root at the centroid
-# of its sinks, down the clock corridor and then across the band, one cell
-# each trunk pitch at most. The trunk keeps its cells and gets a rule of twice the
-# width and spacing on the clock layers, and the tree builder builds below
-# the root.
+# of its sinks, down the clock corridor and then across the band, at most
+# one trunk pitch apart. The trunk keeps its cells and gets a rule of twice
+# the width and spacing on the clock layers, and the tree builder builds
+# below the root.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set port [$block findBTerm $trunk_clock]
@@ -53,7 +53,8 @@ set down [expr {abs($pin_y - $root_y)}]
 set across [expr {abs($corridor_x - $root_x)}]
 set length [expr {$down + $across}]
 set count [expr {int(ceil($length / ($trunk_pitch * $units)))}]
-# An inverting cell goes in pairs, so that the root keeps the pin's edge.
+# The cells, one more than the steps, go in pairs where they invert, so that
+# the root keeps the pin's edge.
 if {[get_property [lindex [get_lib_cells */$trunk_cell] 0] is_inverter] && $count % 2 == 0} {
   incr count
 }
@@ -73,7 +74,7 @@ foreach mterm [$master getMTerms] {
     set output [$mterm getName]
   }
 }
-set loads [lmap iterm [$clock_net getITerms] {set iterm}]
+set loads [$clock_net getITerms]
 set net $clock_net
 set trunk_nets [list [$clock_net getName]]
 set trunk_buffers {}
