@@ -37,8 +37,8 @@ with excerpts in runs/excerpts/r26_make_signoff.txt and
 runs/excerpts/r27_release.txt. Release 1.0 stands: `ctg` and `ctg_104` of
 release 1.1 have the same layouts and figures.
 
-There are three revisions of the base's layout and one derivative. The base `ctg` runs at 100 MHz. Its layout was
-first signed off in run R19 (commit 4d72ce8), and R22 rebuilt the same
+There are three revisions of the base's layout and one derivative. The
+base `ctg` runs at 100 MHz. Its layout was first signed off in run R19 (commit 4d72ce8), and R22 rebuilt the same
 database bit for bit. The stepping `ctg_104` runs at 104 MHz on the frozen
 routed database of the base, after one ECO round (R20) that repaired hold at
 six ends, and was first signed off in run R21 (runs/r20_eco_round1.rst).
@@ -152,11 +152,13 @@ Open:
   command's proofs of mutant 1, which it runs under limits of 20 and 40 s
   of CPU time and which had found it equivalent before, ended without a
   verdict in every revision, so the mutant counted as surviving
-  (runs/r26_make_signoff.rst, runs/r27_release.rst).
-- A whole sign-off takes over an hour on this machine, most of it in the
-  DRC deck on the two threads that the sign-off command gives it, so `make
-  signoff` of the three revisions takes about five hours and `make release`
-  about four.
+  (runs/r26_make_signoff.rst, runs/r27_release.rst). The derivative's
+  sign-off (R32) read 29 of 30, with a verdict on every mutant.
+- A whole sign-off of the base took over an hour in R26, most of it in the
+  DRC deck on the two threads that the sign-off command gives it, and the
+  derivative's took 39 minutes in R32. `make signoff` runs the base and its
+  two steppings one after the other beside the derivative, so by R26's
+  times it takes about five hours, and `make release` about four.
 - `ctg_110` keeps 0.058 ns of setup slack at ss in the decision loop, whose
   ripple carry of five full adders the frozen netlist keeps.
 
