@@ -193,16 +193,20 @@ loop-timing: $(BUILD)/3_place.odb
 # Rebuilds each level to GDS and its views, runs its whole sign-off, then our
 # own checks on its final layout. The 104 MHz and 110 MHz steppings follow on
 # the base's layout as the frozen base (eco-signoff of each). The base with
-# its steppings and the compact derivative run side by side, and the target
-# fails at the end if anything missed in any of them.
+# its steppings and the compact derivative follow each other, or run side by
+# side with SIGNOFF_LEVELS=2, and the target fails at the end if anything
+# missed in any of them.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
 FINAL_NETLIST = $(BUILD)/views_out/ctg.v
 SIGNOFF_FLAGS ?=
 SIGNOFF_MISSED = $(SIGNOFF_OUT)/missed.txt
-# Levels whose whole sign-offs run at once, and the cores of each
-SIGNOFF_LEVELS ?= $(words $(LEVELS))
-LEVEL_JOBS ?= 7
+# Levels whose whole sign-offs run at once, and the cores of each. One
+# whole sign-off of the derivative took up to 26 GB, and a second one beside
+# CI's runs was stopped for want of memory, so the levels take turns unless
+# SIGNOFF_LEVELS=2 is given on a machine with room for both.
+SIGNOFF_LEVELS ?= 1
+LEVEL_JOBS ?= $(if $(filter 1,$(SIGNOFF_LEVELS)),8,7)
 
 .PHONY: signoff-level $(addprefix signoff-,$(LEVELS))
 

@@ -70,6 +70,31 @@ made again from the same finished DEF (SHA-256 cd449dba...) by the present
 step (SHA-256 c932cc23...) differs from it only in the dates of 579
 library and cell records.
 
+The released revisions rebuilt
+------------------------------
+
+The base and both steppings' rounds were rebuilt with the present scripts
+(``make gds views``, then ``make STEPPING=ctg_104 eco`` and
+``make STEPPING=ctg_110 eco``), three times for the rounds over the work
+on the derivative:
+
+=============== ========================= ==================================
+Level           Finished DEF, SHA-256     Compared with
+=============== ========================= ==================================
+``ctg``         2ddffe7d1d85651a...       the build of the release 1.1
+                                          scripts on this machine: equal
+``ctg_104``     c262ca280eb63d2a...       R20, R22 and R26 (c262ca28...):
+                                          equal
+``ctg_110``     6b0ad625cc1dbedc...       the other rebuilds: equal; no
+                                          record gives an earlier hash
+=============== ========================= ==================================
+
+The ECO check of ``ctg_110`` counts 41 resized, 0 moved and 5 added, as in
+R24. No earlier GDS can be compared byte for byte, because the GDS step
+stamped its write time into the records until commit 1101f52. The present
+step gives the same file for the same DEF: 3282b073... for ``ctg``,
+19dd2617... for ``ctg_104`` and 16077063... for ``ctg_110``.
+
 Not run
 -------
 

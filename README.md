@@ -122,8 +122,7 @@ was.
 
 Open:
 - Release 1.2 is not named. `make signoff` and `make release` of all four
-  levels from a clean checkout have not run; `make signoff` now runs the
-  base with its steppings beside the derivative. The whole sign-offs of
+  levels from a clean checkout have not run. The whole sign-offs of
   `ctg`, `ctg_104` and `ctg_110` were not run again on the present
   scripts.
 - `ctg_compact`: the band between the walls reads 68 to 96% of its room
@@ -156,9 +155,10 @@ Open:
   sign-off (R32) read 29 of 30, with a verdict on every mutant.
 - A whole sign-off of the base took over an hour in R26, most of it in the
   DRC deck on the two threads that the sign-off command gives it, and the
-  derivative's took 39 minutes in R32. `make signoff` runs the base and its
-  two steppings one after the other beside the derivative, so by R26's
-  times it takes about five hours, and `make release` about four.
+  derivative's took 39 minutes in R32, with up to 26 GB in use. A second
+  whole sign-off of the derivative, started beside CI's runs, was stopped
+  for want of memory, so `make signoff` runs the levels one after the other
+  by default, which by R26's times takes about six hours.
 - `ctg_110` keeps 0.058 ns of setup slack at ss in the decision loop, whose
   ripple carry of five full adders the frozen netlist keeps.
 
@@ -177,7 +177,8 @@ RTL, the scan shift and reset checks with their refusal of broken copies, and
 then detailed routing, judged by the sign-off command's routing and slack
 checks against signoff/pending, equivalence of the routed netlist and the
 feed-point check. `make signoff` rebuilds each level to GDS and its views,
-the base beside the derivative, runs each whole sign-off and then our own
+the base and then the derivative (side by side with `SIGNOFF_LEVELS=2`,
+where memory allows two whole sign-offs), runs each whole sign-off and then our own
 checks on its final layout (floorplan, utilization, feed points, clock
 report, equivalence, scan shift, reset check), and after the base each
 stepping's part (`make eco-signoff
@@ -203,7 +204,7 @@ by slice after repair), and `power-sources`, which writes the level's feed
 points (the base's shared part, or the derivative's own configuration) from
 the power grid as built and must run after every change of the outline. `THREADS` sets the thread count of
 every tool run (default 4), `SIGNOFF_JOBS` the cores of a whole sign-off
-(default 8, and 7 for each of the levels that `make signoff` runs side by
+(default 8, and 7 for each level when `make signoff` runs two side by
 side), and a stage runs again only when the content of its
 inputs changes.
 
