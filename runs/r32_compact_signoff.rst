@@ -1,5 +1,5 @@
-R32 whole sign-off of the compact derivative
-============================================
+R32 and R36 whole sign-offs of the compact derivative
+=====================================================
 
 ``make LEVEL=ctg_compact THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record
 signoff-level`` ran on the layout of commit f14fc99 (R32), from 02:56 to
@@ -7,8 +7,9 @@ signoff-level`` ran on the layout of commit f14fc99 (R32), from 02:56 to
 gave **SIGNOFF PASS** with 29 checks passed, and then our own checks on the
 finished layout. The run wrote the ``ctg_compact`` rows of
 runs/signoff.csv, so its record check was not applicable. The layout was
-built in the working tree, not in a clean checkout, and the excerpt is
-runs/excerpts/r32_compact_signoff.txt.
+built in the working tree, and the excerpt is
+runs/excerpts/r32_compact_signoff.txt. R36 repeated it from a clean
+checkout.
 
 ================================ ==========================================
 Figure (R32, sign-off)           ``ctg_compact``, 10 ns
@@ -70,6 +71,25 @@ made again from the same finished DEF (SHA-256 cd449dba...) by the present
 step (SHA-256 c932cc23...) differs from it only in the dates of 579
 library and cell records.
 
+R36, from a clean checkout
+--------------------------
+
+A clean checkout of commit b92b1ed stood beside the locked files, with an
+empty build folder. ``make synth`` and then ``make LEVEL=ctg_compact
+THREADS=4 SIGNOFF_JOBS=8 signoff-level`` ran from 04:07 to 04:50 UTC and
+exited 0 with no step missed. The layout came out as in R32, with the same
+finished DEF (cd449dba...) and the GDS of the present step (c932cc23...).
+The sign-off command gave **SIGNOFF PASS** with 30 checks, the record check
+among them (16 of 16 figures within 2% of R32's rows), and the same figures
+to the digits that it prints: setup +0.703 ns, hold +0.011 ns, 296.4 mW,
+0.69% drop, 29 of 30 mutants. Every own check passed on the finished
+layout, the scan shift of all 16 chains and the reset check among them.
+The excerpt is runs/excerpts/r36_compact_clean_signoff.txt.
+
+An earlier attempt of the same run, started beside CI's run and an ECO
+rebuild, was stopped by the machine for want of memory in its ``macros``
+check, after 24 checks had passed. Alone, the run used up to 26 GB.
+
 The released revisions rebuilt
 ------------------------------
 
@@ -99,7 +119,8 @@ Not run
 -------
 
 * ``make signoff`` of all four levels from a clean checkout and ``make
-  release`` were not run, so release 1.2 is not named.
+  release`` were not run, so release 1.2 is not named. R36 ran the
+  derivative's part of ``make signoff`` alone.
 * The whole sign-offs of ``ctg``, ``ctg_104`` and ``ctg_110`` were not run
   again. Their finished DEFs were rebuilt with the present scripts and equal
   those of the earlier builds (see the README).

@@ -25,7 +25,8 @@ command's ``--record`` wrote the rows of ``ctg`` from run R19, those of
 check compares later runs with it. Route-stage rows give the flow's own
 extraction, sign-off rows the sign-off command's. R28 to R35 are layouts of
 the compact derivative ``ctg_compact`` (R31 a trial outline 5 um larger),
-and R32 is the one that stands.
+and R32 is the one that stands. R36 is the derivative's part of ``make
+signoff`` from a clean checkout of commit b92b1ed.
 
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================
 Run   Commit   Stage        WNS (ns)   TNS (ns)  Hold   Overflow  DRC    Core (mm2)  Record
@@ -70,4 +71,6 @@ R32   f14fc99  route        +0.551     0         +0.034 1         0      4.907  
 R33   (dev)    route        +0.462     0         +0.044 2         0      4.907       r28_compact_layout.rst
 R34   (dev)    route        +0.551     0         +0.034 1         0      4.907       r28_compact_layout.rst
 R35   (dev)    route        +0.493     0         +0.031 1         0      4.907       r28_compact_layout.rst
+R32   f14fc99  sign-off     +0.703     0         +0.011 1         0      4.907       r32_compact_signoff.rst
+R36   b92b1ed  sign-off     +0.703     0         +0.011 --        0      4.907       r32_compact_signoff.rst
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================

@@ -56,15 +56,16 @@ in a 1.4:1 outline 6.2% smaller, at 65.73% finished utilization, with a
 placed clock trunk and each FIFO row gate's registers placed together. Its
 layout of run R32 (commit f14fc99, runs/r28_compact_layout.rst) passed
 its whole sign-off, **SIGNOFF PASS** with 29 checks, and every check of our
-own (runs/r32_compact_signoff.rst). That run was made in the working tree,
-not from a clean checkout, and `make signoff` and `make release` of all
-four levels have not run since, so release 1.2 is not named yet. Its
+own (runs/r32_compact_signoff.rst). Run R36 repeated it from a clean
+checkout of commit b92b1ed, with the same layout and figures, SIGNOFF PASS
+with 30 checks. `make signoff` and `make release` of all four levels have
+not run, so release 1.2 is not named yet. Its
 picture is doc/ctg_compact_layout.png.
 
 The table gives each target against the measured figures, with the run
 (runs/runs.rst); the hand-off notes are in doc/integration.rst.
 
-| Target | Specification | `ctg`, 100 MHz (R19: commit 4d72ce8) | `ctg_104`, 104 MHz (R20, R21: ECO round 1 of commit 6511951 on R19) | `ctg_110`, 110 MHz (R24, R25: ECO round 1 on R19, on a development tree; R26, R27: commit 983576a) | `ctg_compact`, 100 MHz, 65% (R32: commit f14fc99) |
+| Target | Specification | `ctg`, 100 MHz (R19: commit 4d72ce8) | `ctg_104`, 104 MHz (R20, R21: ECO round 1 of commit 6511951 on R19) | `ctg_110`, 110 MHz (R24, R25: ECO round 1 on R19, on a development tree; R26, R27: commit 983576a) | `ctg_compact`, 100 MHz, 65% (R32: commit f14fc99; R36: commit b92b1ed) |
 |---|---|---|---|---|---|
 | Throughput (`bench_row_cycles`) | at most 256 clocks per strip row | 256 (R19) | 256 (R21) | 256 (R25, R26, R27) | 256 (R32) |
 | Size | about 85,000 cells, 12 macros | 89,492 synthesized cells at `SLOTS` = 20, 12 macros (R19) | the same netlist, 6 instances touched (0.005%, limit 4%) (R20) | the same netlist, 46 instances touched (0.038%, limit 4%) (R24, R26) | the base's netlist, 12 macros; 152,294 finished cells with taps (R32) |
@@ -79,7 +80,7 @@ The table gives each target against the measured figures, with the run
 | Coverage | 90% lines and branches | 100% lines, 100% branches (R19) | 100% lines, 100% branches (R21) | 100% lines, 100% branches (R25, R26, R27) | 100% lines, 100% branches (R32) |
 | Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 18 of 20 (R19); 28 of 30, 18 of 20 in R26 and R27 (see Open) | 29 of 30, 18 of 20 (R21); 28 of 30, 18 of 20 in R26 and R27 (see Open) | 29 of 30, 18 of 20 (R25); 28 of 30, 18 of 20 in R26 and R27, where the sign-off command's proof of one mutant reached no verdict within its time limit | 29 of 30, 18 of 20 (R32) |
 | Scan shift, reset check | every chain, no unknown output | 16 of 16 chains, no unknown output (R19) | 16 of 16 chains, no unknown output (R20) | 16 of 16 chains, no unknown output (R24, R25, R26) | 16 of 16 chains, no unknown output (R32) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (R19, commit 4d72ce8); again in R22 and with the release bars in R23 (commit a4cc534); again in R26 and R27 (commit 983576a) | SIGNOFF PASS (R21, round 1 of commit 6511951); again in R22 and with the release bars in R23 (commit a4cc534); again in R26 and R27 (commit 983576a) | SIGNOFF PASS (R25, round 1 on a development tree); again in R26 from a clean checkout of commit 983576a, and with the release bars in R27 | SIGNOFF PASS (R32, commit f14fc99, not from a clean checkout) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (R19, commit 4d72ce8); again in R22 and with the release bars in R23 (commit a4cc534); again in R26 and R27 (commit 983576a) | SIGNOFF PASS (R21, round 1 of commit 6511951); again in R22 and with the release bars in R23 (commit a4cc534); again in R26 and R27 (commit 983576a) | SIGNOFF PASS (R25, round 1 on a development tree); again in R26 from a clean checkout of commit 983576a, and with the release bars in R27 | SIGNOFF PASS (R32, commit f14fc99); again from a clean checkout of commit b92b1ed, with the record compared (R36) |
 
 ## What is closed and what is open
 
