@@ -80,7 +80,7 @@ THREADS=4 SIGNOFF_JOBS=8 signoff-level`` ran from 04:07 to 04:50 UTC and
 exited 0 with no step missed. The layout came out as in R32, with the same
 finished DEF (cd449dba...) and the GDS of the present step (c932cc23...).
 The sign-off command gave **SIGNOFF PASS** with 30 checks, the record check
-among them (16 of 16 figures within 2% of R32's rows), and the same figures
+among them (16 of 16 items against the rows that R32 wrote), and the same figures
 to the digits that it prints: setup +0.703 ns, hold +0.011 ns, 296.4 mW,
 0.69% drop, 29 of 30 mutants. Every own check passed on the finished
 layout, the scan shift of all 16 chains and the reset check among them.
