@@ -111,16 +111,18 @@ def unit_of(name, split_units):
     return head
 
 
-def free_area(regions, step):
-    """Free area of each region, sampled on a grid."""
+def free_area(regions, step, key=None):
+    """Free area of each region, or of each bin that key(x, y) names (None
+    for none), sampled on a grid."""
+    key = key or (lambda x, y: regions.name(x, y))
     area = collections.Counter()
     x0, y0, x1, y1 = regions.core
     y = y0 + step / 2
     while y < y1:
         x = x0 + step / 2
         while x < x1:
-            name = regions.name(x, y)
-            if name != "macro edge":
+            name = key(x, y)
+            if name is not None and name != "macro edge":
                 area[name] += step * step
             x += step
         y += step
@@ -250,21 +252,16 @@ def main():
     # BAND DENSITY BY SLICE
     # The open area between the walls, in slices across the data flow from
     # west to east, each with its cells and largest units.
-    slices = collections.defaultdict(collections.Counter)
-    slice_room = collections.Counter()
     width = args.slice
-    step = 6.9
-    y = core[1] + step / 2
-    while y < core[3]:
-        x = core[0] + step / 2
-        while x < core[2]:
-            if regions.name(x, y).startswith("open"):
-                slice_room[int((x - core[0]) // width)] += step * step
-            x += step
-        y += step
+
+    def slice_of(x, y):
+        return int((x - core[0]) // width) if regions.name(x, y).startswith("open") else None
+
+    slice_room = free_area(regions, 6.9, slice_of)
+    slices = collections.defaultdict(collections.Counter)
     for name, master, x, y, area, unit in labelled:
-        if regions.name(x, y).startswith("open"):
-            slices[int((x - core[0]) // width)][unit] += area
+        if slice_of(x, y) is not None:
+            slices[slice_of(x, y)][unit] += area
     body = []
     for index in sorted(slice_room):
         cell_area = sum(slices[index].values())

@@ -320,18 +320,16 @@ def subtract(box, holes):
 
 def blockages(settings, slots, lb, cl, core, geometry, captures, fences=()):
     """Placement blockages of the walls, as (box, density); density None is
-    a soft blockage. The pin-access strips along the macro edges and the
-    mouths of the column channels in the band are soft blockages. The row
-    channels but for the capture regions take cells up to
-    row_channel_density, or none where it is 0 or unset. The column
-    channels, which carry the nets of the hidden ports, take cells up to
-    through_density, or none where it is 0, and the gaps named in cell_gaps
-    up to channel_density."""
+    a soft blockage. The pin-access strips along the macro edges, the row
+    channels but for the capture regions, and the mouths of the column
+    channels in the band are soft blockages. The column channels, which
+    carry the nets of the hidden ports, take cells up to through_density,
+    or none where it is 0, and the gaps named in cell_gaps up to
+    channel_density."""
     strip = settings.num("pin_strip")
     depth = settings.num("mouth_depth")
     cap = settings.num("channel_density")
     through_cap = settings.num("through_density") or None
-    row_cap = float(settings.values.get("row_channel_density", 0)) or None
     cell_gaps = settings.words("cell_gaps")
     x0, y0, x1, y1 = core
     boxes = []
@@ -355,7 +353,7 @@ def blockages(settings, slots, lb, cl, core, geometry, captures, fences=()):
         channels = [(low_x, rows[-1][1], high_x, y1)] if wall == "north" else [(low_x, y0, high_x, rows[0][0])]
         channels += [(low_x, below[1], high_x, above[0]) for below, above in zip(rows, rows[1:])]
         for channel in channels:
-            boxes += [(piece, row_cap) for piece in subtract(channel, captures)]
+            boxes += [(piece, None) for piece in subtract(channel, captures)]
         if kind == "line_buffer":
             inner_left = min(r[2] for r in rects)
             inner_right = max(r[0] for r in rects)
