@@ -134,7 +134,8 @@ measure. The plan's aim of about 75% in every region of the band is
 therefore missed by up to 21 points. Three moves of band logic into the
 walls failed (FIFO rows, the subpixel unit, and cells let into every wall
 channel at 40% density, which overflowed 1,273 tracks at the global route of
-the placement), because the walls' free rows are channels of 24 to 95 um
+the placement; that trial's setting for the row channels was taken out of
+the floorplan script again), because the walls' free rows are channels of 24 to 95 um
 whose tracks their own through nets need. The layout still routes without
 overflow, where the base's did not, because the FIFO row gates' clock nets
 no longer cross the FIFO. The miss stands in signoff/pending.
