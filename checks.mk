@@ -191,24 +191,28 @@ loop-timing: $(BUILD)/3_place.odb
 
 # SIGN-OFF
 # Rebuilds each level to GDS and its views, runs its whole sign-off, then our
-# own checks on its final layout. The 104 MHz and 110 MHz steppings follow on
-# the base's layout as the frozen base (eco-signoff of each). The base with
-# its steppings and the compact derivative follow each other, or run side by
-# side with SIGNOFF_LEVELS=2, and the target fails at the end if anything
-# missed in any of them.
+# own checks on its final layout. The 104 MHz and 110 MHz steppings take the
+# base's layout as the frozen base (eco-signoff of each), so they wait for
+# that layout only, not for the base's sign-off. The four levels follow each
+# other, or run SIGNOFF_LEVELS at a time, and the target fails at the end if
+# anything missed in any of them.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
 FINAL_NETLIST = $(BUILD)/views_out/ctg.v
 SIGNOFF_FLAGS ?=
 SIGNOFF_MISSED = $(SIGNOFF_OUT)/missed.txt
-# Levels whose whole sign-offs run at once, and the cores of each. One
-# whole sign-off of the derivative took up to 26 GB, and a second one beside
-# CI's runs was stopped for want of memory, so the levels take turns unless
-# SIGNOFF_LEVELS=2 is given on a machine with room for both.
+# The ECO steppings of the base, each a level of its own in sign-off and
+# release
+STEPPINGS = ctg_104 ctg_110
+SIGNOFF_ALL = $(LEVELS) $(STEPPINGS)
+# Levels whose whole sign-offs run at once, and the cores of each. One whole
+# sign-off of the derivative took up to 26 GB with 8 cores, so the levels
+# take turns unless SIGNOFF_LEVELS is given on a machine with room for more.
+# LEVEL_JOBS shares the 15 cores out among the levels that run at once.
 SIGNOFF_LEVELS ?= 1
-LEVEL_JOBS ?= $(if $(filter 1,$(SIGNOFF_LEVELS)),8,7)
+LEVEL_JOBS ?= $(if $(filter 1,$(SIGNOFF_LEVELS)),8,$(shell expr 15 / $(SIGNOFF_LEVELS)))
 
-.PHONY: signoff-level $(addprefix signoff-,$(LEVELS))
+.PHONY: signoff-level $(addprefix signoff-,$(SIGNOFF_ALL)) $(addprefix layout-,$(LEVELS))
 
 equiv-final: views
 	$(EQUIV_LAYOUT) $(FINAL_NETLIST) $(BUILD)/equiv_final $(THREADS)
@@ -218,11 +222,18 @@ equiv-final: views
 signoff:
 	$(MAKE) synth
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_MISSED)
-	$(MAKE) -j $(SIGNOFF_LEVELS) SIGNOFF_JOBS=$(LEVEL_JOBS) $(addprefix signoff-,$(LEVELS))
+	$(MAKE) -j $(SIGNOFF_LEVELS) SIGNOFF_JOBS=$(LEVEL_JOBS) $(addprefix signoff-,$(SIGNOFF_ALL))
 	@if [ -s $(SIGNOFF_MISSED) ]; then echo "signoff: missed $$(paste -sd, $(SIGNOFF_MISSED))"; exit 1; fi
 
-$(addprefix signoff-,$(LEVELS)): signoff-%:
-	$(MAKE) -j1 LEVEL=$* signoff-level || echo "$* (layout)" >> $(SIGNOFF_MISSED)
+# A level's layout, once, for its own sign-off and for the steppings on it
+$(addprefix layout-,$(LEVELS)): layout-%:
+	$(MAKE) -j1 LEVEL=$* gds views || echo "$* (layout)" >> $(SIGNOFF_MISSED)
+
+$(addprefix signoff-,$(LEVELS)): signoff-%: layout-%
+	$(MAKE) -j1 LEVEL=$* signoff-level || echo "$* (sign-off)" >> $(SIGNOFF_MISSED)
+
+$(addprefix signoff-,$(STEPPINGS)): signoff-%: layout-ctg
+	$(MAKE) -j1 eco-signoff STEPPING=$* || echo "$* (eco-signoff)" >> $(SIGNOFF_MISSED)
 
 signoff-level:
 	$(MAKE) gds views
@@ -232,22 +243,25 @@ signoff-level:
 	$(MAKE) clock-report || echo "$(LEVEL) clock-report" >> $(SIGNOFF_MISSED)
 	$(MAKE) equiv-final || echo "$(LEVEL) equivalence" >> $(SIGNOFF_MISSED)
 	$(MAKE) SCAN_NETLIST=$(FINAL_NETLIST) scan-shift reset-check || echo "$(LEVEL) scan-shift or reset-check" >> $(SIGNOFF_MISSED)
-	$(if $(LEVEL_SETTINGS),,$(MAKE) eco-signoff STEPPING=ctg_104 || echo "ctg_104 (eco-signoff)" >> $(SIGNOFF_MISSED))
-	$(if $(LEVEL_SETTINGS),,$(MAKE) eco-signoff STEPPING=ctg_110 || echo "ctg_110 (eco-signoff)" >> $(SIGNOFF_MISSED))
 
 # RELEASE
 # The release bars of the four levels, on the layouts that make signoff
-# left in build/: nothing may be open in any. Every run is made, and the
-# target fails at the end if any missed.
+# left in build/: nothing may be open in any. Every run is made, SIGNOFF_LEVELS
+# at a time, and the target fails at the end if any missed.
 RELEASE_MISSED = $(SIGNOFF_OUT)/release_missed.txt
+
+.PHONY: $(addprefix release-,$(SIGNOFF_ALL))
 
 release:
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(RELEASE_MISSED)
-	$(SIGNOFF) run signoff/ctg.toml --release --out $(SIGNOFF_OUT)/ctg-release || echo ctg >> $(RELEASE_MISSED)
-	$(MAKE) eco-release STEPPING=ctg_104 || echo ctg_104 >> $(RELEASE_MISSED)
-	$(MAKE) eco-release STEPPING=ctg_110 || echo ctg_110 >> $(RELEASE_MISSED)
-	$(SIGNOFF) run signoff/ctg_compact.toml --release --out $(SIGNOFF_OUT)/ctg_compact-release || echo ctg_compact >> $(RELEASE_MISSED)
+	$(MAKE) -j $(SIGNOFF_LEVELS) SIGNOFF_JOBS=$(LEVEL_JOBS) $(addprefix release-,$(SIGNOFF_ALL))
 	@if [ -s $(RELEASE_MISSED) ]; then echo "release: missed $$(paste -sd, $(RELEASE_MISSED))"; exit 1; fi
+
+$(addprefix release-,$(LEVELS)): release-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/$*-release || echo $* >> $(RELEASE_MISSED)
+
+$(addprefix release-,$(STEPPINGS)): release-%:
+	$(MAKE) -j1 eco-release STEPPING=$* || echo $* >> $(RELEASE_MISSED)
 
 # README PICTURE
 # The committed picture is the finished layout reduced to 400 pixels wide.

@@ -178,18 +178,18 @@ RTL, the scan shift and reset checks with their refusal of broken copies, and
 then detailed routing, judged by the sign-off command's routing and slack
 checks against signoff/pending, equivalence of the routed netlist and the
 feed-point check. `make signoff` rebuilds each level to GDS and its views,
-the base and then the derivative (side by side with `SIGNOFF_LEVELS=2`,
-where memory allows two whole sign-offs), runs each whole sign-off and then our own
-checks on its final layout (floorplan, utilization, feed points, clock
-report, equivalence, scan shift, reset check), and after the base each
-stepping's part (`make eco-signoff
-STEPPING=ctg_104`, then `STEPPING=ctg_110`: the ECO rounds, the stepping's
-whole sign-off, and the ECO check, clock report, both netlist proofs, scan
-shift and reset check on the last round). Every step
+runs each whole sign-off and then our own checks on its final layout
+(floorplan, utilization, feed points, clock report, equivalence, scan shift,
+reset check). The two steppings are levels of their own that wait only for
+the base's layout (`make eco-signoff STEPPING=ctg_104`, and `ctg_110`: the
+ECO rounds, the stepping's whole sign-off, and the ECO check, clock report,
+both netlist proofs, scan shift and reset check on the last round). The four
+levels take turns, or run `SIGNOFF_LEVELS` at a time with the 15 cores shared
+out among them (`LEVEL_JOBS`), where memory allows. Every step
 runs, and the target fails at the end, naming what missed;
 `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. `make release` then runs
 the sign-off command's release bars (`signoff run --release`) on the four
-levels' layouts that `make signoff` left in build/. `LEVEL=ctg_compact`
+levels' layouts that `make signoff` left in build/, `SIGNOFF_LEVELS` at a time. `LEVEL=ctg_compact`
 gives any layout target the derivative, in build/ctg_compact, and
 `TRIAL=FILE BUILD=FOLDER` a trial with settings of its own (R31). The ECO targets
 (`eco`, `eco-roundN`, `eco-timing-roundN`, `eco-check`, `eco-equiv`,
