@@ -12,24 +12,29 @@ The block comes in three revisions with the same outline, pins, power grid,
 clock tree and logic, and in a compact derivative with the same logic and
 pins in a smaller outline (see `Compact derivative`_):
 
-=========== ============ =============================================== ==============================
-Revision    ``clk``      Layout                                          Sign-off
-=========== ============ =============================================== ==============================
-``ctg``     10.0 ns      Run R19, commit 4d72ce8, rebuilt unchanged in   SIGNOFF PASS (R19, R22,
-                         R22 and R26                                     R26), release bars (R23,
-                                                                         R27)
-``ctg_104`` 9.615 ns     Timing ECO round 1 on the routed database of    SIGNOFF PASS (R21, R22,
-                         R19                                             R26), release bars (R23,
-                                                                         R27)
-``ctg_110`` 9.091 ns     Timing ECO round 1 of its own on the routed     SIGNOFF PASS (R25, R26),
-                         database of R19 (R24)                           release bars (R27)
-=========== ============ =============================================== ==============================
+=============== ============ =========================================== ==============================
+Revision        ``clk``      Layout                                      Sign-off
+=============== ============ =========================================== ==============================
+``ctg``         10.0 ns      Run R19, commit 4d72ce8, rebuilt unchanged  SIGNOFF PASS (R19, R22, R26,
+                             in R22, R26 and R37                         R37), release bars (R23, R27,
+                                                                         R38)
+``ctg_104``     9.615 ns     Timing ECO round 1 on the routed database   SIGNOFF PASS (R21, R22, R26,
+                             of R19                                      R37), release bars (R23, R27,
+                                                                         R38)
+``ctg_110``     9.091 ns     Timing ECO round 1 of its own on the routed SIGNOFF PASS (R25, R26, R37),
+                             database of R19 (R24)                       release bars (R27, R38)
+``ctg_compact`` 10.0 ns      Run R32, commit f14fc99, rebuilt unchanged  SIGNOFF PASS (R32, R36, R37),
+                             in R36 and R37                              release bars (R38)
+=============== ============ =========================================== ==============================
 
 ``ctg`` and ``ctg_104`` are release 1.0, commit a4cc534, built from a clean
 checkout by ``make signoff`` (R22) and passed by ``make release`` (R23).
-All three are release 1.1, commit 983576a, built from a clean checkout by
-``make signoff`` (R26) and passed by ``make release`` (R27). ``ctg`` and
-``ctg_104`` have the same layouts and figures in both releases.
+The three revisions of the base are release 1.1, commit 983576a, built from
+a clean checkout by ``make signoff`` (R26) and passed by ``make release``
+(R27). All four levels are release 1.2, commit a57e07e, built from a clean
+checkout by ``make signoff`` (R37) and passed by ``make release`` (R38).
+The three revisions of the base have the same layouts and timing figures in
+every release that holds them.
 
 Figures that rest on the SRAMs' typical-only views are estimates (see
 `Estimates`_).
@@ -380,7 +385,8 @@ in a smaller outline, for a chip that needs area back. It is not a stepping
 of the base: its layout, clock tree and scan chains are its own, so it
 needs a slot of its own size and its own clock balance. Its figures come
 from R32 (commit f14fc99), the layout whose whole sign-off is recorded in
-runs/r32_compact_signoff.rst.
+runs/r32_compact_signoff.rst; ``make signoff`` of release 1.2 rebuilt the
+same layout (R37).
 
 ========== ============================ ================ ===========
 Area       Size                         Lower left       Area

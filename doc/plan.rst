@@ -448,8 +448,9 @@ copy, the clock report at every corner, both netlist proofs, the scan shift
 and the reset check. The ECO stage serves every stepping: ``STEPPING`` names
 it (``ctg_104`` by default), eco/STEPPING/stepping.mk gives its period,
 constraints and rounds, and eco/STEPPING/roundN.tcl the edits of each round.
-``make signoff`` runs ``eco-signoff`` for each stepping after the base's own
-part.
+``make signoff`` runs ``eco-signoff`` for each stepping as a level of its
+own, once the base's layout is built, beside or after the base's own
+sign-off.
 
 Timing ECO of the 110 MHz stepping
 ----------------------------------

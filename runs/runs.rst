@@ -26,7 +26,10 @@ check compares later runs with it. Route-stage rows give the flow's own
 extraction, sign-off rows the sign-off command's. R28 to R35 are layouts of
 the compact derivative ``ctg_compact`` (R31 a trial outline 5 um larger),
 and R32 is the one that stands. R36 is the derivative's part of ``make
-signoff`` from a clean checkout of commit b92b1ed.
+signoff`` from a clean checkout of commit b92b1ed. R37 is ``make signoff``
+of the four levels side by side from a clean checkout of commit a57e07e
+(one row each: ``ctg``, ``ctg_104``, ``ctg_110``, ``ctg_compact``), and R38
+the release bars of the four on R37's layouts (release 1.2).
 
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================
 Run   Commit   Stage        WNS (ns)   TNS (ns)  Hold   Overflow  DRC    Core (mm2)  Record
@@ -73,4 +76,12 @@ R34   (dev)    route        +0.551     0         +0.034 1         0      4.907  
 R35   (dev)    route        +0.493     0         +0.031 1         0      4.907       r28_compact_layout.rst
 R32   f14fc99  sign-off     +0.703     0         +0.011 1         0      4.907       r32_compact_signoff.rst
 R36   b92b1ed  sign-off     +0.703     0         +0.011 --        0      4.907       r32_compact_signoff.rst
+R37   a57e07e  sign-off     +0.728     0         +0.014 --        0      5.327       r37_make_signoff.rst
+R37   a57e07e  sign-off     +0.343     0         +0.031 --        0      5.327       r37_make_signoff.rst
+R37   a57e07e  sign-off     +0.059     0         +0.031 --        0      5.327       r37_make_signoff.rst
+R37   a57e07e  sign-off     +0.703     0         +0.011 --        0      4.907       r37_make_signoff.rst
+R38   a57e07e  release      +0.728     0         +0.014 --        0      5.327       r38_release.rst
+R38   a57e07e  release      +0.343     0         +0.031 --        0      5.327       r38_release.rst
+R38   a57e07e  release      +0.059     0         +0.031 --        0      5.327       r38_release.rst
+R38   a57e07e  release      +0.703     0         +0.011 --        0      4.907       r38_release.rst
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================

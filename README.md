@@ -37,6 +37,21 @@ with excerpts in runs/excerpts/r26_make_signoff.txt and
 runs/excerpts/r27_release.txt. Release 1.0 stands: `ctg` and `ctg_104` of
 release 1.1 have the same layouts and figures.
 
+Release 1.2 is commit a57e07e, with the four levels. From a clean checkout
+of it beside the locked files, `make signoff SIGNOFF_LEVELS=4` rebuilt all
+four from RTL to GDS, the ECO rounds of both steppings included, and ran
+their whole sign-offs side by side (run R37, 06:04 to 07:30 UTC):
+**SIGNOFF PASS** for `ctg` (30 checks), `ctg_104` (31), `ctg_110` (31) and
+`ctg_compact` (30), every check of our own on each, and each finished DEF
+equal to that of the level's earlier runs. `make release SIGNOFF_LEVELS=4`
+then passed the release bars on the four layouts (run R38, SIGNOFF PASS for
+each). The records are runs/r37_make_signoff.rst and runs/r38_release.rst,
+with excerpts in runs/excerpts/r37_make_signoff.txt,
+runs/excerpts/r37_make_signoff_reports.txt and
+runs/excerpts/r38_release_reports.txt. Releases 1.0 and 1.1 stand: the
+three revisions of the base have the same layouts and timing figures in
+release 1.2.
+
 There are three revisions of the base's layout and one derivative. The
 base `ctg` runs at 100 MHz. Its layout was first signed off in run R19 (commit 4d72ce8), and R22 rebuilt the same
 database bit for bit. The stepping `ctg_104` runs at 104 MHz on the frozen
@@ -58,14 +73,14 @@ layout of run R32 (commit f14fc99, runs/r28_compact_layout.rst) passed
 its whole sign-off, **SIGNOFF PASS** with 29 checks, and every check of our
 own (runs/r32_compact_signoff.rst). Run R36 repeated it from a clean
 checkout of commit b92b1ed, with the same layout and figures, SIGNOFF PASS
-with 30 checks. `make signoff` and `make release` of all four levels have
-not run, so release 1.2 is not named yet. Its
+with 30 checks. `make signoff` and `make release` of all four levels
+(R37, R38) rebuilt it with the same finished DEF and passed: release 1.2. Its
 picture is doc/ctg_compact_layout.png.
 
 The table gives each target against the measured figures, with the run
 (runs/runs.rst); the hand-off notes are in doc/integration.rst.
 
-| Target | Specification | `ctg`, 100 MHz (R19: commit 4d72ce8) | `ctg_104`, 104 MHz (R20, R21: ECO round 1 of commit 6511951 on R19) | `ctg_110`, 110 MHz (R24, R25: ECO round 1 on R19, on a development tree; R26, R27: commit 983576a) | `ctg_compact`, 100 MHz, 65% (R32: commit f14fc99; R36: commit b92b1ed) |
+| Target | Specification | `ctg`, 100 MHz (R19: commit 4d72ce8) | `ctg_104`, 104 MHz (R20, R21: ECO round 1 of commit 6511951 on R19) | `ctg_110`, 110 MHz (R24, R25: ECO round 1 on R19, on a development tree; R26, R27: commit 983576a; R37, R38: commit a57e07e) | `ctg_compact`, 100 MHz, 65% (R32: commit f14fc99; R36: commit b92b1ed; R37, R38: commit a57e07e) |
 |---|---|---|---|---|---|
 | Throughput (`bench_row_cycles`) | at most 256 clocks per strip row | 256 (R19) | 256 (R21) | 256 (R25, R26, R27) | 256 (R32) |
 | Size | about 85,000 cells, 12 macros | 89,492 synthesized cells at `SLOTS` = 20, 12 macros (R19) | the same netlist, 6 instances touched (0.005%, limit 4%) (R20) | the same netlist, 46 instances touched (0.038%, limit 4%) (R24, R26) | the base's netlist, 12 macros; 152,294 finished cells with taps (R32) |
@@ -78,9 +93,9 @@ The table gives each target against the measured figures, with the run
 | Routing | no router marker, no DRC | 0 router markers, 0 deck markers, 0 antenna nets (R19) | 0 router markers, 0 deck markers, 0 antenna nets (R21) | 0 router markers, 0 deck markers, 0 antenna nets (R25, R26, R27) | 0 router markers, 0 deck markers, 0 antenna nets; 1 track of global-route overflow ahead of detailed routing (R32) |
 | LVS, gate-level simulation, equivalence | pass | pass; our proof pairs all 28,743 registers (R19) | pass; proved equal to the frozen netlist and to the RTL (R20, R21) | pass; proved equal to the frozen netlist and to the RTL (R24, R25, R26) | pass; our proof pairs all 28,743 registers (R32) |
 | Coverage | 90% lines and branches | 100% lines, 100% branches (R19) | 100% lines, 100% branches (R21) | 100% lines, 100% branches (R25, R26, R27) | 100% lines, 100% branches (R32) |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 18 of 20 (R19); 28 of 30, 18 of 20 in R26 and R27 (see Open) | 29 of 30, 18 of 20 (R21); 28 of 30, 18 of 20 in R26 and R27 (see Open) | 29 of 30, 18 of 20 (R25); 28 of 30, 18 of 20 in R26 and R27, where the sign-off command's proof of one mutant reached no verdict within its time limit | 29 of 30, 18 of 20 (R32) |
+| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 18 of 20 (R19, R37, R38); 28 of 30, 18 of 20 in R26 and R27 (see Open) | 29 of 30, 18 of 20 (R21, R37, R38); 28 of 30, 18 of 20 in R26 and R27 (see Open) | 29 of 30, 18 of 20 (R25, R37, R38); 28 of 30, 18 of 20 in R26 and R27, where the sign-off command's proof of one mutant reached no verdict within its time limit | 29 of 30, 18 of 20 (R32, R37, R38) |
 | Scan shift, reset check | every chain, no unknown output | 16 of 16 chains, no unknown output (R19) | 16 of 16 chains, no unknown output (R20) | 16 of 16 chains, no unknown output (R24, R25, R26) | 16 of 16 chains, no unknown output (R32) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (R19, commit 4d72ce8); again in R22 and with the release bars in R23 (commit a4cc534); again in R26 and R27 (commit 983576a) | SIGNOFF PASS (R21, round 1 of commit 6511951); again in R22 and with the release bars in R23 (commit a4cc534); again in R26 and R27 (commit 983576a) | SIGNOFF PASS (R25, round 1 on a development tree); again in R26 from a clean checkout of commit 983576a, and with the release bars in R27 | SIGNOFF PASS (R32, commit f14fc99); again from a clean checkout of commit b92b1ed, with the record compared (R36) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (R19, commit 4d72ce8); again in R22 and with the release bars in R23 (commit a4cc534); again in R26 and R27 (commit 983576a); again in R37 and R38 (commit a57e07e) | SIGNOFF PASS (R21, round 1 of commit 6511951); again in R22 and with the release bars in R23 (commit a4cc534); again in R26 and R27 (commit 983576a); again in R37 and R38 (commit a57e07e) | SIGNOFF PASS (R25, round 1 on a development tree); again in R26 from a clean checkout of commit 983576a, and with the release bars in R27; again in R37 and R38 (commit a57e07e) | SIGNOFF PASS (R32, commit f14fc99); again from a clean checkout of commit b92b1ed, with the record compared (R36); again in R37 and with the release bars in R38 (commit a57e07e) |
 
 ## What is closed and what is open
 
@@ -91,13 +106,14 @@ both modes and the steppings, the flow from synthesis to GDS and hand-off views
 (abstract LEF, Liberty at ss, tt and ff, netlist, SPEF at each corner, and a
 flat SDC for each mode), and the ECO stage (eco/) with its own limit check,
 which serves both steppings.
-`make signoff` passes as one command on all three revisions, with the lock
-compared, the die within the outline goal and every own check passing (R26).
+`make signoff` passes as one command on all four levels, with the lock
+compared, each die within its goal and every own check passing (R37).
 `make release` passed the release bars of the first two (R22, R23, release
-1.0), and those of all three on R26's layouts (R27, release 1.1).
+1.0), those of the three revisions on R26's layouts (R27, release 1.1), and
+those of all four levels on R37's layouts (R38, release 1.2).
 The compact derivative (`make LEVEL=ctg_compact`) has its plan, review
 rows DR18 to DR22, flow, sign-off configuration with its own feed points
-and record rows, integration notes and a whole sign-off that passed (R32).
+and record rows, integration notes and a whole sign-off that passed (R32, R36, R37, R38).
 Its flow and early sign-off run in CI beside the base's. Rebuilt with the
 present scripts, the base's finished DEF equals the one that the scripts of
 release 1.1 built on this machine (SHA-256 2ddffe7d...), round 1 of
@@ -122,10 +138,6 @@ files is in the hand-off views (flat SDCs), which leaves the database as it
 was.
 
 Open:
-- Release 1.2 is not named. `make signoff` and `make release` of all four
-  levels from a clean checkout have not run. The whole sign-offs of
-  `ctg`, `ctg_104` and `ctg_110` were not run again on the present
-  scripts.
 - `ctg_compact`: the band between the walls reads 68 to 96% of its room
   after repair, against the plan's aim of about 75%, because three moves of
   band logic into the walls failed on timing or routing; its global route
@@ -153,13 +165,20 @@ Open:
   of CPU time and which had found it equivalent before, ended without a
   verdict in every revision, so the mutant counted as surviving
   (runs/r26_make_signoff.rst, runs/r27_release.rst). The derivative's
-  sign-off (R32) read 29 of 30, with a verdict on every mutant.
-- A whole sign-off of the base took over an hour in R26, most of it in the
-  DRC deck on the two threads that the sign-off command gives it, and the
-  derivative's took 39 minutes in R32, with up to 26 GB in use. A second
-  whole sign-off of the derivative, started beside CI's runs, was stopped
-  for want of memory, so `make signoff` runs the levels one after the other
-  by default, which by R26's times takes about six hours.
+  sign-off (R32) read 29 of 30, with a verdict on every mutant, and so did
+  every level in R37 and R38, where the command proved mutant 1 equivalent;
+  why the proofs of R26 and R27 ended without a verdict is not known.
+- A whole sign-off takes 40 to 66 minutes; its longest checks are the DRC
+  deck, on the two threads that the sign-off command gives it, and the
+  mutants. Four side by side (R37)
+  took 60 to 66 minutes each and needed 48 GB of memory and 30 GB of swap
+  at peak, on a machine of 47 GB to which a 32 GB swap file had been added
+  outside the project; R38 needed 48 GB and 39 GB of swap, with another
+  16 GB swap file added. Without such room the levels must
+  take turns, so `make signoff` and `make release` keep `SIGNOFF_LEVELS` = 1
+  as their default; the derivative's whole sign-off alone took 43 minutes
+  (R36), and the four one after the other have not been timed on this
+  machine.
 - `ctg_110` keeps 0.058 ns of setup slack at ss in the decision loop, whose
   ripple carry of five full adders the frozen netlist keeps.
 
