@@ -48,7 +48,8 @@ then passed the release bars on the four layouts (run R38, SIGNOFF PASS for
 each). The records are runs/r37_make_signoff.rst and runs/r38_release.rst,
 with excerpts in runs/excerpts/r37_make_signoff.txt,
 runs/excerpts/r37_make_signoff_reports.txt and
-runs/excerpts/r38_release_reports.txt. Releases 1.0 and 1.1 stand: the
+runs/excerpts/r38_release_reports.txt. The derivative's three own misses
+stay open (see below). Releases 1.0 and 1.1 stand: the
 three revisions of the base have the same layouts and timing figures in
 release 1.2.
 
@@ -74,8 +75,15 @@ its whole sign-off, **SIGNOFF PASS** with 29 checks, and every check of our
 own (runs/r32_compact_signoff.rst). Run R36 repeated it from a clean
 checkout of commit b92b1ed, with the same layout and figures, SIGNOFF PASS
 with 30 checks. `make signoff` and `make release` of all four levels
-(R37, R38) rebuilt it with the same finished DEF and passed: release 1.2. Its
-picture is doc/ctg_compact_layout.png.
+(R37, R38) rebuilt it with the same finished DEF and passed: release 1.2.
+The derivative is not signed off against its own plan, though: three of
+its targets stay unmet after three or more attempts each, and stand in
+signoff/pending with their figures and causes. They are the band's density
+after repair (68 to 96% against about 75%), 1 track of global-route
+overflow ahead of detailed routing (against none), and the clock budgets at
+ss (trunk 1.370 ns against 1.3, tree below the root 2.850 ns against 2.7,
+insertion 4.220 ns against 4.0). The specification's limits, which the
+sign-off command judges, hold. Its picture is doc/ctg_compact_layout.png.
 
 The table gives each target against the measured figures, with the run
 (runs/runs.rst); the hand-off notes are in doc/integration.rst.
