@@ -223,7 +223,7 @@ def main():
         labelled.append((name, master, x, y, area, unit))
         by_region[regions.name(x, y)][unit] += area
 
-    names = sorted(set(room) | set(overflow), key=lambda n: -sum(overflow[n].values()))
+    names = sorted(set(room) | set(overflow), key=lambda n: (-sum(overflow[n].values()), n))
     body = []
     for name in names:
         cell_area = sum(by_region[name].values())
@@ -260,8 +260,9 @@ def main():
     slice_room = free_area(regions, 6.9, slice_of)
     slices = collections.defaultdict(collections.Counter)
     for name, master, x, y, area, unit in labelled:
-        if slice_of(x, y) is not None:
-            slices[slice_of(x, y)][unit] += area
+        index = slice_of(x, y)
+        if index is not None:
+            slices[index][unit] += area
     body = []
     for index in sorted(slice_room):
         cell_area = sum(slices[index].values())
