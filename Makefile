@@ -222,10 +222,10 @@ check-power-sources: $(BUILD)/6_final.odb
 # point, which leaves exactly one strap end unfed.
 check-power-sources-bad: $(BUILD)/6_final.odb
 	@mkdir -p $(BUILD)/bad $(BUILD)/logs
-	sed -E '/^sources\.VGND = /s/, \[[^]]*\]\]$$/]/' $(POWER_CONFIG) > $(BUILD)/bad/ctg_common.toml
-	@if cmp -s $(POWER_CONFIG) $(BUILD)/bad/ctg_common.toml; then \
+	sed -E '/^sources\.VGND = /s/, \[[^]]*\]\]$$/]/' $(POWER_CONFIG) > $(BUILD)/bad/$(notdir $(POWER_CONFIG))
+	@if cmp -s $(POWER_CONFIG) $(BUILD)/bad/$(notdir $(POWER_CONFIG)); then \
 	  echo "check-power-sources-bad: the copy still has every VGND point"; exit 1; \
-	elif $(POWER_CHECK) --config $(BUILD)/bad/ctg_common.toml > $(POWER_BAD_LOG) 2>&1; then \
+	elif $(POWER_CHECK) --config $(BUILD)/bad/$(notdir $(POWER_CONFIG)) > $(POWER_BAD_LOG) 2>&1; then \
 	  echo "check-power-sources-bad: the check passed a strap end without a point"; exit 1; \
 	elif ! grep -q 'FAIL, 1 strap end without a point, 0 points on no strap end, 0 points on the wrong net' \
 	    $(POWER_BAD_LOG); then \
@@ -240,3 +240,4 @@ clean:
 include checks.mk
 -include flow/backend.mk
 include eco/eco.mk
+-include $(wildcard eco/ctg_b1/*.mk)

@@ -5,9 +5,9 @@ SIGNOFF ?= signoff
 # Cores of a whole sign-off run of a stepping. The layouts take THREADS.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
-# The feed points, which the base and its steppings share and a derivative
-# gives in its own configuration
-POWER_CONFIG = $(if $(LEVEL_SETTINGS),$(SIGNOFF_CONFIG),signoff/ctg_common.toml)
+# The feed points, which every level on the base's grid shares and the
+# compact derivative gives in its own configuration
+POWER_CONFIG = $(if $(filter ctg_compact,$(LEVEL)),$(SIGNOFF_CONFIG),signoff/ctg_feed.toml)
 SIGNOFF_OUT = build/signoff
 # The runs of a derivative go to folders named after it.
 LEVEL_PREFIX = $(if $(LEVEL_SETTINGS),$(LEVEL)-)
