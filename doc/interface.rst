@@ -249,6 +249,23 @@ Address  Register          Type Reset      Fields
 0x038    ``STALLS``        RO   0          count
 ======== ================= ==== ========== =====================================================
 
+Revision B1
+-----------
+
+Revisions A0 (``ctg``, ``ctg_104``, ``ctg_110``), B0 (``ctg_b0``) and the
+compact derivative behave as this document describes. Revision B1
+(``ctg_b1``) differs in two ways, and in no other:
+
+* ``ID`` reads 0x43544702, so that software can tell B1 from A0 and B0.
+* ``EDGE`` adds one for each template record taken whose edge flag (bit 63)
+  is set, in place of each candidate with the edge flag, because the strips
+  are joined downstream by their edge templates and a candidate may later
+  merge. The all-zero record of an empty strip has the flag clear and moves
+  neither ``EDGE`` nor ``TEMPLATES``. ``EDGE`` moves on the same ``clk`` edge
+  as ``TEMPLATES`` for the same record, so the snapshot taken when a strip's
+  last record is taken holds both counts for that strip and for no record of
+  the next.
+
 Requests that meet
 ------------------
 
