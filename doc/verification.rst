@@ -215,3 +215,65 @@ Known gaps
 * Zero-delay simulation cannot show a torn capture in a handshake. The
   handshake data registers load only under a synchronized request, which the
   sign-off crossing check holds to its structure.
+
+Revision B1
+-----------
+
+B1's testbench is the frozen one with eco/ctg_b1/tb.patch applied to a copy
+(``make b1-source``), written from the interface specification's section on
+revision B1 before the RTL change was read. The patched model writes the
+copy's cases again, and only two counts move (``dense`` strip 2, ``EDGE``
+8 to 7, and ``thresholds`` strip 2, 4 to 3). The twelve runs stay, and the
+new checks stand in them:
+
+* ``ID`` reads 0x43544702 in ``bus_reset``, ``bus_protocol`` and both
+  ``power_up`` runs.
+* Every compared snapshot must hold an ``EDGE`` equal to the number of edge
+  flags among the first ``TEMPLATES`` records taken since ``rst_n``, the
+  snapshot read before ``hresetn`` included. Where a strip-end snapshot may
+  lack one record in ``TEMPLATES``, ``EDGE`` may lack only that record's flag.
+* Strip ends whose next strip is already open are compared too. The base's
+  bench skipped them. ``template_stalls`` has one under back-pressure and the
+  second pass of ``high`` 18, nine of them ending on an edge record.
+* In ``template_stalls`` the sink holds each edge record that does not end a
+  strip, the bench writes ``CTRL.SNAPSHOT``, and the record is released 0 to
+  15 clocks later (29 such probes), so that snapshots land before, on and
+  after the edge on which ``EDGE`` and ``TEMPLATES`` move.
+* Empty strips (``corners`` strips 2 and 4), strips cut by a start beat
+  (``high``, ``corners``) and either reset alone (``core_reset``,
+  ``bus_reset``, ``high``) pass through the same checks.
+* Each strip's ``EDGE`` in the case files must equal the edge flags of its
+  records, so the base's cases stop the run at time zero.
+
+On the patched copy the twelve runs pass in Verilator and in our simulator.
+On the base's RTL with the same bench and cases, ten of the twelve fail
+(``workload`` and ``pixel_gaps`` pass, because they neither read ``ID`` nor
+compare a count that moves). Sign-off's function checks on the patched copy
+give 100% of lines (1,042) and branches (432), and 29 of 30 and 18 of 20
+mutants caught, the base's own three survivors. No mutant was drawn in the
+changed lines, so eleven faults were made by hand in a scratch copy:
+
+============================================== =============
+Fault in the changed logic                     Runs failing
+============================================== =============
+Edge flag ignored, or inverted                 12 of 12
+Event stuck at 0                               12 of 12
+``taken`` stuck at 1                           12 of 12
+``EDGE`` one clock late                        6 of 12
+``ID`` bit 0 or bit 1 flipped                  4 of 12
+``EDGE`` one clock early (not registered)      2 of 12
+``EDGE`` counted on acceptance, not when taken 2 of 12
+"sum not zero" dropped                         0 of 12
+Reset lost on the new event register           0 of 12
+============================================== =============
+
+Gaps of revision B1:
+
+* The early and the acceptance faults are caught only by ``template_stalls``
+  and ``high``. The probes assume that a snapshot lands 7 to 8 clocks after
+  the ``CTRL.SNAPSHOT`` write, a latency that the bench does not read, so
+  they would lose their hits if it grew past 15 clocks.
+* We take the last two faults to be equivalent, without a proof. Every
+  record with the edge flag has a non-zero sum, because a maximum is
+  strictly greater than its later neighbours, and the event register is
+  cleared on the first ``clk`` edge in reset while nothing is taken.
