@@ -247,8 +247,7 @@ new checks stand in them:
 
 On the patched copy the twelve runs pass in Verilator and in our simulator.
 On the base's RTL with the same bench and cases, ten of the twelve fail
-(``workload`` and ``pixel_gaps`` pass, because they neither read ``ID`` nor
-compare a count that moves). Sign-off's function checks on the patched copy
+(``workload`` and ``pixel_gaps`` pass). Sign-off's function checks on the patched copy
 give 100% of lines (1,042) and branches (432), and 29 of 30 and 18 of 20
 mutants caught, the base's own three survivors. No mutant was drawn in the
 changed lines, so eleven faults were made by hand in a scratch copy:
