@@ -4,10 +4,14 @@
 set -euo pipefail
 reference=rtl
 threads=4
+unread=
+names=()
 while [ $# -gt 0 ]; do
   case $1 in
     --against) reference=$2; shift 2 ;;
     --threads) threads=$2; shift 2 ;;
+    --unread-registers) unread=--drop-unread-registers; shift ;;
+    --register-names) names=(--rename "$2"); shift 2 ;;
     *) break ;;
   esac
 done
@@ -27,7 +31,12 @@ libs=("$cells" "$srams/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" "$sram
 
 # REFERENCE AND CANDIDATE
 # The RTL ties scan_out low and the chains drive it, so both sides drop that port. Two netlists of
-# one layout keep it and leave scan_en free, so the chains are compared too.
+# one layout keep it and leave scan_en free, so the chains are compared too. Spare cells that drive
+# nothing have no partner on the other side, so the copies leave them out; spares in use stay. A
+# metal-only change leaves the registers of the logic that it replaced in place, where only the scan
+# chain reads them: --unread-registers leaves those out of the netlist's copy too, and names them.
+# Registers are paired by name, so a spare flop that stands for a register of the RTL takes that
+# register's name in the copy from the file of --register-names (lines of SPARE REGISTER).
 if [ "$reference" = rtl ]; then
   if [ -n "${EQUIV_RTL:-}" ]; then
     read -r -a sources <<< "$EQUIV_RTL"
@@ -36,13 +45,13 @@ if [ "$reference" = rtl ]; then
   fi
   gatesyn ref --top ctg $(printf -- '--lib %s ' "${libs[@]}") --remove-port scan_out \
     --findings "$real/reference.findings" -o "$real/reference.v" "${sources[@]}"
-  python3 scripts/strip_ports.py "$netlist" "$real/netlist.v" --port scan_out
+  python3 scripts/strip_ports.py "$netlist" "$real/netlist.v" --port scan_out --drop-idle-spares $unread "${names[@]}"
   golden="['$below/reference.v', '$below/reference.v.boxes']"
   candidate="['$below/netlist.v', '$below/reference.v.boxes']"
   synth=$(realpath --relative-to="$base" "$(dirname "$(realpath "$netlist")")")
 else
-  cp "$reference" "$real/reference.v"
-  cp "$netlist" "$real/netlist.v"
+  python3 scripts/strip_ports.py "$reference" "$real/reference.v" --drop-idle-spares
+  python3 scripts/strip_ports.py "$netlist" "$real/netlist.v" --drop-idle-spares $unread "${names[@]}"
   golden="'$below/reference.v'"
   candidate="'$below/netlist.v'"
   synth=
