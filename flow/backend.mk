@@ -86,14 +86,18 @@ CLOCK_INSERTION_NS ?= 4.5
 CLOCK_SKEW_NS ?= 0.6
 CLOCK_PORT_SPREAD_NS ?= 0.25
 
-# $(call clock_report,insertion skew spread): a shell command that runs the
-# three corners and fails if any missed
+# A level whose settings give clock_mean_reference is also held to that
+# mean arrival at each corner.
+CLOCK_MEAN_REFERENCE = $(shell grep -l '^set clock_mean_reference' $(SETTINGS))
+
+# $(call clock_report,insertion skew spread [mean shift],log suffix): a shell
+# command that runs the three corners and fails if any missed
 define clock_report
 ( mkdir -p $(BUILD)/logs; failed=0; for corner in $(CORNERS); do \
-    log=$(BUILD)/logs/clock_report_$$corner.log; \
+    log=$(BUILD)/logs/clock_report$(2)_$$corner.log; \
     $(FLOW_ENV) FLOW_DB=$(BUILD)/6_final.odb CLOCK_CORNER=$$corner \
       CLOCK_SPEF=$(VIEWS_OUT)/ctg_$$corner.spef CLOCK_INSERTION_NS=$(word 1,$(1)) \
-      CLOCK_SKEW_NS=$(word 2,$(1)) CLOCK_PORT_SPREAD_NS=$(word 3,$(1)) \
+      CLOCK_SKEW_NS=$(word 2,$(1)) CLOCK_PORT_SPREAD_NS=$(word 3,$(1)) CLOCK_MEAN_SHIFT_NS=$(or $(word 4,$(1)),0) \
       $(PNR) scripts/clock_report.tcl > $$log 2>&1 || failed=1; \
     sed -n '/^clock /,$$p' $$log; \
   done; exit $$failed )
@@ -103,9 +107,11 @@ clock-report: $(HANDOFF)
 	@$(call clock_report,$(CLOCK_INSERTION_NS) $(CLOCK_SKEW_NS) $(CLOCK_PORT_SPREAD_NS))
 
 # The check must refuse the same layout against limits of 0.01 ns, and say
-# so in its report rather than stop on an error.
+# so in its report rather than stop on an error. A level with a mean
+# reference must also be refused, and on the mean alone, when its reference
+# is moved by three times its tolerance.
 clock-report-bad: $(HANDOFF)
-	@if $(call clock_report,0.01 0.01 0.01) > $(BUILD)/logs/clock_report_bad.log 2>&1; then \
+	@if $(call clock_report,0.01 0.01 0.01,_bad) > $(BUILD)/logs/clock_report_bad.log 2>&1; then \
 	  echo "clock-report-bad: the check passed limits of 0.01 ns"; exit 1; \
 	elif [ $$(grep -c 'MISSED clk insertion, clk skew, clk port spread' $(BUILD)/logs/clock_report_bad.log) -ne 3 ]; then \
 	  cat $(BUILD)/logs/clock_report_bad.log; echo "clock-report-bad: the check failed without naming the misses"; exit 1; \
@@ -113,3 +119,15 @@ clock-report-bad: $(HANDOFF)
 	  grep MISSED $(BUILD)/logs/clock_report_bad.log; \
 	  echo "clock-report-bad: the check refused limits of 0.01 ns, as it must"; \
 	fi
+ifneq ($(CLOCK_MEAN_REFERENCE),)
+	@shift=$$(sed -n 's/^set clock_mean_tolerance *//p' $(CLOCK_MEAN_REFERENCE) | tail -1 | awk '{print 3 * $$1}'); \
+	if $(call clock_report,$(CLOCK_INSERTION_NS) $(CLOCK_SKEW_NS) $(CLOCK_PORT_SPREAD_NS) $$shift,_bad_mean) \
+	    > $(BUILD)/logs/clock_report_bad_mean.log 2>&1; then \
+	  echo "clock-report-bad: the check passed a mean reference moved by $$shift ns"; exit 1; \
+	elif [ $$(grep -c 'MISSED clk mean$$' $(BUILD)/logs/clock_report_bad_mean.log) -ne 3 ]; then \
+	  cat $(BUILD)/logs/clock_report_bad_mean.log; echo "clock-report-bad: the check failed, but not on the mean alone"; exit 1; \
+	else \
+	  grep -E 'reference|MISSED' $(BUILD)/logs/clock_report_bad_mean.log; \
+	  echo "clock-report-bad: the check refused a mean reference moved by $$shift ns, as it must"; \
+	fi
+endif

@@ -70,6 +70,9 @@ estimate_parasitics -placement
 repair_tie_fanout -separation $tie_separation $tie_cell/LO
 repair_tie_fanout -separation $tie_separation $tie_cell/HI
 flow_hook repair_design
+if {[info exists spare_pitch]} {
+  source flow/spares.tcl
+}
 
 # LEGALIZATION
 # The density caps over the channels served the global placement. Taps

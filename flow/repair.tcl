@@ -21,6 +21,9 @@ flow_hook repair_design
 # foretell extraction, so the margins cover only what routing detours add.
 set setup_margin 0.1
 set hold_margin 0.05
+if {[info exists level_hold_margins]} {
+  set hold_margin [dict get $level_hold_margins cts]
+}
 repair_timing -setup -setup_margin $setup_margin
 flow_hook repair_hold
 

@@ -25,6 +25,9 @@ estimate_parasitics -global_routing
 report_scene_slack
 set setup_margin 0.1
 set hold_margin 0.05
+if {[info exists level_hold_margins]} {
+  set hold_margin [dict get $level_hold_margins groute]
+}
 flow_hook repair_design
 repair_timing -setup -setup_margin $setup_margin
 flow_hook repair_hold
@@ -74,6 +77,9 @@ set routed_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky13
 set routed_rounds 3
 set routed_setup_margin 0.05
 set routed_hold_margin 0.03
+if {[info exists level_hold_margins]} {
+  set routed_hold_margin [dict get $level_hold_margins routed]
+}
 flow_hook routed_repair
 
 # ANTENNAS AFTER REPAIR

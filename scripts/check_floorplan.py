@@ -395,6 +395,13 @@ def check_chains(report, layout, cells, settings, rtl_files):
             problems.append(f"chain {scan_in} ends on the synchronizer first stage {plain(chain[-1])}")
         summary.append(f"{index}:{len(chain)}/{'+'.join(roots)}")
     missing = flops - on_chain
+    # Spare flops stay off the chains until a change uses them, so those of
+    # a level with spares count apart while their Q drives nothing.
+    if "spare_pitch" in settings:
+        spares = {flop for flop in missing
+                  if plain(flop).startswith("spare_") and not loads.get(pin_net(layout, flop, "Q"))}
+        missing -= spares
+        summary.append(f"{len(spares)} unused spare flops off the chains")
     if missing:
         problems.append(f"{len(missing)} scan flops on no chain, such as {plain(sorted(missing)[0])}")
     report.result(f"{wanted} scan chains, one clock each, none ending on a synchronizer's first stage",

@@ -15,6 +15,9 @@ set_propagated_clock [all_clocks]
 set insertion_limit $::env(CLOCK_INSERTION_NS)
 set skew_limit $::env(CLOCK_SKEW_NS)
 set spread_limit $::env(CLOCK_PORT_SPREAD_NS)
+# A level that must drop in where another stands gives that one's mean
+# arrival by clock and corner. The refusal test moves it by a shift.
+set mean_shift [expr {[info exists ::env(CLOCK_MEAN_SHIFT_NS)] ? $::env(CLOCK_MEAN_SHIFT_NS) : 0.0}]
 set block [ord::get_db_block]
 
 # PORT REGISTERS
@@ -153,7 +156,15 @@ foreach clock {clk hclk} {
   puts [format "  insertion  %6.3f ns  limit %5.3f  %s" $last $insertion_limit $last_pin]
   puts [format "  earliest   %6.3f ns               %s" $first $first_pin]
   puts [format "  skew       %6.3f ns  limit %5.3f" $skew $skew_limit]
-  puts [format "  mean       %6.3f ns" $mean]
+  set mean_missed 0
+  if {[info exists clock_mean_reference] && [dict exists $clock_mean_reference $clock $::env(CLOCK_CORNER)]} {
+    set reference [expr {[dict get $clock_mean_reference $clock $::env(CLOCK_CORNER)] + $mean_shift}]
+    puts [format "  mean       %6.3f ns  reference %5.3f +/- %5.3f, off by %+6.3f" $mean $reference \
+      $clock_mean_tolerance [expr {$mean - $reference}]]
+    set mean_missed [expr {abs($mean - $reference) > $clock_mean_tolerance}]
+  } else {
+    puts [format "  mean       %6.3f ns" $mean]
+  }
   puts [format "  port regs  %6d" $count]
   puts [format "  port spread %+6.3f ns limit %5.3f  %s" $spread $spread_limit $spread_register]
   if {$unreached > 0} {
@@ -167,6 +178,9 @@ foreach clock {clk hclk} {
   }
   if {abs($spread) > $spread_limit} {
     lappend misses "$clock port spread"
+  }
+  if {$mean_missed} {
+    lappend misses "$clock mean"
   }
 }
 
