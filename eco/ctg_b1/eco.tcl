@@ -221,10 +221,10 @@ proc free {spare} {
   return 1
 }
 
-proc spare {type near use} {
+proc spare {type near use {master ""}} {
   set best NULL
   foreach candidate [dict get $::spares $type] {
-    if {![free $candidate]} {
+    if {![free $candidate] || ($master ne "" && [[$candidate getMaster] getName] ne $master)} {
       continue
     }
     if {$best eq "NULL" || [distance $candidate $near] < [distance $best $near]} {
@@ -289,7 +289,11 @@ proc new_net {name} {
 # REPEATERS
 # One spare of the smallest size drives about 30 fF within the 0.75 ns slew
 # limit at ss, some 150 um of extracted wire, and a larger buffer as much
-# more as its drive. A signal that goes further passes through free spare
+# more as its drive, up to seven times as far (a buf_8 hop of 1,130 um broke
+# the limit). Among the ways with the fewest hops, the one whose longest wire
+# is shortest wins. Every hop costs a buffer and a slow input edge at its
+# load, so the edge event missed setup by 0.03 ns at ss with hops of 15 and
+# 890 um and by 0.24 ns with hops of 15, 500 and 420 um. A signal that goes further passes through free spare
 # buffers, or AND2s and OR2s with both inputs on it, along the path with the
 # fewest hops and then the least length. Where the groups stand further
 # apart than a hop, around a macro, the hop grows by a tenth at a time.
@@ -302,7 +306,7 @@ proc manhattan {from to} {
 proc reach {inst scale} {
   set drive 1
   regexp {_(\d+)$} [[$inst getMaster] getName] -> drive
-  expr {$scale * $::hop * min($drive, 8)}
+  expr {$scale * $::hop * min($drive, 7)}
 }
 
 proc source_point {net} {
@@ -326,23 +330,27 @@ proc repeater_path {from first_reach to scale} {
       }
     }
   }
-  # Breadth first by hops, keeping the shortest way to each spare
+  # Breadth first by hops, keeping the way with the shortest longest wire,
+  # then the shortest length, to each spare
   set reached [dict create]
   set frontier {}
   foreach node $nodes {
     set length [manhattan $from [centre $node]]
     if {$length <= $first_reach} {
-      dict set reached $node [list $length {}]
+      dict set reached $node [list $length {} $length]
       lappend frontier $node
     }
   }
   while {[llength $frontier] > 0} {
     set best ""
     foreach node $frontier {
+      lassign [dict get $reached $node] length previous longest
       set rest [manhattan [centre $node] $to]
-      set total [expr {[lindex [dict get $reached $node] 0] + $rest}]
-      if {$rest <= [reach $node $scale] && ($best eq "" || $total < [lindex $best 1])} {
-        set best [list $node $total]
+      set total [expr {$length + $rest}]
+      set longest [expr {max($longest, $rest)}]
+      if {$rest <= [reach $node $scale] && ($best eq "" || $longest < [lindex $best 2] ||
+          ($longest == [lindex $best 2] && $total < [lindex $best 1]))} {
+        set best [list $node $total $longest]
       }
     }
     if {$best ne ""} {
@@ -366,9 +374,12 @@ proc repeater_path {from first_reach to scale} {
         if {$step > $limit} {
           continue
         }
-        set length [expr {[lindex [dict get $reached $previous] 0] + $step}]
-        if {![dict exists $next $node] || $length < [lindex [dict get $next $node] 0]} {
-          dict set next $node [list $length $previous]
+        lassign [dict get $reached $previous] length - longest
+        set length [expr {$length + $step}]
+        set longest [expr {max($longest, $step)}]
+        if {![dict exists $next $node] || $longest < [lindex [dict get $next $node] 2] ||
+            ($longest == [lindex [dict get $next $node] 2] && $length < [lindex [dict get $next $node] 0])} {
+          dict set next $node [list $length $previous $longest]
         }
       }
     }
@@ -473,7 +484,9 @@ proc flip_port {port flip name} {
   set source [driver $port_net]
   set near_port [centre [$source getInst]]
   set xor [spare xor2 $near_port "$port, flipped while ID is read, behind the port buffer"]
-  set port_buffer [spare buf $near_port "$port, port buffer after the XOR2"]
+  # The port's own buffer is a buf_4, so the spare that takes its place is the
+  # large one.
+  set port_buffer [spare buf $near_port "$port, port buffer after the XOR2" sky130_fd_sc_hd__buf_8]
   set unflipped [new_net eco_${name}_before]
   set flipped [new_net eco_$name]
   connect $source $unflipped
@@ -499,12 +512,16 @@ flip_port {hrdata[0]} $sel_id hrdata0
 flip_port {hrdata[1]} $sel_id hrdata1
 
 # EDGE COUNTS TAKEN EDGE RECORDS
-# The new event is registered from event_template's D signal and the edge
-# flag (bit 63) of the record in the output register. The AND2 stands where
-# the D signal is taken, and a spare buffer beside the flag's register
-# drives the flag to it, so that the output port's load stays as it was.
-# The flop stands by the counters, because their carry chain leaves the
-# event less time (1.1 ns at ss on B0) than its D side has (2.4 ns).
+# The edge flag (bit 63) of the record in the output register is registered
+# every clock by a spare flop beside event_template's register, and an AND2
+# there joins the two, so that the template event drives only a short wire
+# and the AND2 a large buffer toward the counters. Beside the counters, the
+# AND2 came after the long wire and missed setup by 0.09 ns at ss. The
+# template event's D signal is driven by an a21oi_1 at the core's east edge,
+# about 130 um from the nearest spare, and a tap there broke the slew limit,
+# so the change keeps off that path. A spare buffer beside the flag's
+# register drives the flag across the band, so that the output port's load
+# stays as it was.
 
 # The counter's inputs from event_edge[0] take the new event, and those
 # from event_edge[1] are tied low. u_nms's event_edge registers stay, with
@@ -534,14 +551,16 @@ proc counter_inputs {register} {
 }
 
 # A counter input whose net reaches met4 is changed further back, at the
-# input of the buffer or inverter that alone drives it.
-proc change_point {input} {
+# input of the buffer or inverter that drives it, where that net feeds no
+# other pin than the inputs being changed.
+proc change_point {input inputs} {
   set inverted 0
   while {[frozen_wiring [$input getNet]]} {
     set net [$input getNet]
     set source [driver $net]
     set flip [expr {$source eq "NULL" ? "" : [passes [[[$source getInst] getMaster] getName]]}]
-    if {$flip eq "" || [llength [loads $net]] != 1 || [llength [$net getBTerms]] > 0} {
+    set others [lmap load [loads $net] {expr {$load in $inputs ? [continue] : $load}}]
+    if {$flip eq "" || [llength $others] > 0 || [llength [$net getBTerms]] > 0} {
       error "eco: [pin_name $input] is on [$net getName], which reaches met4"
     }
     set input [[$source getInst] findITerm A]
@@ -555,42 +574,51 @@ proc pin_name {iterm} {
 }
 
 set event_inputs {}
-foreach input [counter_inputs {u_nms.event_edge[0]$_DFF_PP0_}] {
-  lassign [change_point $input] point inverted
+set inputs [counter_inputs {u_nms.event_edge[0]$_DFF_PP0_}]
+foreach input $inputs {
+  lassign [change_point $input $inputs] point inverted
   if {$inverted} {
     error "eco: [pin_name $input] takes event_edge\[0\] through an odd number of inverters"
   }
   puts "eco: [pin_name $input] takes the new event_edge at [pin_name $point]"
-  lappend event_inputs $point
+  if {$point ni $event_inputs} {
+    lappend event_inputs $point
+  }
 }
-set near_counter [eval midpoint [lmap input $event_inputs {$input getInst}]]
 
-set template [inst {u_tmpl_tx.event_template$_DFF_PP0_}]
 set flag_register [inst {u_tmpl_tx.tmpl_tdata[63]$_DFFE_PP0P_}]
-set template_next [tap [net_of {u_tmpl_tx.event_template$_DFF_PP0_} D] [centre $template]]
-set edge_and [spare and2 [source_point $template_next] "edge event = D of event_template & edge flag"]
+set template [inst {u_tmpl_tx.event_template$_DFF_PP0_}]
+set edge_flop [spare sdfrtp [centre $template] "taken_edge register"]
+set file [open $out/register_names.txt w]
+puts $file "[$edge_flop getName] u_tmpl_tx.taken_edge\$_DFF_PP0_"
+close $file
+set edge_and [spare and2 [centre $edge_flop] "edge event = event_template & taken_edge"]
+
 set flag_buffer [spare buf [centre $flag_register] "edge flag = tmpl_tdata\[63\]"]
 set edge_flag [new_net eco_edge_flag]
 feed [list [$flag_buffer findITerm A]] [tap [net_of {u_tmpl_tx.tmpl_tdata[63]$_DFFE_PP0P_} Q] [centre $flag_register]] \
   tmpl_tdata63
 connect [$flag_buffer findITerm X] $edge_flag
-set edge_next [new_net eco_edge_next]
-feed [list [$edge_and findITerm A]] $template_next template_next
-feed [list [$edge_and findITerm B]] $edge_flag edge_flag
-connect [$edge_and findITerm X] $edge_next
-
-set edge_flop [spare sdfrtp $near_counter "event_edge register"]
-set file [open $out/register_names.txt w]
-puts $file "[$edge_flop getName] u_tmpl_tx.event_edge\$_DFF_PP0_"
-close $file
-set event_edge [new_net eco_event_edge]
-feed [list [$edge_flop findITerm D]] $edge_next edge_next
+feed [list [$edge_flop findITerm D]] $edge_flag edge_flag
 feed [list [$edge_flop findITerm RESET_B]] [tap [net_of {u_tmpl_tx.event_template$_DFF_PP0_} RESET_B] \
   [centre $edge_flop]] reset
-connect [$edge_flop findITerm Q] $event_edge
+set taken_edge [new_net eco_taken_edge]
+connect [$edge_flop findITerm Q] $taken_edge
+
+set event_edge [new_net eco_event_edge]
+feed [list [$edge_and findITerm A]] [tap [net_of {u_tmpl_tx.event_template$_DFF_PP0_} Q] [centre $edge_and]] \
+  event_template
+feed [list [$edge_and findITerm B]] $taken_edge taken_edge
+connect [$edge_and findITerm X] $event_edge
 feed $event_inputs $event_edge event_edge
-foreach input [counter_inputs {u_nms.event_edge[1]$_DFF_PP0_}] {
-  lassign [change_point $input] point inverted
+set inputs [counter_inputs {u_nms.event_edge[1]$_DFF_PP0_}]
+set tied {}
+foreach input $inputs {
+  lassign [change_point $input $inputs] point inverted
+  if {$point in $tied} {
+    continue
+  }
+  lappend tied $point
   set tie [tie_low [centre [$point getInst]]]
   if {$inverted} {
     set tie [$block findNet [regsub {_low$} [$tie getName] _high]]
@@ -650,7 +678,7 @@ puts "eco: [$edge_flop getName] goes into the scan chain ahead of [$neighbour ge
   [microns [distance $neighbour [centre $edge_flop]]] um away"
 set scan_input [[$neighbour findITerm SCD] getNet]
 connect [$edge_flop findITerm SCD] $scan_input
-connect [$neighbour findITerm SCD] $event_edge
+connect [$neighbour findITerm SCD] $taken_edge
 feed [list [$edge_flop findITerm SCE]] [tap [net_of {u_tmpl_tx.event_template$_DFF_PP0_} SCE] [centre $edge_flop]] \
   scan_enable
 set file [open $out/scan_insertions.txt w]

@@ -59,10 +59,11 @@ foreach name [dict keys $changed] {
 puts "changed nets: $routed to route"
 
 # ROUTE ON MET1 TO MET3
-# met4, via4 and met5 stay as the base layers have them.
+# met4, via4 and met5 stay as the base layers have them. Antennas are cured
+# by metal bridges alone, because a diode would be a new cell.
 set_routing_layers -signal met1-met3
 global_route -verbose
-detailed_route -bottom_routing_layer met1 -top_routing_layer met3 -output_drc $::env(HELD_DRC) -verbose 1
+detailed_route -bottom_routing_layer met1 -top_routing_layer met3 -output_drc $::env(HELD_DRC) -bridge_antennas -verbose 1
 check_antennas -report_file $::env(HELD_ANTENNAS)
 
 # CHANGED NETS OUT

@@ -1,36 +1,3 @@
---- a/rtl/ctg_tmpl_tx.sv
-+++ b/rtl/ctg_tmpl_tx.sv
-@@ -19,6 +19,7 @@
- 
-   // COUNT EVENTS
-   output logic event_template,
-+  output logic event_edge,
-   output logic event_strip_done
- );
- 
-@@ -81,9 +82,11 @@
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
-       event_template <= 1'b0;
-+      event_edge <= 1'b0;
-       event_strip_done <= 1'b0;
-     end else begin
-       event_template <= taken && tmpl_tdata[RECORD_SUM_LSB +: SUM_BITS] != '0;
-+      event_edge <= taken && tmpl_tdata[RECORD_SUM_LSB +: SUM_BITS] != '0 && tmpl_tdata[RECORD_EDGE_BIT];
-       event_strip_done <= taken && tmpl_tlast;
-     end
-   end
---- a/rtl/ctg_ahb_regs.sv
-+++ b/rtl/ctg_ahb_regs.sv
-@@ -49,7 +49,7 @@
- );
- 
-   localparam int THRESHOLD_BITS = SUM_BITS + PURITY_BITS + RADIUS_BITS + AGREE_BITS;
--  localparam logic [31:0] ID_VALUE = 32'h4354_4701;
-+  localparam logic [31:0] ID_VALUE = 32'h4354_4702;
-   localparam logic [31:0] INTENSITY_LIMIT = 32'((1 << SUM_BITS) - 1);
-   localparam logic [31:0] PURITY_LIMIT = 32'((1 << PURITY_BITS) - 1);
-   localparam logic [31:0] RADIUS_LIMIT = 32'(RADIUS_MAX);
 --- a/rtl/ctg.sv
 +++ b/rtl/ctg.sv
 @@ -67,7 +67,7 @@
@@ -70,3 +37,51 @@
      .event_strip_done        (event_strip_done)
    );
  
+--- a/rtl/ctg_ahb_regs.sv
++++ b/rtl/ctg_ahb_regs.sv
+@@ -49,7 +49,7 @@
+ );
+ 
+   localparam int THRESHOLD_BITS = SUM_BITS + PURITY_BITS + RADIUS_BITS + AGREE_BITS;
+-  localparam logic [31:0] ID_VALUE = 32'h4354_4701;
++  localparam logic [31:0] ID_VALUE = 32'h4354_4702;
+   localparam logic [31:0] INTENSITY_LIMIT = 32'((1 << SUM_BITS) - 1);
+   localparam logic [31:0] PURITY_LIMIT = 32'((1 << PURITY_BITS) - 1);
+   localparam logic [31:0] RADIUS_LIMIT = 32'(RADIUS_MAX);
+--- a/rtl/ctg_tmpl_tx.sv
++++ b/rtl/ctg_tmpl_tx.sv
+@@ -19,6 +19,7 @@
+ 
+   // COUNT EVENTS
+   output logic event_template,
++  output logic event_edge,
+   output logic event_strip_done
+ );
+ 
+@@ -28,6 +29,7 @@
+   logic skid_last;
+   logic [RECORD_BITS-1:0] skid_record;
+   logic taken;
++  logic taken_edge;                  // edge flag of the output register, one clock later
+ 
+   // HANDSHAKES
+   // The output register moves when it is empty or taken, and the skid entry
+@@ -81,11 +83,18 @@
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       event_template <= 1'b0;
++      taken_edge <= 1'b0;
+       event_strip_done <= 1'b0;
+     end else begin
+       event_template <= taken && tmpl_tdata[RECORD_SUM_LSB +: SUM_BITS] != '0;
++      taken_edge <= tmpl_tdata[RECORD_EDGE_BIT];
+       event_strip_done <= taken && tmpl_tlast;
+     end
+   end
+ 
++  // The edge flag is registered alone and joins the template event after the
++  // registers, so that the change reaches no gate of the template event's
++  // data path.
++  assign event_edge = event_template && taken_edge;
++
+ endmodule
