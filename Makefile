@@ -121,7 +121,7 @@ $(BUILD)/3_1_global.odb: $(BUILD)/.global
 	$(call run,3_1_global,$(FLOW_ENV) $(PNR) flow/global_place.tcl)
 
 $(BUILD)/.place: $(BUILD)/3_1_global.odb $(FLOW_SDCS) $(COMMON) $(DESIGN_RTL) flow/scan_stitch.py \
-    flow/netlist.py flow/place.tcl flow/timing.tcl FORCE
+    flow/netlist.py flow/place.tcl flow/spares.tcl flow/timing.tcl FORCE
 	$(call stamp,$(PNR) $(LOOP_PERIOD) $(LOOP_SCOPE))
 
 $(BUILD)/3_place.odb: $(BUILD)/.place

@@ -11,8 +11,8 @@ POWER_CONFIG = $(if $(filter ctg_compact,$(LEVEL)),$(SIGNOFF_CONFIG),signoff/ctg
 SIGNOFF_OUT = build/signoff
 # The runs of a derivative go to folders named after it.
 LEVEL_PREFIX = $(if $(LEVEL_SETTINGS),$(LEVEL)-)
-# Every level that make signoff and CI build
-LEVELS = ctg ctg_compact
+# Every level that make signoff and CI lay out from the netlist
+LEVELS = ctg ctg_compact ctg_b0
 LAYOUT_NETLIST = $(BUILD)/4_groute.v
 
 .PHONY: cases model-check bench function early netlist equiv ci loop-timing equiv-final signoff release
@@ -94,16 +94,25 @@ equiv-netlists-bad:
 # CI
 # The function checks and synthesis, then the layout checks of every level
 # side by side, each on its own share of the cores.
-.PHONY: ci-layout $(addprefix ci-,$(LEVELS))
+.PHONY: ci-layout $(addprefix ci-,$(LEVELS) $(METAL_ECOS))
 
 ci:
 	$(MAKE) model-check
 	$(MAKE) function
 	$(MAKE) synth
-	$(MAKE) -j $(words $(LEVELS)) -Orecurse $(addprefix ci-,$(LEVELS))
+	$(MAKE) -j $(words $(LEVELS) $(METAL_ECOS)) -Orecurse $(addprefix ci-,$(LEVELS) $(METAL_ECOS))
 
 $(addprefix ci-,$(LEVELS)): ci-%:
 	$(MAKE) -j1 LEVEL=$* ci-layout
+
+# B1's change on B0's routed layout, the comparisons of its layout and masks
+# with B0's and their refusal of broken copies, and the sign-off command's
+# frozen, routing and slack checks
+ci-ctg_b1: ci-ctg_b0
+	$(MAKE) -j1 LEVEL=ctg_b0 THREADS=$(THREADS) gds
+	$(MAKE) -j1 THREADS=$(THREADS) b1-eco
+	$(MAKE) -j1 b1-compare b1-compare-bad b1-masks b1-masks-bad
+	$(SIGNOFF) run signoff/ctg_b1.toml --only lock,frozen,routing,slack --out $(SIGNOFF_OUT)/ctg_b1-route
 
 # The flow of one level at full size as far as it goes, the early run on the
 # placed design, the floorplan check and its refusal of a bad input,
@@ -192,10 +201,10 @@ loop-timing: $(BUILD)/3_place.odb
 # SIGN-OFF
 # Rebuilds each level to GDS and its views, runs its whole sign-off, then our
 # own checks on its final layout. The 104 MHz and 110 MHz steppings take the
-# base's layout as the frozen base (eco-signoff of each), so they wait for
-# that layout only, not for the base's sign-off. The four levels follow each
-# other, or run SIGNOFF_LEVELS at a time, and the target fails at the end if
-# anything missed in any of them.
+# base's layout as the frozen base (eco-signoff of each), and B1 takes B0's
+# finished layout (b1-signoff), so each waits for that layout only, not for
+# its sign-off. The levels follow each other, or run SIGNOFF_LEVELS at a time,
+# and the target fails at the end if anything missed in any of them.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
 FINAL_NETLIST = $(BUILD)/views_out/ctg.v
@@ -204,7 +213,9 @@ SIGNOFF_MISSED = $(SIGNOFF_OUT)/missed.txt
 # The ECO steppings of the base, each a level of its own in sign-off and
 # release
 STEPPINGS = ctg_104 ctg_110
-SIGNOFF_ALL = $(LEVELS) $(STEPPINGS)
+# The metal-only change of revision B, on B0's finished layout
+METAL_ECOS = ctg_b1
+SIGNOFF_ALL = $(LEVELS) $(STEPPINGS) $(METAL_ECOS)
 # Levels whose whole sign-offs run at once, and the cores of each. One whole
 # sign-off of the derivative took up to 26 GB with 8 cores, so the levels
 # take turns unless SIGNOFF_LEVELS is given on a machine with room for more.
@@ -235,6 +246,13 @@ $(addprefix signoff-,$(LEVELS)): signoff-%: layout-%
 $(addprefix signoff-,$(STEPPINGS)): signoff-%: layout-ctg
 	$(MAKE) -j1 eco-signoff STEPPING=$* || echo "$* (eco-signoff)" >> $(SIGNOFF_MISSED)
 
+# B0 keeps the base's ports, pins and outline, which its sign-off compares
+# with the base's finished layout.
+signoff-ctg_b0: layout-ctg
+
+signoff-ctg_b1: layout-ctg_b0
+	$(MAKE) -j1 b1-signoff || echo "ctg_b1 (b1-signoff)" >> $(SIGNOFF_MISSED)
+
 signoff-level:
 	$(MAKE) gds views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(LEVEL) || echo "$(LEVEL) sign-off" >> $(SIGNOFF_MISSED)
@@ -245,16 +263,19 @@ signoff-level:
 	$(MAKE) SCAN_NETLIST=$(FINAL_NETLIST) scan-shift reset-check || echo "$(LEVEL) scan-shift or reset-check" >> $(SIGNOFF_MISSED)
 
 # RELEASE
-# The release bars of the four levels, on the layouts that make signoff
+# The release bars of every level, on the layouts that make signoff
 # left in build/: nothing may be open in any. Every run is made, SIGNOFF_LEVELS
 # at a time, and the target fails at the end if any missed.
 RELEASE_MISSED = $(SIGNOFF_OUT)/release_missed.txt
+# RELEASE_LEVELS takes the bars of some levels only, where the others'
+# layouts are unchanged since their last release.
+RELEASE_LEVELS ?= $(SIGNOFF_ALL)
 
 .PHONY: $(addprefix release-,$(SIGNOFF_ALL))
 
 release:
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(RELEASE_MISSED)
-	$(MAKE) -j $(SIGNOFF_LEVELS) SIGNOFF_JOBS=$(LEVEL_JOBS) $(addprefix release-,$(SIGNOFF_ALL))
+	$(MAKE) -j $(SIGNOFF_LEVELS) SIGNOFF_JOBS=$(LEVEL_JOBS) $(addprefix release-,$(RELEASE_LEVELS))
 	@if [ -s $(RELEASE_MISSED) ]; then echo "release: missed $$(paste -sd, $(RELEASE_MISSED))"; exit 1; fi
 
 $(addprefix release-,$(LEVELS)): release-%:
@@ -262,6 +283,9 @@ $(addprefix release-,$(LEVELS)): release-%:
 
 $(addprefix release-,$(STEPPINGS)): release-%:
 	$(MAKE) -j1 eco-release STEPPING=$* || echo $* >> $(RELEASE_MISSED)
+
+release-ctg_b1:
+	$(MAKE) -j1 b1-release || echo ctg_b1 >> $(RELEASE_MISSED)
 
 # README PICTURE
 # The committed picture is the finished layout reduced to 400 pixels wide.
