@@ -37,8 +37,11 @@ set spare_cells {
 # The scan flop with reset of the design's own reset registers
 set spare_flop sky130_fd_sc_hd__sdfrtp_1
 set spare_flops 2
-# A leaf cluster's worth of sinks (cts_cluster_size)
-set spare_flop_sinks 48
+# Every group holds its two flops. Flops only where a square holds a leaf
+# cluster's worth of clk sinks (48) kept the tree's skew from moving with
+# the grid, but the finished mean arrival then lay 0.205 ns after A0's at
+# ss, and 0.059 ns before it with flops in every group.
+set spare_flop_sinks 0
 set spare_clock clk
 set spare_report spares.rst
 

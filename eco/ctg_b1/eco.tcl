@@ -461,7 +461,8 @@ proc port_chain {port} {
 }
 
 # Insert an XOR2 on the chain of an hrdata bit, on the net nearest the port
-# whose wiring keeps below met4, beside the cell that the net drives. The
+# whose wiring keeps below met4, beside the cell that the net drives, with a
+# buf_8 after it, since the nearest XOR2 can stand over 100 um away. The
 # flip works on either polarity. Where every net of the chain reaches met4,
 # the XOR2 goes behind the port buffer, and a spare buffer drives the port.
 proc flip_port {port flip name} {
@@ -469,11 +470,15 @@ proc flip_port {port flip name} {
     if {![frozen_wiring $net]} {
       set sink [lindex [loads $net] 0]
       set xor [spare xor2 [centre [$sink getInst]] "$port, flipped while ID is read"]
+      set buffer [spare buf [centre $xor] "$port, after the XOR2" sky130_fd_sc_hd__buf_8]
       set flipped [new_net eco_$name]
+      set buffered [new_net eco_${name}_buffered]
       feed [list [$xor findITerm A]] $net $name
       feed [list [$xor findITerm B]] $flip sel_id_$name
       connect [$xor findITerm X] $flipped
-      connect $sink $flipped
+      connect [$buffer findITerm A] $flipped
+      connect [$buffer findITerm X] $buffered
+      connect $sink $buffered
       return
     }
   }
@@ -485,8 +490,8 @@ proc flip_port {port flip name} {
   set near_port [centre [$source getInst]]
   set xor [spare xor2 $near_port "$port, flipped while ID is read, behind the port buffer"]
   # The port's own buffer is a buf_4, so the spare that takes its place is the
-  # large one.
-  set port_buffer [spare buf $near_port "$port, port buffer after the XOR2" sky130_fd_sc_hd__buf_8]
+  # large one, beside the XOR2, which drives little.
+  set port_buffer [spare buf [centre $xor] "$port, port buffer after the XOR2" sky130_fd_sc_hd__buf_8]
   set unflipped [new_net eco_${name}_before]
   set flipped [new_net eco_$name]
   connect $source $unflipped
