@@ -110,6 +110,7 @@ $(addprefix ci-,$(LEVELS)): ci-%:
 # frozen, routing and slack checks
 ci-ctg_b1: ci-ctg_b0
 	$(MAKE) -j1 LEVEL=ctg_b0 THREADS=$(THREADS) gds
+	$(MAKE) -j1 b1-source
 	$(MAKE) -j1 THREADS=$(THREADS) b1-eco
 	$(MAKE) -j1 b1-compare b1-compare-bad b1-masks b1-masks-bad
 	$(SIGNOFF) run signoff/ctg_b1.toml --only lock,frozen,routing,slack --out $(SIGNOFF_OUT)/ctg_b1-route
