@@ -190,3 +190,51 @@ faults that the derivative's own runs found.
      - A list bank's fence over its row channel also takes the capture registers of the macro whose read pins face the band, and one read-data pin then drove 29.3 fF against its 27.56 fF limit (R30)
      - Electrical repair keeps 10% of each capacitance limit in hand in the derivative
      - Sign-off ``electrical`` on R32
+
+Review of revision B
+--------------------
+
+One reading of the requirements and the plan's section on revision B,
+working the drop-in, the clock budgets, the scan chains of a used spare and
+the sign-off configuration of the metal-only change through concrete cases.
+The last two rows are faults that B1's own layouts found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR23
+     - serious
+     - The chip's clock spine is balanced to A0's mean ``clk`` arrival (3.913 ns at ss), from which every port budget counts. The derivative's trunk moved the mean 0.08 ns later and turned the port spread from -0.163 to +0.161 ns, and a budget of up to 4.3 ns with no floor would let B0 take the neighbours' setup and ff hold margin while its frozen pins and outline still pass
+     - B0's mean ``clk`` arrival within 0.1 ns of A0's at ss, tt and ff (3.913, 2.185, 1.465 ns), set by the trunk, with the port spread within 0.25 ns; B0's hand-off Liberty compared with A0's
+     - Our clock report on R43 holds B0 to A0's mean: 3.854, 2.133 and 1.436 ns at ss, tt and ff, port spread at most +0.136 ns; Liberty comparison in runs/excerpts/r43_b0_liberty.txt. Missed: with the spare grid shifted half a pitch the mean moved 0.224 ns, listed in signoff/pending
+   * - DR24
+     - serious
+     - A used spare flop near the counters in the south gap can take a chain-15 (``hclk``) flop as its nearest neighbour. In shift ``hclk`` arrives at about 1.16 ns and ``clk`` at about 3.9 ns at ss, so the new bit races through on the same edge, and the clocks are false paths for hold in both modes while the zero-delay shift simulation passes
+     - A used spare flop joins the nearest chain of its own clock (0 to 14 for ``clk``), and shift hold at ff is checked on the changed segments
+     - The used spare flop joins a ``clk`` chain (R45); our scan check refuses a chain that mixes ``clk`` and ``hclk`` (``make b1-scan-bad``), and the scan shift passes on B1's netlist; sign-off ``slack`` in mode ``shift`` at ff (R45)
+   * - DR25
+     - moderate
+     - Budgets of 2.85 ns below the root and 4.3 ns insertion were the derivative's own figures, not scaled to the base's band, which is 103 um taller. The trunk script's pitch of 800 um over the base's 2,470 um path places six inverters instead of four, two more stages at 0.23 to 0.42 ns each
+     - Trunk pitch set to keep four inverters. Trunk and below-root budgets derived from a B0 trial at CTS, with 4.5 ns and 0.6 ns as the only bounds until then
+     - Four ``clkinv_16`` in the trunk of every B0 layout; budgets 1.4, 2.9 and 4.3 ns derived from R39's trial at CTS; clock report at ss on R43: trunk 1.269 ns, below the root 2.761 ns, insertion 4.030 ns
+   * - DR26
+     - minor
+     - The base's feed points sat in the shared configuration that also includes the frozen design file, and included files cannot override one another, so a B1 configuration built like the steppings' would run the bench, gate-level simulation and ``rtl`` check on the frozen sources and fail on ``ID`` and ``EDGE``
+     - B1's configuration names a design file for the patched copy and does not include the base's. The feed points and the shared checks stand in files of their own that every level includes
+     - ``signoff run`` on ``ctg_b1`` runs bench, gate-level simulation and ``rtl`` on the patched copy (R45); the released levels' configurations merge to the same settings, though their layouts were not rebuilt after the change
+   * - CR3
+     - serious
+     - With spares of the smallest size only, the edge event had to cross about 1,450 um from the template output registers to the counters in eight hops of up to 1 ns at ss, and the first B1 layout missed setup by 6.1 ns on the new register's data
+     - Each spare group also holds a ``buf_8``, which drives about six times as far within the slew limit
+     - R40 against R42a in runs/r39_revision_b.rst
+   * - CR4
+     - serious
+     - The registered event of the plan (taken, sum not zero, bit 63 set) takes ``event_template``'s D signal, whose only copy without met4 wiring is the output of an ``a21oi_1`` at the core's east edge, about 130 um from the nearest spare. The tap loaded it to a slew of 1.247 ns at ss against the 0.75 ns limit
+     - The edge flag of the output register is registered alone every clock, and ``EDGE`` counts ``event_template`` AND that register, which moves on the same edge as ``TEMPLATES`` for the same record. The change then reaches no gate of the template event's data path
+     - R42a against R42b to R42f in runs/r39_revision_b.rst; the twelve bench runs and the function checks on the patched copy

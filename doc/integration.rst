@@ -9,8 +9,10 @@ behaviour are in the interface specification, and the sizes and margins
 behind this note are derived in the plan.
 
 The block comes in three revisions with the same outline, pins, power grid,
-clock tree and logic, and in a compact derivative with the same logic and
-pins in a smaller outline (see `Compact derivative`_):
+clock tree and logic, in a compact derivative with the same logic and pins
+in a smaller outline (see `Compact derivative`_), and in revision B, whose
+base layers hold spare cells and whose B1 changes two registers' function in
+metal alone (see `Revision B`_):
 
 =============== ============ =========================================== ==============================
 Revision        ``clk``      Layout                                      Sign-off
@@ -25,6 +27,9 @@ Revision        ``clk``      Layout                                      Sign-of
                              database of R19 (R24)                       release bars (R27, R38)
 ``ctg_compact`` 10.0 ns      Run R32, commit f14fc99, rebuilt unchanged  SIGNOFF PASS (R32, R36, R37),
                              in R36 and R37                              release bars (R38)
+``ctg_b0``      10.0 ns      Run R43, base layers of revision B with     SIGNOFF PASS (R44)
+                             spare cells
+``ctg_b1``      10.0 ns      Run R45, metal-only change on R43           SIGNOFF PASS (R45)
 =============== ============ =========================================== ==============================
 
 ``ctg`` and ``ctg_104`` are release 1.0, commit a4cc534, built from a clean
@@ -451,6 +456,65 @@ The hand-off views are written as the base's, in build/ctg_compact: GDS,
 abstract LEF, netlist, SPEF and Liberty at ss, tt and ff, and a flat SDC
 for each mode. Scan has the same 16 chains on the same clocks, but their
 order follows this layout's placement.
+
+
+Revision B
+----------
+
+B0 (``ctg_b0``) is the base's netlist laid out again with spare cells, so
+that later changes need new metal masks only, and B1 (``ctg_b1``) is the
+first such change. The chip takes either in A0's slot:
+
+============================ ============================== ==============================
+Item                         B0 against A0                  B1 against B0
+============================ ============================== ==============================
+Function                     the same, ``ID`` 0x43544701    ``ID`` 0x43544702, ``EDGE``
+                                                            counts template records with
+                                                            the edge flag
+Outline, pins, pin order     the same (sign-off ``frozen``) the same (sign-off ``frozen``)
+Grid and feed points         the same 202 points            the same
+Cells and places             new placement, 2,385 spares    the same, 11 spares in use
+                             in 159 groups
+Masks                        all                            mcon, met1, via, met2, via2,
+                                                            met3 (30 nets rerouted)
+============================ ============================== ==============================
+
+The spares of each group are a ``conb_1``, NAND2, NOR2, AND2, OR2, an
+inverter, a ``buf_1``, a ``buf_8``, MUX2, XOR2, XNOR2, AOI21, OAI21 and two
+``sdfrtp_1`` clocked by ``clk``, on a 163 um grid over the rows (the plan
+gives the map's rule, and build/ctg_b0/spares.rst lists the groups). B1
+took two AND2, two XOR2, six ``buf_8`` and one ``sdfrtp_1``.
+
+The chip's ``clk`` spine is balanced to A0's mean arrival, so B0's mean must
+lie within 0.1 ns of A0's at each corner (our clock report on R43, B1's tree
+is B0's):
+
+========== ============ ============ ========= ======== ============
+Corner     A0's mean    B0's mean    Insertion Skew     Port spread
+========== ============ ============ ========= ======== ============
+ss         3.913 ns     3.854 ns     4.030 ns  0.326 ns +0.136 ns
+tt         2.185 ns     2.133 ns     2.274 ns  0.203 ns +0.074 ns
+ff         1.465 ns     1.436 ns     1.540 ns  0.143 ns +0.050 ns
+========== ============ ============ ========= ======== ============
+
+The same layout with its spare grid moved half a pitch had its mean
+0.224 ns later at ss, so a rebuilt B0 need not land within 0.1 ns of A0's
+mean, and the chip must check the views of the B0 that it takes. Against
+A0's hand-off Liberty at ss, B0's ``clk`` tree path is 0.373 ns shorter at
+its longest and 0.149 ns at its shortest, and the port arcs move with their
+registers' clocks by up to about 1 ns on single template outputs
+(runs/excerpts/r43_b0_liberty.txt gives every port group at every corner).
+The hand-off views of both revisions are made as the base's, in
+build/ctg_b0/views_out and build/ctg_b1/views_out.
+
+============ ============= ============= ============= ===========
+Revision     Setup at ss   Hold at ff    Power at tt   IR drop
+============ ============= ============= ============= ===========
+``ctg_b0``   +0.754 ns     +0.035 ns     299.5 mW      0.66%
+``ctg_b1``   +0.044 ns     +0.036 ns     299.5 mW      0.66%
+============ ============= ============= ============= ===========
+
+Power and IR drop rest on the SRAMs' typical views and are estimates.
 
 Estimates
 ---------

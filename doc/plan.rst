@@ -630,3 +630,114 @@ their clock's mean arrival, so the chip balances its clock to this block's
 insertion, which the integration notes give at each corner. An outline
 5.5 um wider and 5.4 um taller moved insertion by 0.064 ns and skew by
 0.018 ns at ss (R31).
+
+Revision B: spare cells and a metal-only change
+-----------------------------------------------
+
+Revisions A0 (``ctg`` and its steppings) and the compact derivative have no
+spare cell, so a change after their base layers would need every mask
+again. Revision B therefore lays out the base's frozen netlist once more,
+with spares, as ``ctg_b0`` (B0), and makes a functional change on it in
+metal alone as ``ctg_b1`` (B1). The base's RTL, netlist, constraints and
+scripts stay as they are, and the four released levels rebuild unchanged.
+``make LEVEL=ctg_b0`` builds B0 with flow/ctg_b0.tcl read after the base's
+settings, and ``make b1-eco`` builds B1 from copies of B0's finished files.
+
+Base layers
+~~~~~~~~~~~
+
+B0 keeps the base's outline, core, rows, macros, pins, grid and 202 feed
+points, so that it drops into the chip where A0 stands. Its sign-off
+configuration freezes ports, pins, pin order and outline against A0's
+finished layout. It differs from A0 in three ways.
+
+* Spare cells. A group holds a ``conb_1``, whose outputs tie every spare
+  input, NAND2, NOR2, AND2, OR2, an inverter, a ``buf_1``, a ``buf_8``,
+  MUX2, XOR2, XNOR2, AOI21, OAI21 and two ``sdfrtp_1``, 15 cells in all.
+  The groups stand on a grid of 163 um from the core's corner, the square
+  root of the rows' 2.56 mm2 over 96 groups, one at the centre of the rows
+  of each square that holds at least a tenth of its area in rows. The
+  walls' channels are narrower than a pitch, so 159 squares take a group:
+  2,385 cells of 23,475 um2 (0.88 points of utilization), where 96 groups
+  would have been 1.5% of the netlist's cells. Every point of the rows has
+  a group within 116 um, 99% within 104 um. The script places them after
+  the tie-cell repair and before legalization, so that neither the tie
+  repair nor the scan stitcher takes them. The combinational spares and the
+  tie nets are kept from repair. The spare flops are clocked by ``clk`` from
+  the start, so that the tree builder includes them and a change that uses
+  one touches no clock net, and their D, SCD and SCE inputs are tied low and
+  RESET_B high.
+* The clock structure of the compact derivative: the placed trunk with its
+  rule of twice the width and spacing, the FIFO row gates' registers placed
+  together, and leaf clusters of 48 sinks over 200 um. The base's path from
+  the pin to the sinks' centroid is about 2,505 um, and a trunk pitch of
+  900 um keeps it at four ``clkinv_16``.
+* Hold margins of 0.08 ns after the tree and at global route and 0.06 ns on
+  extracted wires, in place of 0.05, 0.05 and 0.03 ns, so that hold at ff
+  keeps at least 25 ps beyond the 50 ps uncertainty. A metal-only change
+  can add no hold buffer outside the spares, and its new wires change the
+  coupling of their neighbours.
+
+The chip's clock spine is balanced to A0's mean ``clk`` arrival (3.913,
+2.185 and 1.465 ns at ss, tt and ff), from which every port budget counts,
+so B0's mean must lie within 0.1 ns of it at each corner, with the port
+spread within 0.25 ns. Our clock report holds the level to that reference.
+The budgets at ss come from the first B0 layout at CTS (1.245 ns to the
+root, 2.719 ns below it) with the derivative's growth from CTS to the
+finished layout (0.122 and 0.144 ns), rounded up to 50 ps:
+
+================= ========== ========== ============
+Figure at ss      Budget     Limit      B0 (R43)
+================= ========== ========== ============
+Trunk, routed     1.4 ns     --         1.269 ns
+Below the root    2.9 ns     --         2.761 ns
+Insertion         4.3 ns     4.5 ns     4.030 ns
+Skew              0.45 ns    0.6 ns     0.326 ns
+Mean arrival      3.913 ns   +/-0.1 ns  3.854 ns
+Port spread       --         0.25 ns    +0.136 ns
+================= ========== ========== ============
+
+The mean is not robust, though. The same layout with the spare grid moved
+half a pitch put it at 4.078 ns, and layouts that differed only in the
+spares' cells or flops moved it by about 0.2 ns either way. This stays
+open (runs/r39_revision_b.rst).
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+B1 has two functional changes, and no other. ``ID`` reads 0x43544702, and
+``EDGE`` counts each template record taken with its edge flag set, on the
+same edge as ``TEMPLATES`` (doc/interface.rst). The RTL, model and
+testbench changes stand as patches in eco/ctg_b1 that ``make b1-source``
+applies to a copy. In the RTL the edge flag of the output register is
+registered alone, and ``EDGE`` counts ``event_template`` AND that register,
+in place of the two-bit ``event_edge`` of the NMS unit. A register of the
+whole event (taken, sum not zero, bit 63 set) would have to tap
+``event_template``'s D signal, which no spare stands near enough to take
+within the slew limit (design review CR4). ``ID`` is two bits of the read
+mux.
+
+The ECO script (eco/ctg_b1/eco.tcl) works on B0's routed database:
+
+* It finds the changed logic by its registers and the read mux's decode,
+  and takes the free spares nearest it: AND2 and XOR2 gates for ``ID``, a
+  spare flop and an AND2 beside ``event_template`` for ``EDGE``, and
+  ``buf_8`` spares to carry a signal further than a small cell drives. The
+  counter's inputs from ``event_edge[0]`` take the new event, those from
+  ``event_edge[1]`` are tied low, and the NMS unit's dead logic stays.
+* The used spare flop joins the chain of the nearest ``clk`` scan flop
+  (chains 0 to 14), just ahead of it, so that the block stays full scan and
+  no chain mixes ``clk`` with ``hclk`` (DR24).
+* No cell is added, removed, moved or resized. Every net whose pins change
+  is routed again on met1 to met3 in a session of its own, from the DEF,
+  with every other net held as special wiring, and its wiring is spliced
+  into the patched DEF. A net that already has met4 wiring is never
+  changed, and a copy of its signal is taken instead. Antennas are cured by
+  metal bridges only.
+
+So the cells, their places, the fill, the grid and every other net's
+wiring are B0's, and met4, via4 and met5 do not change. B1's sign-off
+configuration names the patched copy's design file, freezes ports, pins,
+outline and base layers against B0's finished layout and holds met4, via4
+and met5. Its netlist is proved against the netlist synthesized from the
+patched RTL and against the patched RTL.

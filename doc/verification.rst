@@ -250,7 +250,9 @@ On the base's RTL with the same bench and cases, ten of the twelve fail
 (``workload`` and ``pixel_gaps`` pass). Sign-off's function checks on the patched copy
 give 100% of lines (1,042) and branches (432), and 29 of 30 and 18 of 20
 mutants caught, the base's own three survivors. No mutant was drawn in the
-changed lines, so eleven faults were made by hand in a scratch copy:
+changed lines, so eleven faults were made by hand in a scratch copy of the
+first form of the change, a register of the whole event (taken, sum not
+zero, edge flag set):
 
 ============================================== =============
 Fault in the changed logic                     Runs failing
@@ -266,6 +268,14 @@ Event stuck at 0                               12 of 12
 Reset lost on the new event register           0 of 12
 ============================================== =============
 
+The layout then needed the change in another form (the plan's section on
+revision B): the edge flag of the output register is registered alone and
+ANDed with ``event_template`` after the registers. The twelve runs and the
+function checks passed on it again (100% of lines and branches, 29 of 30
+and 18 of 20 mutants, ``signoff run --only
+lock,design,bench,coverage,mutants`` on the patched copy of commit
+12a4c6a), but the hand-made faults were not made again in this form.
+
 Gaps of revision B1:
 
 * The early and the acceptance faults are caught only by ``template_stalls``
@@ -275,4 +285,7 @@ Gaps of revision B1:
 * We take the last two faults to be equivalent, without a proof. Every
   record with the edge flag has a non-zero sum, because a maximum is
   strictly greater than its later neighbours, and the event register is
-  cleared on the first ``clk`` edge in reset while nothing is taken.
+  cleared on the first ``clk`` edge in reset while nothing is taken. The
+  present form has no "sum not zero" term of its own, since it counts only
+  records that ``TEMPLATES`` counts.
+* The hand-made faults were run on the first form of the change only.

@@ -29,7 +29,14 @@ and R32 is the one that stands. R36 is the derivative's part of ``make
 signoff`` from a clean checkout of commit b92b1ed. R37 is ``make signoff``
 of the four levels side by side from a clean checkout of commit a57e07e
 (one row each: ``ctg``, ``ctg_104``, ``ctg_110``, ``ctg_compact``), and R38
-the release bars of the four on R37's layouts (release 1.2).
+the release bars of the four on R37's layouts (release 1.2). R39 to R45 are
+revision B on this machine: R39, R41 and R43 layouts of the base layers
+``ctg_b0`` (R43 the one that stands, R44 its whole sign-off), and R40 and
+R42 the metal-only change ``ctg_b1`` on R39 and R41 (R42 the last of six
+tries, with the sign-off command's frozen, slack and electrical checks) and
+R45 the change on R43 with its whole sign-off. Their timing is sign-off's,
+and R43's row repeats R44's figures, since the flow's own report was not
+kept for it.
 
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================
 Run   Commit   Stage        WNS (ns)   TNS (ns)  Hold   Overflow  DRC    Core (mm2)  Record
@@ -84,4 +91,11 @@ R38   a57e07e  release      +0.728     0         +0.014 --        0      5.327  
 R38   a57e07e  release      +0.343     0         +0.031 --        0      5.327       r38_release.rst
 R38   a57e07e  release      +0.059     0         +0.031 --        0      5.327       r38_release.rst
 R38   a57e07e  release      +0.703     0         +0.011 --        0      4.907       r38_release.rst
+R39   (dev)    route        +0.442     0         +0.048 0         0      5.327       r39_revision_b.rst
+R40   (dev)    metal ECO    -6.119     -6.119    +0.039 --        0      5.327       r39_revision_b.rst
+R41   171bd0f  sign-off     +0.931     0         +0.041 1         0      5.327       r39_revision_b.rst
+R42   12a4c6a  metal ECO    +0.064     0         +0.041 --        0      5.327       r39_revision_b.rst
+R43   10d5948  route        +0.754     0         +0.035 2         0      5.327       r39_revision_b.rst
+R44   10d5948  sign-off     +0.754     0         +0.035 2         0      5.327       r39_revision_b.rst
+R45   10d5948  sign-off     +0.044     0         +0.036 --        0      5.327       r39_revision_b.rst
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================

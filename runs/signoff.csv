@@ -41,6 +41,34 @@ ctg_110,setup_slack_ns,0.058963
 ctg_110,synth_cells,89492
 ctg_110,timed_endpoints,116542
 ctg_110,wire_length_um,6.50291e+06
+ctg_b0,bench_row_cycles,256
+ctg_b0,cell_area_um2,1.46176e+06
+ctg_b0,core_area_um2,5.32658e+06
+ctg_b0,die_area_um2,5.42475e+06
+ctg_b0,excepted_endpoints,1062
+ctg_b0,exceptions,12
+ctg_b0,hold_slack_ns,0.035072
+ctg_b0,max_delays_ns,47
+ctg_b0,period_ns,10
+ctg_b0,power_mw,299.495
+ctg_b0,setup_slack_ns,0.753546
+ctg_b0,synth_cells,89492
+ctg_b0,timed_endpoints,116542
+ctg_b0,wire_length_um,6.16599e+06
+ctg_b1,bench_row_cycles,256
+ctg_b1,cell_area_um2,1.46176e+06
+ctg_b1,core_area_um2,5.32658e+06
+ctg_b1,die_area_um2,5.42475e+06
+ctg_b1,excepted_endpoints,1062
+ctg_b1,exceptions,12
+ctg_b1,hold_slack_ns,0.036136
+ctg_b1,max_delays_ns,47
+ctg_b1,period_ns,10
+ctg_b1,power_mw,299.5
+ctg_b1,setup_slack_ns,0.044118
+ctg_b1,synth_cells,89066
+ctg_b1,timed_endpoints,116547
+ctg_b1,wire_length_um,6.16916e+06
 ctg_compact,bench_row_cycles,256
 ctg_compact,cell_area_um2,1.43835e+06
 ctg_compact,core_area_um2,4.90691e+06

@@ -10,6 +10,9 @@ slave sets the thresholds and reads the counts. It is one flat sky130hd level
 with twelve SRAM macros, built for 100 MHz at ss_100C_1v60 and, by timing ECO
 on the frozen routed database, for 104 MHz and 110 MHz. A compact derivative,
 `ctg_compact`, lays out the same netlist at 65% utilization in a 5.0 mm2 die.
+Revision B lays the netlist out again with spare cells (`ctg_b0`, base
+layers) and changes `ID` and the `EDGE` count in metal alone on that layout
+(`ctg_b1`).
 
 ![Routed layout](doc/layout.png)
 
@@ -85,25 +88,39 @@ ss (trunk 1.370 ns against 1.3, tree below the root 2.850 ns against 2.7,
 insertion 4.220 ns against 4.0). The specification's limits, which the
 sign-off command judges, hold. Its picture is doc/ctg_compact_layout.png.
 
+Revision B: the base layers `ctg_b0` (`make LEVEL=ctg_b0`) lay out the
+base's netlist in the base's outline, pins and grid with 159 groups of
+spare cells and the derivative's clock trunk, and passed their whole
+sign-off (R44, **SIGNOFF PASS**, commit 10d5948) and every check of our
+own. The metal-only change `ctg_b1` (`make b1-eco`, patches and script in
+eco/ctg_b1) makes `ID` read 0x43544702 and counts in `EDGE` the template
+records taken with the edge flag. It uses 11 spares, reroutes 30 nets on
+met1 to met3 with every other wire held, and leaves met4, via4 and met5 as
+they were; its whole sign-off gave **SIGNOFF PASS** (R45, commit 10d5948), with our layout, mask,
+equivalence, scan and reset checks passing (runs/r39_revision_b.rst). Its
+picture is doc/ctg_b1_layout.png. `make signoff` of all six levels from a
+clean checkout has not been run yet, so there is no release 1.3, and three
+of B0's plan targets stay open (see Open).
+
 The table gives each target against the measured figures, with the run
 (runs/runs.rst); the hand-off notes are in doc/integration.rst.
 
-| Target | Specification | `ctg`, 100 MHz (R19: commit 4d72ce8) | `ctg_104`, 104 MHz (R20, R21: ECO round 1 of commit 6511951 on R19) | `ctg_110`, 110 MHz (R24, R25: ECO round 1 on R19, on a development tree; R26, R27: commit 983576a; R37, R38: commit a57e07e) | `ctg_compact`, 100 MHz, 65% (R32: commit f14fc99; R36: commit b92b1ed; R37, R38: commit a57e07e) |
-|---|---|---|---|---|---|
-| Throughput (`bench_row_cycles`) | at most 256 clocks per strip row | 256 (R19) | 256 (R21) | 256 (R25, R26, R27) | 256 (R32) |
-| Size | about 85,000 cells, 12 macros | 89,492 synthesized cells at `SLOTS` = 20, 12 macros (R19) | the same netlist, 6 instances touched (0.005%, limit 4%) (R20) | the same netlist, 46 instances touched (0.038%, limit 4%) (R24, R26) | the base's netlist, 12 macros; 152,294 finished cells with taps (R32) |
-| Outline | 1.4:1, 56% utilization; die at most 5.45 mm2 | 1968.80 x 2755.36 um die (5.425 mm2); 46.2% at the floorplan, 56.96% finished (R19) | the same outline, frozen (R21) | the same outline, frozen (R25, R26, R27) | 1889.68 x 2646.56 um die (5.001 mm2, its own goal at most 5.12 mm2); 54.6% at the floorplan, 65.73% finished, within 64.5 to 66% (R32) |
-| Setup at ss_100C_1v60 | no negative slack | +0.728 ns at 10 ns (R19) | +0.343 ns at 9.615 ns (R21) | +0.059 ns at 9.091 ns (R25, R26, R27) | +0.703 ns at 10 ns (R32) |
-| Hold, every corner | no negative slack | +0.014 ns at ff (R19) | +0.031 ns at ff (R21) | +0.031 ns at ff (R25, R26, R27) | +0.011 ns at ff (R32) |
-| Clock tree, clk | insertion at most 4.5 ns, skew at most 0.6 ns, port registers within 0.25 ns | 4.247 ns, 0.551 ns, -0.163 ns at ss; met at tt and ff (R19) | unchanged by the round, same figures (R20) | 4.242 ns, 0.551 ns, -0.160 ns at ss; met at tt and ff (R24, R26) | 4.220 ns, 0.386 ns, +0.161 ns at ss; met at tt and ff (R32); the derivative's budgets of 1.3 ns for the trunk and 2.7 ns below the root missed by 0.07 and 0.15 ns (see Open) |
-| Static IR drop | at most 3% per rail | 0.64% worst rail, an estimate (R19) | 0.66% worst rail, an estimate (R21) | 0.70% worst rail, an estimate (R25, R26, R27) | 0.69% worst rail, an estimate (R32) |
-| Power at tt, workload | recorded | 289.9 mW, an estimate (R19) | 298.0 mW at 9.615 ns, an estimate (R21) | 310.2 mW at 9.091 ns, an estimate (R25, R26, R27) | 296.4 mW, an estimate (R32) |
-| Routing | no router marker, no DRC | 0 router markers, 0 deck markers, 0 antenna nets (R19) | 0 router markers, 0 deck markers, 0 antenna nets (R21) | 0 router markers, 0 deck markers, 0 antenna nets (R25, R26, R27) | 0 router markers, 0 deck markers, 0 antenna nets; 1 track of global-route overflow ahead of detailed routing (R32) |
-| LVS, gate-level simulation, equivalence | pass | pass; our proof pairs all 28,743 registers (R19) | pass; proved equal to the frozen netlist and to the RTL (R20, R21) | pass; proved equal to the frozen netlist and to the RTL (R24, R25, R26) | pass; our proof pairs all 28,743 registers (R32) |
-| Coverage | 90% lines and branches | 100% lines, 100% branches (R19) | 100% lines, 100% branches (R21) | 100% lines, 100% branches (R25, R26, R27) | 100% lines, 100% branches (R32) |
-| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 18 of 20 (R19, R37, R38); 28 of 30, 18 of 20 in R26 and R27 (see Open) | 29 of 30, 18 of 20 (R21, R37, R38); 28 of 30, 18 of 20 in R26 and R27 (see Open) | 29 of 30, 18 of 20 (R25, R37, R38); 28 of 30, 18 of 20 in R26 and R27, where the sign-off command's proof of one mutant reached no verdict within its time limit | 29 of 30, 18 of 20 (R32, R37, R38) |
-| Scan shift, reset check | every chain, no unknown output | 16 of 16 chains, no unknown output (R19) | 16 of 16 chains, no unknown output (R20) | 16 of 16 chains, no unknown output (R24, R25, R26) | 16 of 16 chains, no unknown output (R32) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (R19, commit 4d72ce8); again in R22 and with the release bars in R23 (commit a4cc534); again in R26 and R27 (commit 983576a); again in R37 and R38 (commit a57e07e) | SIGNOFF PASS (R21, round 1 of commit 6511951); again in R22 and with the release bars in R23 (commit a4cc534); again in R26 and R27 (commit 983576a); again in R37 and R38 (commit a57e07e) | SIGNOFF PASS (R25, round 1 on a development tree); again in R26 from a clean checkout of commit 983576a, and with the release bars in R27; again in R37 and R38 (commit a57e07e) | SIGNOFF PASS (R32, commit f14fc99); again from a clean checkout of commit b92b1ed, with the record compared (R36); again in R37 and with the release bars in R38 (commit a57e07e) |
+| Target | Specification | `ctg`, 100 MHz (R19: commit 4d72ce8) | `ctg_104`, 104 MHz (R20, R21: ECO round 1 of commit 6511951 on R19) | `ctg_110`, 110 MHz (R24, R25: ECO round 1 on R19, on a development tree; R26, R27: commit 983576a; R37, R38: commit a57e07e) | `ctg_compact`, 100 MHz, 65% (R32: commit f14fc99; R36: commit b92b1ed; R37, R38: commit a57e07e) | `ctg_b0`, revision B base layers (R43, R44: commit 10d5948) | `ctg_b1`, metal-only change on R43 (R45: commit 10d5948) |
+|---|---|---|---|---|---|---|---|
+| Throughput (`bench_row_cycles`) | at most 256 clocks per strip row | 256 (R19) | 256 (R21) | 256 (R25, R26, R27) | 256 (R32) | 256 (R44) | 256 (R45) |
+| Size | about 85,000 cells, 12 macros | 89,492 synthesized cells at `SLOTS` = 20, 12 macros (R19) | the same netlist, 6 instances touched (0.005%, limit 4%) (R20) | the same netlist, 46 instances touched (0.038%, limit 4%) (R24, R26) | the base's netlist, 12 macros; 152,294 finished cells with taps (R32) | the base's netlist, 12 macros, and 2,385 spare cells in 159 groups (R43) | B0's cells and places; 11 spares in use, 30 nets rerouted on met1 to met3 (R45) |
+| Outline | 1.4:1, 56% utilization; die at most 5.45 mm2 | 1968.80 x 2755.36 um die (5.425 mm2); 46.2% at the floorplan, 56.96% finished (R19) | the same outline, frozen (R21) | the same outline, frozen (R25, R26, R27) | 1889.68 x 2646.56 um die (5.001 mm2, its own goal at most 5.12 mm2); 54.6% at the floorplan, 65.73% finished, within 64.5 to 66% (R32) | A0's outline, pins and pin order, frozen; 56.52% finished with the spares (R43, R44) | B0's outline, pins and base layers, frozen; met4, via4 and met5 unchanged (R45) |
+| Setup at ss_100C_1v60 | no negative slack | +0.728 ns at 10 ns (R19) | +0.343 ns at 9.615 ns (R21) | +0.059 ns at 9.091 ns (R25, R26, R27) | +0.703 ns at 10 ns (R32) | +0.754 ns at 10 ns (R44) | +0.044 ns at 10 ns (R45) |
+| Hold, every corner | no negative slack | +0.014 ns at ff (R19) | +0.031 ns at ff (R21) | +0.031 ns at ff (R25, R26, R27) | +0.011 ns at ff (R32) | +0.035 ns at ff, at least 0.025 ns as planned (R44) | +0.036 ns at ff (R45) |
+| Clock tree, clk | insertion at most 4.5 ns, skew at most 0.6 ns, port registers within 0.25 ns | 4.247 ns, 0.551 ns, -0.163 ns at ss; met at tt and ff (R19) | unchanged by the round, same figures (R20) | 4.242 ns, 0.551 ns, -0.160 ns at ss; met at tt and ff (R24, R26) | 4.220 ns, 0.386 ns, +0.161 ns at ss; met at tt and ff (R32); the derivative's budgets of 1.3 ns for the trunk and 2.7 ns below the root missed by 0.07 and 0.15 ns (see Open) | 4.030 ns, 0.326 ns, +0.136 ns at ss; mean 3.854 ns against A0's 3.913 ns; met at tt and ff (R43); the mean moved 0.224 ns with the spare grid shifted (see Open) | B0's tree (R45) |
+| Static IR drop | at most 3% per rail | 0.64% worst rail, an estimate (R19) | 0.66% worst rail, an estimate (R21) | 0.70% worst rail, an estimate (R25, R26, R27) | 0.69% worst rail, an estimate (R32) | 0.66% worst rail, an estimate (R44) | 0.66% worst rail, an estimate (R45) |
+| Power at tt, workload | recorded | 289.9 mW, an estimate (R19) | 298.0 mW at 9.615 ns, an estimate (R21) | 310.2 mW at 9.091 ns, an estimate (R25, R26, R27) | 296.4 mW, an estimate (R32) | 299.5 mW, an estimate (R44) | 299.5 mW, an estimate (R45) |
+| Routing | no router marker, no DRC | 0 router markers, 0 deck markers, 0 antenna nets (R19) | 0 router markers, 0 deck markers, 0 antenna nets (R21) | 0 router markers, 0 deck markers, 0 antenna nets (R25, R26, R27) | 0 router markers, 0 deck markers, 0 antenna nets; 1 track of global-route overflow ahead of detailed routing (R32) | 0 router markers, 0 deck markers, 0 antenna nets; 2 tracks of global-route overflow ahead of detailed routing (R43, R44) | 0 router markers, 0 deck markers, 0 antenna nets (R45) |
+| LVS, gate-level simulation, equivalence | pass | pass; our proof pairs all 28,743 registers (R19) | pass; proved equal to the frozen netlist and to the RTL (R20, R21) | pass; proved equal to the frozen netlist and to the RTL (R24, R25, R26) | pass; our proof pairs all 28,743 registers (R32) | pass; our proof pairs all 28,743 registers, with the idle spares left out (R44) | pass; proved against the netlist synthesized from the patched RTL, and our proof against the patched RTL (R45) |
+| Coverage | 90% lines and branches | 100% lines, 100% branches (R19) | 100% lines, 100% branches (R21) | 100% lines, 100% branches (R25, R26, R27) | 100% lines, 100% branches (R32) | 100% lines, 100% branches (R44) | 100% lines, 100% branches on the patched copy (R45) |
+| Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 18 of 20 (R19, R37, R38); 28 of 30, 18 of 20 in R26 and R27 (see Open) | 29 of 30, 18 of 20 (R21, R37, R38); 28 of 30, 18 of 20 in R26 and R27 (see Open) | 29 of 30, 18 of 20 (R25, R37, R38); 28 of 30, 18 of 20 in R26 and R27, where the sign-off command's proof of one mutant reached no verdict within its time limit | 29 of 30, 18 of 20 (R32, R37, R38) | 29 of 30, 18 of 20 (R44) | 29 of 30, 18 of 20 on the patched copy (R45) |
+| Scan shift, reset check | every chain, no unknown output | 16 of 16 chains, no unknown output (R19) | 16 of 16 chains, no unknown output (R20) | 16 of 16 chains, no unknown output (R24, R25, R26) | 16 of 16 chains, no unknown output (R32) | 16 of 16 chains, no unknown output (R44) | 16 of 16 chains, the used spare flop in a `clk` chain, no unknown output (R45) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (R19, commit 4d72ce8); again in R22 and with the release bars in R23 (commit a4cc534); again in R26 and R27 (commit 983576a); again in R37 and R38 (commit a57e07e) | SIGNOFF PASS (R21, round 1 of commit 6511951); again in R22 and with the release bars in R23 (commit a4cc534); again in R26 and R27 (commit 983576a); again in R37 and R38 (commit a57e07e) | SIGNOFF PASS (R25, round 1 on a development tree); again in R26 from a clean checkout of commit 983576a, and with the release bars in R27; again in R37 and R38 (commit a57e07e) | SIGNOFF PASS (R32, commit f14fc99); again from a clean checkout of commit b92b1ed, with the record compared (R36); again in R37 and with the release bars in R38 (commit a57e07e) | SIGNOFF PASS (R44, commit 10d5948), not yet in `make signoff` from a clean checkout | SIGNOFF PASS (R45, commit 10d5948), not yet in `make signoff` from a clean checkout |
 
 ## What is closed and what is open
 
@@ -146,6 +163,21 @@ files is in the hand-off views (flat SDCs), which leaves the database as it
 was.
 
 Open:
+- `ctg_b0`: with the spare grid shifted half a pitch, the mean `clk`
+  arrival moved 0.224 ns at ss, against the 0.1 ns that the chip's clock
+  spine allows; R43 itself lies within 0.059 ns of A0's mean at every
+  corner. The spares are 2.7% of the netlist's cells (159 groups of 15)
+  against about 1.5%, because the walls' channels need groups of their own.
+  The global route ahead of detailed routing ends with 2 tracks of
+  overflow (R43), where the first B0 layout had none. All three stand in
+  signoff/pending (runs/r39_revision_b.rst).
+- `ctg_b1` keeps 0.044 ns of setup at ss, on the new event from
+  `event_template` through a 1,000 um `buf_8` hop into the `EDGE`
+  counter's carry chain.
+- `make signoff` and `make release` of the six levels from a clean checkout
+  have not been run, so the four released levels have not been rebuilt
+  with revision B's scripts, whose changes to shared stages are guarded by
+  settings that only `ctg_b0` sets. Release 1.3 is not named.
 - `ctg_compact`: the band between the walls reads 68 to 96% of its room
   after repair, against the plan's aim of about 75%, because three moves of
   band logic into the walls failed on timing or routing; its global route
@@ -251,6 +283,7 @@ step, are described in tools/README.rst.
 | tests/cases/ | generated stimulus and expected results |
 | constraints/ | SDC for modes `func` and `shift` |
 | flow/ | floorplan, power grid, placement, scan and routing stages |
+| eco/ | timing ECO rounds of the steppings, and revision B1's patches and metal-only change (eco/ctg_b1) |
 | scripts/ | own checks and scripts |
 | signoff/ | sign-off configurations of each level, locked limits, pending list |
 | doc/ | plan, interface specification, units, design review |
