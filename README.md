@@ -229,32 +229,43 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's own check, the function sign-off (lock, design, bench,
-coverage, mutants) and synthesis, and then for the base and the compact
-derivative side by side: the layout flow at full size through global route, the
+coverage, mutants) and synthesis, and then for the base, the compact
+derivative and revision B's base layers side by side: the layout flow at full size through global route, the
 early sign-off run on the placed design, the floorplan and scan check with its
 refusal of a broken input, equivalence of the global-route netlist with the
 RTL, the scan shift and reset checks with their refusal of broken copies, and
 then detailed routing, judged by the sign-off command's routing and slack
 checks against signoff/pending, equivalence of the routed netlist and the
-feed-point check. `make signoff` rebuilds each level to GDS and its views,
+feed-point check. On B0's routed layout it then makes B1's change and runs
+the comparisons of B1's layout and masks with B0's, with their refusal of
+broken copies, and the sign-off command's frozen, routing and slack checks.
+`make signoff` rebuilds each level to GDS and its views,
 runs each whole sign-off and then our own checks on its final layout
 (floorplan, utilization, feed points, clock report, equivalence, scan shift,
 reset check). The two steppings are levels of their own that wait only for
 the base's layout (`make eco-signoff STEPPING=ctg_104`, and `ctg_110`: the
 ECO rounds, the stepping's whole sign-off, and the ECO check, clock report,
-both netlist proofs, scan shift and reset check on the last round). The four
+both netlist proofs, scan shift and reset check on the last round). The
 levels take turns, or run `SIGNOFF_LEVELS` at a time with the 15 cores shared
 out among them (`LEVEL_JOBS`), where memory allows. Every step
 runs, and the target fails at the end, naming what missed;
 `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. `make release` then runs
-the sign-off command's release bars (`signoff run --release`) on the four
+the sign-off command's release bars (`signoff run --release`) on the
 levels' layouts that `make signoff` left in build/, `SIGNOFF_LEVELS` at a time. `LEVEL=ctg_compact`
 gives any layout target the derivative, in build/ctg_compact, and
 `TRIAL=FILE BUILD=FOLDER` a trial with settings of its own (R31). The ECO targets
 (`eco`, `eco-roundN`, `eco-timing-roundN`, `eco-check`, `eco-equiv`,
 `eco-signoff`, `eco-release`) take the stepping from `STEPPING` (default
 `ctg_104`), whose period, constraints and rounds stand in
-eco/STEPPING/stepping.mk.
+eco/STEPPING/stepping.mk. `LEVEL=ctg_b0` gives any layout target revision
+B's base layers, in build/ctg_b0. B1 has targets of its own: `b1-source`
+(the patched copy of RTL, model and testbench in build/ctg_b1/src),
+`b1-synth`, `b1-eco` (the change on B0's finished layout, to GDS and
+views), `b1-compare`, `b1-masks`, `b1-equiv`, `b1-scan`, `b1-clock-report`,
+each with its `-bad` refusal where it has one, `b1-quick`, `b1-signoff`
+(the level's part of `make signoff`) and `b1-release`. `make signoff` and
+`make release` take all six levels; `RELEASE_LEVELS` limits the release
+bars to some of them.
 
 Other targets: `make cases` (regenerates tests/cases from the model),
 `make synth`, `floorplan`, `pdn`, `place`, `groute`, `cts`, `repair`,
