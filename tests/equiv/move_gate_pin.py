@@ -47,7 +47,11 @@ def main():
     # MOVE IT
     # An escaped name ends at white space, a plain one must not carry any.
     token = f"{new} " if new.startswith("\\") else new
-    body, count = re.subn(r"\." + args.pin + r"\(\s*" + re.escape(old) + r"\s*\)", f".{args.pin}({token})", text[start:end])
+    # The new text goes in as it stands, because an escaped name's backslash
+    # would read as a group reference.
+    replacement = f".{args.pin}({token})"
+    body, count = re.subn(r"\." + args.pin + r"\(\s*" + re.escape(old) + r"\s*\)", lambda match: replacement,
+                          text[start:end])
     if count != 1:
         sys.exit(f"move gate pin: {args.pin} of {name} found {count} times")
     with open(args.out, "w") as handle:
