@@ -168,6 +168,17 @@ changed), equivalence with the patched RTL, the scan shift through 16
 chains with the used spare flop in a ``clk`` chain, the check that refuses
 a chain mixing ``clk`` and ``hclk``, the reset check and the clock report.
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit 1556c6e stopped in B0's part: the
+refusal test of the routed netlist's proof crashed, because the net that it
+moved a clock gate's pin to had an escaped name, whose backslash the
+substitution read as a group reference. With that fixed, ``make ci-ctg_b1``
+in the same clone took B0's flow on through its routing and slack checks
+and B1's change. The clone rebuilt R43's finished DEF (114f7ac7...) and
+R45's (604863b6...) bit for bit from the committed files.
+
 Not run
 -------
 
