@@ -31,6 +31,32 @@ bench:
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
+# WINDOW SIZES
+# The testbench's workload run, which fails on any pixel stall, on rows of 110
+# scattered candidates at the accepted sizes and the delivered one. The size
+# goes in through a defparam top, because the bench instantiates ctg as it
+# stands. A size listed as slots_N in signoff/pending is a known miss. The
+# refusal run gives the same check the dense case, which stalls at any size.
+SLOT_SIZES ?= 8 9 20 24 28
+SLOT_DIR = build/slots
+BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+SLOT_RUN = $(SIM) $(GATE_MODELS) $(BENCH_SOURCES) {top} --top ctg_tb --top slot_count --seed 1 +test=workload +seed=13
+SLOT_CHECK = $(PYTHON) tests/slots/slot_sizes.py --pending signoff/pending
+
+.PHONY: slot-sizes slot-sizes-bad
+
+slot-sizes:
+	$(SLOT_CHECK) --sizes $(SLOT_SIZES) --out $(SLOT_DIR) -- $(SLOT_RUN) +case=scattered
+
+slot-sizes-bad:
+	@if $(SLOT_CHECK) --sizes 20 --out $(SLOT_DIR)/bad -- $(SLOT_RUN) +case=dense > $(SLOT_DIR)-bad.log 2>&1; then \
+	  cat $(SLOT_DIR)-bad.log; echo "slot-sizes-bad: the check passed a stalled stream"; exit 1; \
+	elif ! grep -qE '^ +20 .*failed: .*stalled the stream' $(SLOT_DIR)-bad.log; then \
+	  cat $(SLOT_DIR)-bad.log; echo "slot-sizes-bad: the check failed, but not on the stall"; exit 1; \
+	else \
+	  grep -E '^ +20 ' $(SLOT_DIR)-bad.log; echo "slot-sizes-bad: the check refused the stalled stream, as it must"; \
+	fi
+
 # EARLY SIGN-OFF ON THE PLACED DESIGN
 early: $(BUILD)/3_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out $(SIGNOFF_OUT)/$(LEVEL_PREFIX)early
@@ -99,21 +125,30 @@ equiv-netlists-bad:
 ci:
 	$(MAKE) model-check
 	$(MAKE) function
+	$(MAKE) slot-sizes slot-sizes-bad
 	$(MAKE) synth
 	$(MAKE) -j $(words $(LEVELS) $(METAL_ECOS)) -Orecurse $(addprefix ci-,$(LEVELS) $(METAL_ECOS))
 
 $(addprefix ci-,$(LEVELS)): ci-%:
 	$(MAKE) -j1 LEVEL=$* ci-layout
 
-# B1's change on B0's routed layout, the comparisons of its layout and masks
-# with B0's and their refusal of broken copies, and the sign-off command's
-# frozen, routing and slack checks
-ci-ctg_b1: ci-ctg_b0
+# B1's bench on the patched RTL, its change on B0's routed layout, the
+# comparisons of its layout and masks with B0's, the proof of its netlist
+# against the patched RTL, each with its refusal of a broken copy, and the
+# sign-off command's frozen, routing and slack checks
+ci-ctg_b1: ci-ctg_b1-bench ci-ctg_b0
 	$(MAKE) -j1 LEVEL=ctg_b0 THREADS=$(THREADS) gds
-	$(MAKE) -j1 b1-source
 	$(MAKE) -j1 THREADS=$(THREADS) b1-eco
 	$(MAKE) -j1 b1-compare b1-compare-bad b1-masks b1-masks-bad
+	$(MAKE) -j1 THREADS=$(THREADS) b1-equiv b1-equiv-bad
 	$(SIGNOFF) run signoff/ctg_b1.toml --only lock,frozen,routing,slack --out $(SIGNOFF_OUT)/ctg_b1-route
+
+# It needs no layout, so it runs beside the levels' flows.
+.PHONY: ci-ctg_b1-bench
+
+ci-ctg_b1-bench:
+	$(MAKE) -j1 b1-source
+	$(SIGNOFF) run signoff/ctg_b1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ctg_b1-bench
 
 # The flow of one level at full size as far as it goes, the early run on the
 # placed design, the floorplan check and its refusal of a bad input,

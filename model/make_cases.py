@@ -761,6 +761,55 @@ def choice_strips():
     return strips
 
 
+def case_scattered(rows=16, per_row=110, seed=909):
+    """Rows of per_row maxima at random columns, none touching another of its own row or of
+    the row above, so that no clump forms. Each maximum is a pure pixel with a sum of 1,500 to
+    4,499, and about half of its neighbours hold less. The calls are shared over blocks of 8
+    columns by 4 rows, so that some maxima of consecutive rows merge. The stream must pass
+    this density without a stall at every accepted window size.
+    """
+    random = np.random.RandomState(seed)
+    block_calls = random.randint(0, CHANNELS, size=(rows // 4 + 1, STRIP_WIDTH // 8, CYCLES))
+    sums = np.zeros((rows, STRIP_WIDTH), dtype=np.int64)
+    peaks = np.zeros((rows, STRIP_WIDTH), dtype=bool)
+    above = np.zeros(STRIP_WIDTH, dtype=bool)
+    for row in range(rows):
+        taken = np.zeros(STRIP_WIDTH, dtype=bool)
+        placed = 0
+        while placed < per_row:
+            column = random.randint(0, STRIP_WIDTH)
+            near = slice(max(0, column - 1), column + 2)
+            if taken[near].any() or above[near].any():
+                continue
+            taken[column] = True
+            sums[row, column] = random.randint(1500, 4500)
+            placed += 1
+        peaks[row] = taken
+        above = taken
+
+    # Neighbours below every maximum that they touch
+    for row, column in zip(*np.nonzero(peaks)):
+        for row_step in (-1, 0, 1):
+            for column_step in (-1, 0, 1):
+                near_row, near_column = row + row_step, column + column_step
+                if (row_step, column_step) == (0, 0) or not (0 <= near_row < rows and 0 <= near_column < STRIP_WIDTH):
+                    continue
+                if peaks[near_row, near_column] or sums[near_row, near_column] or random.randint(0, 2):
+                    continue
+                touching = peaks[max(0, near_row - 1):near_row + 2, max(0, near_column - 1):near_column + 2]
+                ceiling = sums[max(0, near_row - 1):near_row + 2, max(0, near_column - 1):near_column + 2][touching].min()
+                sums[near_row, near_column] = random.randint(1, ceiling)
+
+    # Pure pixels: each cycle's share of the sum on the block's call
+    values = np.zeros((rows, STRIP_WIDTH, CYCLES, CHANNELS), dtype=np.int64)
+    for row, column in zip(*np.nonzero(sums)):
+        calls = block_calls[row // 4, column // 8]
+        total = int(sums[row, column])
+        for cycle in range(CYCLES):
+            values[row, column, cycle, calls[cycle]] = total // CYCLES + (1 if cycle < total % CYCLES else 0)
+    return [(values, Thresholds(0, 0, 24, 4))]
+
+
 CASES = {
     "workload": case_workload,
     "dense": case_dense,
@@ -768,6 +817,7 @@ CASES = {
     "thresholds": case_thresholds,
     "high": case_high,
     "small": case_small,
+    "scattered": case_scattered,
 }
 
 
