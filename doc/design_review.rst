@@ -121,8 +121,8 @@ Second review
    * - SR1
      - serious
      - Reload fills every slot ahead of a waiting candidate that needs a free slot, and no record can retire before it moves, so the stream stops for good
-     - Reload only records within column reach of the oldest undecided candidate (or of the NMS column when none is queued), and only while two slots are free
-     - ``corners`` and both ``power_up`` runs: records at columns 100 to 146 and a candidate that agrees with none, with the template stream stalled for 4,000 clocks, at ``SLOTS`` = 20; window occupancy bound in doc/plan.rst
+     - Reload only while a slot is free beyond one for each candidate in the three decision stages and one for the candidate that enters them, so that every candidate finds a slot when it is decided
+     - ``corners`` and both ``power_up`` runs: records at columns 100 to 146 and a candidate that agrees with none, with the template stream stalled for 4,000 clocks, at ``SLOTS`` = 20
    * - SR2
      - serious
      - The start tag reached the NMS with the next strip's first beat, so the previous strip's last row was judged with the new set, and NMS and merge-split could take different sets

@@ -242,23 +242,25 @@ Reset       At the pin                                               Inside
 The two resets are independent, and the interface specification states what
 each alone does to the other domain. After ``rst_n`` ends, ``pix_tready``
 stays low until one threshold set has crossed from the ``hclk`` side, which
-needs ``hresetn`` high. In the reset check on the finished netlist of R19,
-``pix_tready`` rose 25 ``clk`` cycles after ``rst_n`` and no output was
-unknown over 836 ``clk`` edges.
+needs ``hresetn`` high. It rises at most 15 ``hclk`` cycles after the later
+of the two resets ends (interface specification, Resets alone). In the reset
+check on the finished netlist of R19 it rose 25 ``clk`` cycles after
+``rst_n``, and no output was unknown over 836 ``clk`` edges.
 
 Test
 ----
 
-=========== =========== ============= ============================== ========
-Mode        ``scan_en`` ``test_mode`` ``clk``                        ``hclk``
-=========== =========== ============= ============================== ========
-Mission     0           0             10 ns (``ctg_104``: 9.615 ns,  20 ns
-                                      ``ctg_110``: 9.091 ns)
-Shift       1           1             40 ns from the tester          40 ns
-=========== =========== ============= ============================== ========
+=========== =========== ============= =========== ============================== ========
+Mode        ``scan_en`` ``test_mode`` ``hresetn`` ``clk``                        ``hclk``
+=========== =========== ============= =========== ============================== ========
+Mission     0           0             bus reset   10 ns (``ctg_104``: 9.615 ns,  20 ns
+                                                  ``ctg_110``: 9.091 ns)
+Shift       1           1             1           40 ns from the tester          40 ns
+=========== =========== ============= =========== ============================== ========
 
 ``test_mode`` holds the synchronized resets released, and ``scan_en`` opens
-every clock gate. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
+every clock gate. ``hresetn`` clears the ``hclk`` registers directly, and
+they form chain 15, so it must be held high in shift. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
 No chain mixes clock domains or ends on a synchronizer's first stage, so no
 lockup latch is needed:
 

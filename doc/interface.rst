@@ -104,8 +104,16 @@ sends the whole set of four to the ``clk`` domain, where it becomes the
 pending set. The pending set in force when a strip's start-of-strip beat is
 accepted applies to every candidate of that strip, however the streams stall.
 ``STATUS.THRESH_BUSY`` is high from a threshold write until its set has
-arrived in the pending set. Software that changes thresholds between strips
-writes them, waits for ``THRESH_BUSY`` low, and then starts the next strip.
+arrived in the pending set. After either reset, ``THRESH_BUSY`` is high until
+the set sent after it has arrived. Software that changes thresholds between
+strips writes them, waits for ``THRESH_BUSY`` low, and then starts the next
+strip.
+
+``THRESH_BUSY`` falls at most 7 ``hclk`` cycles after the data phase of a
+threshold write, or 17 when the write meets a transfer in flight. These
+bounds, and those under `Counts`_ and `Resets alone`_, hold for ``clk`` at
+100 MHz or faster with ``hclk`` at 50 MHz, and include one extra cycle at
+each synchronizer.
 
 Pixel function
 --------------
@@ -121,8 +129,8 @@ For each pixel, the lane computes:
 * ``purity``: the smallest of the five cycle purities (7 bits).
 * ``signature``: the five base calls.
 
-Pixels outside the strip, above its first row and below its last row read as
-zero in every field.
+Pixels outside the strip (left of column 0, right of column 1,023, above its
+first row and below its last row) read as zero in every field.
 
 Maxima and qualification
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -188,8 +196,8 @@ Every count is a 32-bit counter in the ``clk`` domain that wraps, cleared by
 ================ ===============================================================
 Count            Adds one for
 ================ ===============================================================
-``ROWS``         each accepted beat with ``pix_tlast`` high, after the first
-                 start-of-strip beat since reset
+``ROWS``         each accepted beat with ``pix_tlast`` high, from the first
+                 start-of-strip beat since reset on, that beat included
 ``CANDIDATES``   each maximum that qualifies
 ``REJECTED``     each maximum that does not qualify
 ``MERGED``       each candidate that merges with a record
@@ -204,6 +212,14 @@ The counts are copied into a snapshot when the last record of a strip is
 taken and when software writes ``CTRL.SNAPSHOT``. The snapshot crosses to the
 ``hclk`` domain, and AHB-Lite reads return the latest snapshot that has
 arrived, so a read never waits for ``clk``.
+
+A strip's end snapshot arrives at most 5 ``hclk`` cycles after the strip's
+last record is taken, or 17 when another snapshot is in transfer.
+``SNAPSHOT_BUSY`` falls at most 14 ``hclk`` cycles after the data phase of a
+``CTRL.SNAPSHOT`` write made while it is low, or 26 when the request meets a
+strip's end snapshot in transfer. A write while ``SNAPSHOT_BUSY`` is high is
+served after the request in flight, and ``SNAPSHOT_BUSY`` then falls at most
+43 ``hclk`` cycles after it.
 
 AHB-Lite slave (south edge)
 ---------------------------
@@ -280,8 +296,9 @@ Threshold write while an earlier set is in transfer The later values are sent in
 Two threshold writes in consecutive transfers       Both take effect in the ``hclk`` registers; the last set
                                                     is sent.
 Read after write, same register                     Returns the written (saturated) value.
-``CTRL.SNAPSHOT`` while a strip's last record is    One snapshot may serve both; the counts read afterwards are
-taken                                               at least those of the strip's end.
+``CTRL.SNAPSHOT`` while a strip's last record is    One snapshot may serve both. Once ``SNAPSHOT_BUSY`` is low,
+taken                                               reads include every event before the write ended, and a
+                                                    strip's end once its own snapshot has arrived.
 Count read while a snapshot is in transfer          Returns the previous snapshot; a snapshot is never seen in
                                                     part.
 =================================================== ==============================================================
@@ -333,8 +350,9 @@ Resets alone
   is abandoned and the current threshold set is sent again after reset ends.
   A snapshot of the cleared counts is sent, so count reads return 0 once it
   has arrived.
-* After reset ends, ``pix_tready`` rises once the threshold set has arrived.
-  Beats before the next start-of-strip beat are accepted and discarded, and
+* After reset ends, ``pix_tready`` rises once the threshold set has arrived,
+  at most 15 ``hclk`` cycles after the later of the two resets ends at its
+  pin. Beats before the next start-of-strip beat are accepted and discarded, and
   the first template record follows that strip.
 
 ``hresetn`` alone, in mid-traffic:

@@ -43,8 +43,8 @@ A row is 256 beats, and the block takes one beat a clock, so a strip row
 takes 256 clocks when neither stream stalls. Three rules keep it there:
 
 * A strip's last row is judged during the pass that brings in the next
-  strip's first row, with that row masked. Back-to-back strips then cost no
-  extra clocks. A pass of zeros runs on its own only while no beat is
+  strip's first row, with that row masked. Back-to-back strips then cost the
+  NMS no extra clocks. A pass of zeros runs on its own only while no beat is
   offered, which flushes the last strip of a stream.
 * The zero pass writes nothing to the line buffers and keeps the last
   position that it judged. If a beat ends it early, the next strip's
@@ -56,12 +56,31 @@ takes 256 clocks when neither stream stalls. Three rules keep it there:
 With N candidates in a row, the row needs 2N reloads, 2N list writes, N
 templates and N decisions, each at most one a clock, plus a few clocks to
 turn the banks round. Rows of up to about 120 candidates therefore pass
-without a stall. The design density is about 85 candidates in a 1,024-pixel
+without a stall at 20 slots and more. At 8 and 9 slots, rows of 110
+scattered candidates stall the stream (R46), which stays open (see
+Merge-split reach). The design density is about 85 candidates in a 1,024-pixel
 row, which leaves 30% of the list bandwidth spare. Note that clusters drawn
 at one per 12 square pixels give only about 65 maxima a row in our pixel
 model, because close clusters share a maximum or lose it to a brighter
 neighbour, so the workload draws about one cluster per 7 square pixels to
-reach 85 candidates a row. Denser rows, a clump larger than the window or a stalled
+reach 85 candidates a row.
+
+A strip's end costs merge-split about 2N clocks more, because the records of
+its last two rows are reloaded and leave as templates before the next
+strip's candidates are taken. The candidate FIFO hides only part of that.
+Back-to-back strips of scattered candidates at 20 slots (R47) stall the
+pixel stream at each strip boundary for about:
+
+=================== ================= ==================
+Strip height        85 candidates     110 candidates
+                    a row             a row
+=================== ================= ==================
+1 or 2 rows         130 clocks        180 to 240 clocks
+4 rows              25 clocks         175 clocks
+8 rows              30 clocks         110 clocks
+=================== ================= ==================
+
+Denser rows, a clump larger than the window or a stalled
 template stream stall the pixel stream through ``pix_tready``, and nothing
 is lost.
 
@@ -76,19 +95,26 @@ be reached by a candidate of row ``r`` only if ``y > 16r - 40``. Records of
 rows ``r - 1`` and ``r`` and most of row ``r - 2`` are reachable, and none of
 row ``r - 3``, so the lists hold two rows.
 
-* Reload. A record is loaded into the window only while it lies within reach
-  of the oldest undecided candidate, or of the column that the NMS has
-  reached when none is queued, and only while two slots are free. One slot
-  then always stays free for the waiting candidate.
+* Reload. A record is loaded into the window once it lies within reach of a
+  queued candidate, or of the column that the NMS has reached, and only while
+  a slot is free beyond one for each candidate in the three decision stages
+  and one for the candidate that enters them. Each of those candidates may
+  need a slot of its own when it is decided. Loading ahead of the waiting
+  candidate keeps the list port busy, and a record then waits in its slot
+  until the candidates have passed it.
 * Retirement. A record leaves the window once ``x <= 16c - 40`` for the
   oldest undecided candidate. It goes to the write bank if the next row can
   still reach it (``y > 16r - 24``), and otherwise leaves as a template.
   Everything that enters the window lies above the retirement bound, so
   taking the lowest ``x`` each clock keeps the write bank in column order.
-* Window occupancy. The records that can be neither retired nor skipped lie
-  within two columns of the waiting candidate, in rows ``r - 2`` to ``r``.
-  Because no two maxima touch, a 3-row by 5-column block holds at most six,
-  so eight slots (the lowest accepted size) always leave one free.
+* Window occupancy. The records that a candidate can reach lie within two
+  columns of it, in rows ``r - 2`` to ``r``. Because no two maxima touch, a
+  3-row by 5-column block holds at most six. With the four slots kept for
+  candidates, the window needs ten slots for one such block, and more for the
+  records of the other undecided candidates and for the list writes that
+  wait for their port. At 8 and 9 slots, rows of 110 scattered candidates
+  therefore stall the stream for 365 and 107 of 4,096 clocks (R46), while 10
+  and more slots pass them.
 * Bank size. Two adjacent rows hold at most 512 maxima, because maxima in
   adjacent rows may not share or neighbour a column. A bank of 512 records
   never overflows.
@@ -218,6 +244,13 @@ twelve macros (2.664 mm2) the core is 5.327 mm2: 1948.6 x 2733.6 um in a
 1968.8 x 2755.4 um die (5.425 mm2, within the 5.45 mm2 goal) with core
 margins of 10.12 and 10.88 um. The floorplan then stands at 46.2%, and the
 finished layout of R19 at 56.96% (a growth of 1.232).
+
+The window has 20 slots against the planned 24, a miss that stays open.
+Trial synthesis (R01) gave 92,312 cells at 24 slots against 86,337 at 20,
+with 0.054 mm2 more cell area and 548 more flops. On the derivation above,
+24 slots need about 1.29 mm2 at the floorplan, a free core of
+1.29 x 1.219 / 0.56 = 2.80 mm2 and a core of 5.47 mm2, which gives a die of
+about 5.57 mm2, past the 5.45 mm2 goal. Every level therefore keeps 20 slots.
 
 The largest outline within the goal is sized for 1.229. On it the clock
 tree missed its insertion or skew limit at ss in ten of eleven trials (R17,

@@ -171,8 +171,21 @@ Mutant 106, ``row_end`` inverted in the strip close of ``ctg_pix_rx.sv``
 caught by ``high``, where the end beat in mid-row closes strip 5 early and
 its records no longer match the model's.
 
+The sign-off bench runs the delivered window of 20 slots alone.
+``make slot-sizes`` runs the workload run, with its check that fails on any
+pixel stall, on the case ``scattered`` (16 rows of exactly 110 scattered
+candidates) at 8, 9, 20, 24 and 28 slots, setting the size through a
+defparam top. It gave 365, 107, 0, 0 and 0 stalled clocks (R46), with every
+record and count right. ``make slot-sizes-bad`` shows that it fails on the
+dense case's stalls.
+
 Known gaps
 ----------
+
+* At 8 and 9 slots the pixel stream stalls on rows of 110 scattered
+  candidates (R46). The two sizes stand in signoff/pending (``slots_8``,
+  ``slots_9``) until merge-split is mended, which changes the netlist and
+  every layout.
 
 * Three mutants survive. We looked again for a test from the interface
   specification and found none that a legal stream can make. A scratch copy

@@ -36,7 +36,8 @@ R42 the metal-only change ``ctg_b1`` on R39 and R41 (R42 the last of six
 tries, with the sign-off command's frozen, slack and electrical checks) and
 R45 the change on R43 with its whole sign-off. Their timing is sign-off's,
 and R43's row repeats R44's figures, since the flow's own report was not
-kept for it.
+kept for it. R46 to R48 are simulations of the RTL: the window sizes, the
+cost of strip ends and the crossing times.
 
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================
 Run   Commit   Stage        WNS (ns)   TNS (ns)  Hold   Overflow  DRC    Core (mm2)  Record
@@ -98,4 +99,7 @@ R42   12a4c6a  metal ECO    +0.064     0         +0.041 --        0      5.327  
 R43   10d5948  route        +0.754     0         +0.035 2         0      5.327       r39_revision_b.rst
 R44   10d5948  sign-off     +0.754     0         +0.035 2         0      5.327       r39_revision_b.rst
 R45   10d5948  sign-off     +0.044     0         +0.036 --        0      5.327       r39_revision_b.rst
+R46   730bbfd  simulation   --         --        --     --        --     --          r46_window_and_bounds.rst
+R47   b62fdd1  simulation   --         --        --     --        --     --          r46_window_and_bounds.rst
+R48   b62fdd1  simulation   --         --        --     --        --     --          r46_window_and_bounds.rst
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================

@@ -108,7 +108,7 @@ The table gives each target against the measured figures, with the run
 | Target | Specification | `ctg`, 100 MHz (R19: commit 4d72ce8) | `ctg_104`, 104 MHz (R20, R21: ECO round 1 of commit 6511951 on R19) | `ctg_110`, 110 MHz (R24, R25: ECO round 1 on R19, on a development tree; R26, R27: commit 983576a; R37, R38: commit a57e07e) | `ctg_compact`, 100 MHz, 65% (R32: commit f14fc99; R36: commit b92b1ed; R37, R38: commit a57e07e) | `ctg_b0`, revision B base layers (R43, R44: commit 10d5948) | `ctg_b1`, metal-only change on R43 (R45: commit 10d5948) |
 |---|---|---|---|---|---|---|---|
 | Throughput (`bench_row_cycles`) | at most 256 clocks per strip row | 256 (R19) | 256 (R21) | 256 (R25, R26, R27) | 256 (R32) | 256 (R44) | 256 (R45) |
-| Size | about 85,000 cells, 12 macros | 89,492 synthesized cells at `SLOTS` = 20, 12 macros (R19) | the same netlist, 6 instances touched (0.005%, limit 4%) (R20) | the same netlist, 46 instances touched (0.038%, limit 4%) (R24, R26) | the base's netlist, 12 macros; 152,294 finished cells with taps (R32) | the base's netlist, 12 macros, and 2,385 spare cells in 159 groups (R43) | B0's cells and places; 11 spares in use, 30 nets rerouted on met1 to met3 (R45) |
+| Size | a window of 24 slots planned, 8 to 28 accepted; about 85,000 cells, 12 macros | 20 slots against the planned 24, a miss: 24 slots synthesized to 92,312 cells (R01), whose die at 56% derives to about 5.57 mm2, past the 5.45 mm2 goal (see Open); 89,492 synthesized cells at `SLOTS` = 20, 12 macros (R19) | the same netlist, 6 instances touched (0.005%, limit 4%) (R20) | the same netlist, 46 instances touched (0.038%, limit 4%) (R24, R26) | the base's netlist, 12 macros; 152,294 finished cells with taps (R32) | the base's netlist, 12 macros, and 2,385 spare cells in 159 groups (R43) | B0's cells and places; 11 spares in use, 30 nets rerouted on met1 to met3 (R45) |
 | Outline | 1.4:1, 56% utilization; die at most 5.45 mm2 | 1968.80 x 2755.36 um die (5.425 mm2); 46.2% at the floorplan, 56.96% finished (R19) | the same outline, frozen (R21) | the same outline, frozen (R25, R26, R27) | 1889.68 x 2646.56 um die (5.001 mm2, its own goal at most 5.12 mm2); 54.6% at the floorplan, 65.73% finished, within 64.5 to 66% (R32) | A0's outline, pins and pin order, frozen; 56.52% finished with the spares (R43, R44) | B0's outline, pins and base layers, frozen; met4, via4 and met5 unchanged (R45) |
 | Setup at ss_100C_1v60 | no negative slack | +0.728 ns at 10 ns (R19) | +0.343 ns at 9.615 ns (R21) | +0.059 ns at 9.091 ns (R25, R26, R27) | +0.703 ns at 10 ns (R32) | +0.754 ns at 10 ns (R44) | +0.044 ns at 10 ns (R45) |
 | Hold, every corner | no negative slack | +0.014 ns at ff (R19) | +0.031 ns at ff (R21) | +0.031 ns at ff (R25, R26, R27) | +0.011 ns at ff (R32) | +0.035 ns at ff, at least 0.025 ns as planned (R44) | +0.036 ns at ff (R45) |
@@ -163,6 +163,19 @@ files is in the hand-off views (flat SDCs), which leaves the database as it
 was.
 
 Open:
+- The window has 20 slots against the planned 24. Trial synthesis gave
+  92,312 cells at 24 slots against 86,337 at 20 (R01), and at the base's
+  56% utilization and 1.4:1 outline 24 slots derive to a die of about
+  5.57 mm2, past the 5.45 mm2 goal, so every level keeps 20 (doc/plan.rst,
+  Floorplan; signoff/pending, `slot_count`).
+- At 8 and 9 slots, the lowest accepted sizes, rows of 110 scattered
+  candidates stall the pixel stream for 365 and 107 of 4,096 clk cycles
+  (`make slot-sizes`, R46), where 20, 24 and 28 slots pass. Merge-split
+  keeps a free slot for each candidate in its three stages, and the records
+  within reach of those candidates and the list writes waiting for their
+  port take the rest, so reloads are refused. Both sizes stand in
+  signoff/pending (`slots_8`, `slots_9`); the mend changes the RTL, and so
+  the netlist and every layout.
 - `ctg_b0`: with the spare grid shifted half a pitch, the mean `clk`
   arrival moved 0.224 ns at ss, against the 0.1 ns that the chip's clock
   spine allows; R43 itself lies within 0.059 ns of A0's mean at every
@@ -229,16 +242,21 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's own check, the function sign-off (lock, design, bench,
-coverage, mutants) and synthesis, and then for the base, the compact
+coverage, mutants), the bench's workload run at 8, 9, 20, 24 and 28 slots on
+rows of 110 scattered candidates with its refusal of a stalled stream
+(`make slot-sizes slot-sizes-bad`), and synthesis, and then for the base, the compact
 derivative and revision B's base layers side by side: the layout flow at full size through global route, the
 early sign-off run on the placed design, the floorplan and scan check with its
 refusal of a broken input, equivalence of the global-route netlist with the
 RTL, the scan shift and reset checks with their refusal of broken copies, and
 then detailed routing, judged by the sign-off command's routing and slack
 checks against signoff/pending, equivalence of the routed netlist and the
-feed-point check. On B0's routed layout it then makes B1's change and runs
-the comparisons of B1's layout and masks with B0's, with their refusal of
-broken copies, and the sign-off command's frozen, routing and slack checks.
+feed-point check. Beside these it runs B1's bench on the patched RTL
+(`signoff run signoff/ctg_b1.toml --only lock,design,bench`). On B0's routed
+layout it then makes B1's change and runs the comparisons of B1's layout and
+masks with B0's and the proof of B1's netlist against the patched RTL, each
+with its refusal of a broken copy, and the sign-off command's frozen,
+routing and slack checks.
 `make signoff` rebuilds each level to GDS and its views,
 runs each whole sign-off and then our own checks on its final layout
 (floorplan, utilization, feed points, clock report, equivalence, scan shift,
