@@ -34,6 +34,9 @@ module ctg_merge_split
   localparam int QUEUE_BITS = $clog2(ITEMS + 1);
   localparam int BOUND_BITS = POSITION_BITS + 1;
   localparam logic [BOUND_BITS-1:0] UNBOUNDED = '1;
+  // Skipped list records that wait for the write bank. Only windows below 12
+  // slots need the skip, and at 20 slots it would cost 1.5% of the cells.
+  localparam int PASS = (SLOTS < 12) ? 4 : 0;
 
   // Upper-triangle index of the slot pair (i, j), i < j.
   function automatic int pair_index(int i, int j);
@@ -175,6 +178,9 @@ module ctg_merge_split
   logic enter;
   logic reload_go;
   logic allocated;
+  logic skip_go;
+  logic pass_push;
+  logic skip_template;
 
   assign spare = {1'b0, free_count} - SPARE_BITS'(a_valid) - SPARE_BITS'(b_valid) - SPARE_BITS'(d_valid);
   assign reload_limit = busy ? UNBOUNDED : ahead_reach;
@@ -182,13 +188,14 @@ module ctg_merge_split
 
   // A candidate may also enter in the clock that reloads its last record, since
   // the slot is written at the same edge.
-  assign reload_beside = head_wanted & (spare > SPARE_BITS'(1)) & (head_last | (second_valid & ({1'b0, second_x} >= queue[0].reach)));
+  assign reload_beside = head_wanted & (skip_go | (spare > SPARE_BITS'(1))) & (head_last | (second_valid & ({1'b0, second_x} >= queue[0].reach)));
   assign loaded = read_done | (head_valid & ({1'b0, head_record.x} >= queue[0].reach)) | reload_beside;
   assign enter = waiting & loaded & (spare != '0);
 
   // Each candidate in the pipeline holds one free slot, and a reload takes only a
   // slot beyond those.
-  assign reload_go = head_wanted & (spare > SPARE_BITS'(enter));
+  assign reload_go = head_wanted & ~skip_go & (spare > SPARE_BITS'(enter));
+  assign skip_go = pass_push | skip_template;
 
   assign pop = enter | head_progress | start | head_strip_end;
 
@@ -536,6 +543,13 @@ module ctg_merge_split
   record_t template_record;
   logic lw_valid;
   record_t lw_record;
+  logic template_free;
+  logic pass_valid;
+  logic list_write;
+  record_t list_write_record;
+  logic out_take;
+  record_t out_record;
+  logic [BOUND_BITS-1:0] next_head_x_bound;
 
   assign list_ready = slot_valid & slot_list_bound & slot_retire_ready & slot_head_ready;
   assign template_ready = slot_valid & ~slot_list_bound & (slot_retire_ready | slot_carried);
@@ -555,7 +569,8 @@ module ctg_merge_split
 
   assign out_free = ~tmpl_valid | tmpl_ready;
   assign list_go = |list_pick;
-  assign template_go = (|template_ready) & (~pending_valid | out_free);
+  assign template_free = ~pending_valid | out_free;
+  assign template_go = (|template_ready) & template_free & ~skip_template;
   assign slot_retire = list_pick | (template_pick & {SLOTS{template_go}});
 
   always_comb begin
@@ -576,16 +591,147 @@ module ctg_merge_split
     end
   end
 
+  // SKIP
+  // The list head is out of reach of every candidate in the pipeline, because
+  // each one entered only once its reach was loaded, and later candidates of the
+  // row come at or after the last column queued. A head below the reach of that
+  // column and out of reach of every queued candidate is needed by no candidate
+  // of the row, so it takes no slot. It waits in the pass queue for the write
+  // bank, or leaves at once as a template. With the pass queue full or the
+  // template output busy it is reloaded into a slot.
+  if (PASS > 0) begin : g_skip
+    localparam int PASS_BITS = $clog2(PASS + 1);
+
+    logic [BOUND_BITS-1:0] head_low_x;
+    logic [ITEMS-1:0] queued_clear;
+    logic head_skip;
+    logic head_list_bound;
+
+    assign head_low_x = {1'b0, head_record.x} + BOUND_BITS'(80);
+
+    for (genvar k = 0; k < ITEMS; k++) begin : g_clear
+      assign queued_clear[k] = (QUEUE_BITS'(k) >= queue_count) | (queue[k].kind != ITEM_CANDIDATE)
+                             | ({1'b0, head_record.x} >= queue[k].reach) | (head_low_x <= queue[k].reach);
+    end
+
+    assign head_skip = ~busy & (head_low_x <= ahead_reach) & (&queued_clear);
+    assign head_list_bound = {1'b0, head_record.y} >= list_y_min;
+
+    // PASS QUEUE
+    // Skipped records wait here in x order. The head bound stops at the pass
+    // head, so slot records of lower x go to the write bank first, and the pass
+    // head goes once none is left and the retirement bound has passed it.
+    record_t pass_entry [PASS];
+    logic [PASS_BITS-1:0] pass_count;
+    logic pass_pop;
+    logic pass_list_go;
+    logic pass_template_go;
+    logic [PASS_BITS-1:0] pass_push_position;
+
+    assign pass_push = head_wanted & head_skip & head_list_bound & (pass_count != PASS_BITS'(PASS));
+    assign skip_template = head_wanted & head_skip & ~head_list_bound & template_free;
+    assign pass_valid = pass_count != '0;
+    assign pass_list_go = pass_valid & ({1'b0, pass_entry[0].y} >= list_y_min)
+                        & ({1'b0, pass_entry[0].x} < retire_x_bound) & ~(|list_ready);
+    assign pass_template_go = pass_valid & ({1'b0, pass_entry[0].y} < list_y_min) & ~(|template_ready)
+                            & template_free & ~skip_template;
+    assign pass_pop = pass_list_go | pass_template_go;
+    assign pass_push_position = pass_count - PASS_BITS'(pass_pop);
+
+    for (genvar k = 0; k < PASS; k++) begin : g_pass
+      record_t shifted;
+
+      if (k < PASS - 1) begin : g_shift
+        assign shifted = pass_entry[k+1];
+      end else begin : g_last
+        assign shifted = pass_entry[k];
+      end
+
+      always_ff @(posedge clk) begin
+        if (pass_push & (pass_push_position == PASS_BITS'(k))) begin
+          pass_entry[k] <= head_record;
+        end else if (pass_pop) begin
+          pass_entry[k] <= shifted;
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pass_count <= '0;
+      end else begin
+        pass_count <= pass_count + PASS_BITS'(pass_push) - PASS_BITS'(pass_pop);
+      end
+    end
+
+    // list_record and template_record are zero unless a slot is picked, and a
+    // pass record goes only when none is.
+    assign list_write = list_go | pass_list_go;
+    assign list_write_record = list_record | (pass_entry[0] & {RECORD_BITS{pass_list_go}});
+    assign out_take = template_go | pass_template_go | skip_template;
+    assign out_record = skip_template ? head_record
+                      : template_record | (pass_entry[0] & {RECORD_BITS{pass_template_go}});
+
+    // The head bound is that of the next clock's pass head. A bound one clock
+    // old would hold the write port for a clock after each pass record. Both
+    // choices are formed ahead, so that pass_pop only selects.
+    logic [BOUND_BITS-1:0] list_head_bound;
+    logic [BOUND_BITS-1:0] bound_after_pop;
+    logic [BOUND_BITS-1:0] bound_after_stay;
+
+    always_comb begin
+      if (read_done) begin
+        list_head_bound = UNBOUNDED;
+      end else if (head_valid) begin
+        list_head_bound = {1'b0, head_record.x} + 1'b1;
+      end else begin
+        list_head_bound = '0;
+      end
+
+      if (pass_count > PASS_BITS'(1)) begin
+        bound_after_pop = {1'b0, pass_entry[1].x} + 1'b1;
+      end else begin
+        bound_after_pop = pass_push ? {1'b0, head_record.x} + 1'b1 : list_head_bound;
+      end
+
+      if (pass_valid) begin
+        bound_after_stay = {1'b0, pass_entry[0].x} + 1'b1;
+      end else begin
+        bound_after_stay = pass_push ? {1'b0, head_record.x} + 1'b1 : list_head_bound;
+      end
+
+      next_head_x_bound = pass_pop ? bound_after_pop : bound_after_stay;
+    end
+  end else begin : g_no_skip
+    assign pass_push = 1'b0;
+    assign skip_template = 1'b0;
+    assign pass_valid = 1'b0;
+    assign list_write = list_go;
+    assign list_write_record = list_record;
+    assign out_take = template_go;
+    assign out_record = template_record;
+
+    always_comb begin
+      if (read_done) begin
+        next_head_x_bound = UNBOUNDED;
+      end else if (head_valid) begin
+        next_head_x_bound = {1'b0, head_record.x} + 1'b1;
+      end else begin
+        next_head_x_bound = '0;
+      end
+    end
+  end
+
   // LIST WRITE
   always_ff @(posedge clk) begin
-    lw_record <= list_record;
+    lw_record <= list_write_record;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lw_valid <= 1'b0;
     end else begin
-      lw_valid <= list_go;
+      lw_valid <= list_write;
     end
   end
 
@@ -595,7 +741,7 @@ module ctg_merge_split
     .swap(swap),
     .write_valid(lw_valid),
     .write_record(lw_record),
-    .read_pop(reload_go),
+    .read_pop(reload_go | skip_go),
     .head_valid(head_valid),
     .head_record(head_record),
     .head_last(head_last),
@@ -609,8 +755,8 @@ module ctg_merge_split
   logic [ROW_BITS:0] next_row;
 
   assign pipeline_empty = ~a_valid & ~b_valid & ~d_valid;
-  assign swap = closing & pipeline_empty & read_done & ~lw_valid & ~(|(slot_valid & slot_list_bound));
-  assign finish = ending & pipeline_empty & read_done & ~(|slot_valid) & out_free;
+  assign swap = closing & pipeline_empty & read_done & ~pass_valid & ~lw_valid & ~(|(slot_valid & slot_list_bound));
+  assign finish = ending & pipeline_empty & read_done & ~pass_valid & ~(|slot_valid) & out_free;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -718,13 +864,7 @@ module ctg_merge_split
         retire_x_bound <= '0;
       end
 
-      if (read_done) begin
-        head_x_bound <= UNBOUNDED;
-      end else if (head_valid) begin
-        head_x_bound <= {1'b0, head_record.x} + 1'b1;
-      end else begin
-        head_x_bound <= '0;
-      end
+      head_x_bound <= next_head_x_bound;
 
       if (head_strip_end) begin
         list_y_min <= UNBOUNDED;
@@ -736,11 +876,11 @@ module ctg_merge_split
   // Each template waits in pending until the next one comes or the strip ends,
   // so that the last one can carry tmpl_last.
   always_ff @(posedge clk) begin
-    if (template_go) begin
-      pending_record <= template_record;
+    if (out_take) begin
+      pending_record <= out_record;
     end
 
-    if (template_go & pending_valid) begin
+    if (out_take & pending_valid) begin
       tmpl_record <= pending_record;
     end else if (finish) begin
       tmpl_record <= pending_valid ? pending_record : '0;
@@ -753,13 +893,13 @@ module ctg_merge_split
       tmpl_valid <= 1'b0;
       tmpl_last <= 1'b0;
     end else begin
-      if (template_go) begin
+      if (out_take) begin
         pending_valid <= 1'b1;
       end else if (finish) begin
         pending_valid <= 1'b0;
       end
 
-      if ((template_go & pending_valid) | finish) begin
+      if ((out_take & pending_valid) | finish) begin
         tmpl_valid <= 1'b1;
         tmpl_last <= finish;
       end else if (tmpl_ready) begin
