@@ -55,10 +55,13 @@ takes 256 clocks when neither stream stalls. Three rules keep it there:
 
 With N candidates in a row, the row needs 2N reloads, 2N list writes, N
 templates and N decisions, each at most one a clock, plus a few clocks to
-turn the banks round. Rows of up to about 120 candidates therefore pass
-without a stall at 20 slots and more. At 8 and 9 slots, rows of 110
-scattered candidates stall the stream (R46), which stays open (see
-Merge-split reach). The design density is about 85 candidates in a 1,024-pixel
+turn the banks round. Strips of 16 rows of up to about 120 scattered
+candidates therefore pass without a stall at 20 slots, and rows of 110 at
+every accepted size (R49). At 8 slots such rows take merge-split about 264
+clocks each, which the candidate FIFO hides over 16 rows, while a strip of
+64 rows stalls for 171 to 206 of 16,384 clocks. At 120 a row the list ports
+run at 94%, and a strip of 64 such rows stalls for 59 clocks at 20 slots
+(R49). The design density is about 85 candidates in a 1,024-pixel
 row, which leaves 30% of the list bandwidth spare. Note that clusters drawn
 at one per 12 square pixels give only about 65 maxima a row in our pixel
 model, because close clusters share a maximum or lose it to a brighter
@@ -102,6 +105,18 @@ row ``r - 3``, so the lists hold two rows.
   need a slot of its own when it is decided. Loading ahead of the waiting
   candidate keeps the list port busy, and a record then waits in its slot
   until the candidates have passed it.
+* Skip, in windows of fewer than 12 slots. Every list record not yet loaded
+  lies beyond the reach of the candidates in the decision stages, because
+  each entered only once its reach was loaded, and later candidates come at
+  or after the last column queued. A record below the reach of that column
+  and out of reach of every queued candidate is needed by none, so it takes
+  no slot. It leaves at once as a template, or waits in a pass queue of four
+  records for the write bank, which takes it once no slot holds a record of
+  lower ``x`` for the bank and the retirement bound has passed it. With the
+  queue full or the template output busy, the record is loaded into a slot.
+  Larger windows hold these records without a stall at 110 candidates a
+  row, and at 20 slots the skip would cost 1.5% of the cells, which the
+  outline has no room for (R50), so they are built without it.
 * Retirement. A record leaves the window once ``x <= 16c - 40`` for the
   oldest undecided candidate. It goes to the write bank if the next row can
   still reach it (``y > 16r - 24``), and otherwise leaves as a template.
@@ -110,11 +125,10 @@ row ``r - 3``, so the lists hold two rows.
 * Window occupancy. The records that a candidate can reach lie within two
   columns of it, in rows ``r - 2`` to ``r``. Because no two maxima touch, a
   3-row by 5-column block holds at most six. With the four slots kept for
-  candidates, the window needs ten slots for one such block, and more for the
-  records of the other undecided candidates and for the list writes that
-  wait for their port. At 8 and 9 slots, rows of 110 scattered candidates
-  therefore stall the stream for 365 and 107 of 4,096 clocks (R46), while 10
-  and more slots pass them.
+  candidates, the window needs ten slots for one such block, and at 110
+  scattered candidates a row about two more for the list records between
+  the candidates' reaches. Without the skip, 8 and 9 slots stalled such rows
+  for 365 and 107 of 4,096 clocks (R46).
 * Bank size. Two adjacent rows hold at most 512 maxima, because maxima in
   adjacent rows may not share or neighbour a column. A bank of 512 records
   never overflows.

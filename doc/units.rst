@@ -22,7 +22,7 @@ Unit                       Work
 ``ctg_cand_fifo``          Up to 2 candidates a beat in, 1 item a clock out of a head register
                            loaded a clock ahead, stop request, four clock gates a storage row
 ``ctg_subpixel``           Quadratic fit on x and y, one pipelined divider per axis
-``ctg_merge_split``        Slot window, compare-ahead decision loop, reload and retirement
+``ctg_merge_split``        Slot window, compare-ahead decision loop, reload, skip and retirement
 ``ctg_slot`` x SLOTS       One window record and its compare against the next candidate
 ``ctg_cand_list``          Two banks of 512 records, each two 512x32 macros
 ``ctg_tmpl_tx``            Registered template stream, end-of-strip marker

@@ -175,23 +175,26 @@ The sign-off bench runs the delivered window of 20 slots alone.
 ``make slot-sizes`` runs the workload run, with its check that fails on any
 pixel stall, on the case ``scattered`` (16 rows of exactly 110 scattered
 candidates) at 8, 9, 20, 24 and 28 slots, setting the size through a
-defparam top. It gave 365, 107, 0, 0 and 0 stalled clocks (R46), with every
-record and count right. ``make slot-sizes-bad`` shows that it fails on the
-dense case's stalls.
+defparam top. Every size passes with 256 clocks a row and every record and
+count right (R49), where 8 and 9 slots stalled for 365 and 107 clocks before
+merge-split's skip (R46). ``make slot-sizes-bad`` shows that it fails on the
+dense case's stalls. The skip is built only below 12 slots, so the sign-off
+bench, at 20 slots, does not run it.
 
 Known gaps
 ----------
 
-* At 8 and 9 slots the pixel stream stalls on rows of 110 scattered
-  candidates (R46). The two sizes stand in signoff/pending (``slots_8``,
-  ``slots_9``) until merge-split is mended, which changes the netlist and
-  every layout.
+* Merge-split's skip and pass queue run only in ``make slot-sizes`` at 8
+  and 9 slots and in the trial runs of R49, not in the sign-off bench, so
+  coverage and mutants do not reach them. Strips of 64 rows of 110
+  scattered candidates stall at 8 slots (R49, ``long_strips`` in
+  signoff/pending).
 
 * Three mutants survive. We looked again for a test from the interface
   specification and found none that a legal stream can make. A scratch copy
   of the RTL with each of them passed all twelve runs with the tests above.
 
-  - ``ctg_merge_split.sv`` line 364, bit 1 of the decide stage's distance key
+  - ``ctg_merge_split.sv`` line 371, bit 1 of the decide stage's distance key
     inverted. The key is that of the record that the candidate two clocks
     earlier wrote with its own fields, and it only orders matches of equal
     squared distance. A row close waits for the pipeline to empty, so that
@@ -202,7 +205,7 @@ Known gaps
     would need a ``dx^2`` within 31 of the first one, so the same ``|dx|``,
     which leaves the same position or its mirror to the right in the same
     row. Neither record can exist.
-  - ``ctg_merge_split.sv`` line 615, ``closing`` never reset. While the core
+  - ``ctg_merge_split.sv`` line 761, ``closing`` never reset. While the core
     is in reset, every other term of the swap condition is at its reset
     value, so the swap is enabled and ``closing`` clears at the first
     ``clk`` edge. A ``rst_n`` pulse lasts at least 4 ``clk`` periods, so

@@ -86,3 +86,75 @@ clocks and models no metastability, so these lie below the bounds that the
 interface specification derives from the RTL (7, 17, 14, 5 and 15 ``hclk``
 cycles), which take the worst phase and one extra cycle at each
 synchronizer.
+
+R49 the skip in merge-split
+---------------------------
+
+The monitors of R46 were run again, with each slot record at a refused
+reload sorted by who could still reach it. On average a refused reload at 8
+slots saw 2.0 list records that lay between the candidates' reaches (below
+the waiting candidate's reach and beyond every candidate in the decision
+stages), 2.2 records waiting for the list write port, 1.2 records needed by
+candidates in stages a, b and d, 0.55 needed by queued candidates and 1.5
+slots kept for candidates. The records between the reaches are needed by no
+candidate of the row, yet each held a slot until the retirement bound
+passed it.
+
+Merge-split now skips them in windows of fewer than 12 slots: such a list
+head leaves at once as a template, or waits in a pass queue of four records
+until the write bank can take it in column order (doc/plan.rst, Merge-split
+reach). No signal of the decision loop changed. The same runs as in R46, on
+the RTL with the skip:
+
+=============== ====== ====== ====== ====== ====== ======
+Stalled clocks  8      9      10     11     12     20
+=============== ====== ====== ====== ====== ====== ======
+100 a row       0      0      0      0      0      0
+110 a row       0      0      0      0      0      0
+120 a row       179 to 46 to  0      0      0 to 5 0
+                272    113
+=============== ====== ====== ====== ====== ====== ======
+
+The 120 rows used seeds 909 and 911 to 913 (R46: 909 and 911, 759 to 780
+and 448 to 469 at 8 and 9 slots); 12 and 20 slots have no skip.
+``make slot-sizes`` passes at 8, 9, 20, 24 and 28 slots with 256 clocks a
+row. Every record and count was right, and the bench's twelve runs passed at
+20 and at 8 slots. At 8 slots, merge-split still takes about 264 clocks for
+a row of 110, which the candidate FIFO hides over the 16 rows of the case:
+strips of 64 rows of 110 (seeds 931 and 932) stall for 206 and 171 of 16,384
+clocks at 8 slots, and not at 9 to 20 slots, and 64 rows of 100 not at all.
+A strip of 64 rows of 120 (seed 931) stalls at every size, for 59 clocks at
+20 slots without the skip and 40 with it. Pass queues of two and one record
+stalled the 16-row case at 8 slots for 0 and up to 28 clocks, and the
+64-row strips for 492 to 524 with two. The strip-end stalls of R47 came out
+the same with the skip, to within one clock.
+
+Synthesis of the RTL with the skip at the delivered 20 slots gives the same
+netlist as before, byte for byte (SHA-256 efcfc6ab...), so every layout
+stands. The function sign-off on it (``signoff run signoff/ctg.toml --only
+lock,design,bench,coverage,mutants``) passed: twelve runs, 100% of lines and
+branches, 29 of 30 mutants and 18 of 20 in control logic, with the three
+survivors that doc/verification.rst lists.
+
+R50 the skip at 20 slots
+------------------------
+
+Built at every size, the skip cost 704 cells at 20 slots, and 1,396 in a
+form that kept each queued candidate's lower reach in registers, which is
+1.5% of the scan-swapped cell area at the floorplan (1.206 against 1.188
+mm2). The trial layouts below were made of the second form. Two
+trial layouts of the base on that netlist, outside the project's targets:
+
+======================== ===================== =====================
+Figure                   Outline for 1.219     Outline for 1.21
+======================== ===================== =====================
+Die                      5.467 mm2             5.446 mm2
+Finished utilization     56.50%                57.75%
+Setup at ss, routed      +0.699 ns             +0.396 ns
+Hold at ff, routed       +0.033 ns             +0.035 ns
+clk insertion at ss      4.099 ns              4.440 ns
+======================== ===================== =====================
+
+The first outline's die is 0.017 mm2 over the goal of 5.45 mm2, and the
+second, the largest within it, misses the utilization of 56% by more than a
+point. The skip is therefore built only where the window needs it.

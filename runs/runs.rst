@@ -37,7 +37,8 @@ tries, with the sign-off command's frozen, slack and electrical checks) and
 R45 the change on R43 with its whole sign-off. Their timing is sign-off's,
 and R43's row repeats R44's figures, since the flow's own report was not
 kept for it. R46 to R48 are simulations of the RTL: the window sizes, the
-cost of strip ends and the crossing times.
+cost of strip ends and the crossing times. R49 simulates merge-split's skip,
+and R50 is two trial layouts of the base with the skip built at 20 slots.
 
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================
 Run   Commit   Stage        WNS (ns)   TNS (ns)  Hold   Overflow  DRC    Core (mm2)  Record
@@ -102,4 +103,7 @@ R45   10d5948  sign-off     +0.044     0         +0.036 --        0      5.327  
 R46   730bbfd  simulation   --         --        --     --        --     --          r46_window_and_bounds.rst
 R47   b62fdd1  simulation   --         --        --     --        --     --          r46_window_and_bounds.rst
 R48   b62fdd1  simulation   --         --        --     --        --     --          r46_window_and_bounds.rst
+R49   (dev)    simulation   --         --        --     --        --     --          r46_window_and_bounds.rst
+R50   (dev)    route        +0.699     0         +0.033 --        --     5.368       r46_window_and_bounds.rst
+R50   (dev)    route        +0.396     0         +0.035 --        --     5.347       r46_window_and_bounds.rst
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================

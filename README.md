@@ -168,14 +168,14 @@ Open:
   56% utilization and 1.4:1 outline 24 slots derive to a die of about
   5.57 mm2, past the 5.45 mm2 goal, so every level keeps 20 (doc/plan.rst,
   Floorplan; signoff/pending, `slot_count`).
-- At 8 and 9 slots, the lowest accepted sizes, rows of 110 scattered
-  candidates stall the pixel stream for 365 and 107 of 4,096 clk cycles
-  (`make slot-sizes`, R46), where 20, 24 and 28 slots pass. Merge-split
-  keeps a free slot for each candidate in its three stages, and the records
-  within reach of those candidates and the list writes waiting for their
-  port take the rest, so reloads are refused. Both sizes stand in
-  signoff/pending (`slots_8`, `slots_9`); the mend changes the RTL, and so
-  the netlist and every layout.
+- Strips of 64 rows of scattered candidates stall where strips of 16 pass:
+  at 8 slots for 171 to 206 of 16,384 clk cycles at 110 a row, and at 20
+  slots for 59 at 120 a row (R49; signoff/pending, `long_strips`).
+- Merge-split's skip, which lets windows of 8 to 11 slots pass rows of 110
+  scattered candidates, is built only below 12 slots: at 20 slots it would
+  cost 1.5% of the cells, and the trial layouts of R50 then missed the die
+  goal or the 56% utilization. The delivered netlist is the same, byte for
+  byte, as before the skip.
 - `ctg_b0`: with the spare grid shifted half a pitch, the mean `clk`
   arrival moved 0.224 ns at ss, against the 0.1 ns that the chip's clock
   spine allows; R43 itself lies within 0.059 ns of A0's mean at every
