@@ -158,3 +158,16 @@ clk insertion at ss      4.099 ns              4.440 ns
 The first outline's die is 0.017 mm2 over the goal of 5.45 mm2, and the
 second, the largest within it, misses the utilization of 56% by more than a
 point. The skip is therefore built only where the window needs it.
+
+R51 CI with the new steps
+-------------------------
+
+``.ci/run`` on a clean clone of commit 730bbfd, with an empty build folder
+and a HOME of its own, exited 0 after 2,188 s (36.5 minutes). It ran ``make
+slot-sizes slot-sizes-bad`` (8 and 9 slots then listed as misses), B1's
+bench on the patched RTL (16 of 16 items), and the proof of B1's netlist
+against the patched RTL with its refusal of a broken copy, beside the
+earlier steps. Synthesis, layouts and a function sign-off of other work ran
+on the machine at the same time, so the figure is an upper bound; the
+landing before these steps took 1,911 s in CI. Both lie above the aim of 30
+minutes.

@@ -39,6 +39,7 @@ and R43's row repeats R44's figures, since the flow's own report was not
 kept for it. R46 to R48 are simulations of the RTL: the window sizes, the
 cost of strip ends and the crossing times. R49 simulates merge-split's skip,
 and R50 is two trial layouts of the base with the skip built at 20 slots.
+R51 is ``.ci/run`` on a clean clone with the window sizes and B1's steps.
 
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================
 Run   Commit   Stage        WNS (ns)   TNS (ns)  Hold   Overflow  DRC    Core (mm2)  Record
@@ -106,4 +107,5 @@ R48   b62fdd1  simulation   --         --        --     --        --     --     
 R49   (dev)    simulation   --         --        --     --        --     --          r46_window_and_bounds.rst
 R50   (dev)    route        +0.699     0         +0.033 --        --     5.368       r46_window_and_bounds.rst
 R50   (dev)    route        +0.396     0         +0.035 --        --     5.347       r46_window_and_bounds.rst
+R51   730bbfd  CI           --         --        --     --        --     --          r46_window_and_bounds.rst
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================

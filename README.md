@@ -176,6 +176,9 @@ Open:
   cost 1.5% of the cells, and the trial layouts of R50 then missed the die
   goal or the 56% utilization. The delivered netlist is the same, byte for
   byte, as before the skip.
+- CI (`.ci/run`) took 36.5 minutes on a clean clone with other runs beside
+  it (R51), and the landing before B1's bench and proofs were added took
+  about 32, against the aim of 30 minutes.
 - `ctg_b0`: with the spare grid shifted half a pitch, the mean `clk`
   arrival moved 0.224 ns at ss, against the 0.1 ns that the chip's clock
   spine allows; R43 itself lies within 0.059 ns of A0's mean at every
