@@ -242,6 +242,7 @@ b1-quick:
 	$(SIGNOFF) run signoff/ctg_b1.toml --only frozen,slack,electrical -j $(THREADS) --out $(SIGNOFF_OUT)/b1-quick
 
 b1-signoff:
+	$(MAKE) b1-source b1-synth
 	$(MAKE) b1-eco
 	@rm -f $(B1_MISSED)
 	$(SIGNOFF) run signoff/ctg_b1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ctg_b1 || echo sign-off >> $(B1_MISSED)
