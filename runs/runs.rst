@@ -40,6 +40,11 @@ kept for it. R46 to R48 are simulations of the RTL: the window sizes, the
 cost of strip ends and the crossing times. R49 simulates merge-split's skip,
 and R50 is two trial layouts of the base with the skip built at 20 slots.
 R51 is ``.ci/run`` on a clean clone with the window sizes and B1's steps.
+R52 is ``make signoff`` of the six levels from a clean checkout of commit
+2df5a48 (one row each for ``ctg``, ``ctg_104``, ``ctg_110``,
+``ctg_compact`` and ``ctg_b0``, where ``ctg_b1`` missed), and R53 B1's
+sign-off from a clean checkout of commit 8f1f5d4; R54 the release bars of
+``ctg_b0`` and ``ctg_b1`` in that checkout.
 
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================
 Run   Commit   Stage        WNS (ns)   TNS (ns)  Hold   Overflow  DRC    Core (mm2)  Record
@@ -108,4 +113,12 @@ R49   (dev)    simulation   --         --        --     --        --     --     
 R50   (dev)    route        +0.699     0         +0.033 --        --     5.368       r46_window_and_bounds.rst
 R50   (dev)    route        +0.396     0         +0.035 --        --     5.347       r46_window_and_bounds.rst
 R51   730bbfd  CI           --         --        --     --        --     --          r46_window_and_bounds.rst
+R52   2df5a48  sign-off     +0.728     0         +0.014 --        0      5.327       r52_make_signoff.rst
+R52   2df5a48  sign-off     +0.343     0         +0.031 --        0      5.327       r52_make_signoff.rst
+R52   2df5a48  sign-off     +0.059     0         +0.031 --        0      5.327       r52_make_signoff.rst
+R52   2df5a48  sign-off     +0.703     0         +0.011 --        0      4.907       r52_make_signoff.rst
+R52   2df5a48  sign-off     +0.754     0         +0.035 2         0      5.327       r52_make_signoff.rst
+R53   8f1f5d4  sign-off     +0.044     0         +0.036 --        0      5.327       r52_make_signoff.rst
+R54   8f1f5d4  release      +0.754     0         +0.035 2         0      5.327       r52_make_signoff.rst
+R54   8f1f5d4  release      +0.044     0         +0.036 --        0      5.327       r52_make_signoff.rst
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================
