@@ -549,6 +549,7 @@ module ctg_merge_split
   record_t list_write_record;
   logic out_take;
   record_t out_record;
+  logic [BOUND_BITS-1:0] list_head_bound;
   logic [BOUND_BITS-1:0] next_head_x_bound;
 
   assign list_ready = slot_valid & slot_list_bound & slot_retire_ready & slot_head_ready;
@@ -588,6 +589,19 @@ module ctg_merge_split
       free_count <= FREE_BITS'(SLOTS);
     end else begin
       free_count <= free_count + FREE_BITS'(list_go) + FREE_BITS'(template_go) - FREE_BITS'(reload_go) - FREE_BITS'(allocated);
+    end
+  end
+
+  // HEAD BOUND
+  // Only records below the list head may go to the write bank, so that it stays
+  // in column order.
+  always_comb begin
+    if (read_done) begin
+      list_head_bound = UNBOUNDED;
+    end else if (head_valid) begin
+      list_head_bound = {1'b0, head_record.x} + 1'b1;
+    end else begin
+      list_head_bound = '0;
     end
   end
 
@@ -675,29 +689,23 @@ module ctg_merge_split
     // The head bound is that of the next clock's pass head. A bound one clock
     // old would hold the write port for a clock after each pass record. Both
     // choices are formed ahead, so that pass_pop only selects.
-    logic [BOUND_BITS-1:0] list_head_bound;
+    logic [BOUND_BITS-1:0] empty_bound;
     logic [BOUND_BITS-1:0] bound_after_pop;
     logic [BOUND_BITS-1:0] bound_after_stay;
 
     always_comb begin
-      if (read_done) begin
-        list_head_bound = UNBOUNDED;
-      end else if (head_valid) begin
-        list_head_bound = {1'b0, head_record.x} + 1'b1;
-      end else begin
-        list_head_bound = '0;
-      end
+      empty_bound = pass_push ? {1'b0, head_record.x} + 1'b1 : list_head_bound;
 
       if (pass_count > PASS_BITS'(1)) begin
         bound_after_pop = {1'b0, pass_entry[1].x} + 1'b1;
       end else begin
-        bound_after_pop = pass_push ? {1'b0, head_record.x} + 1'b1 : list_head_bound;
+        bound_after_pop = empty_bound;
       end
 
       if (pass_valid) begin
         bound_after_stay = {1'b0, pass_entry[0].x} + 1'b1;
       end else begin
-        bound_after_stay = pass_push ? {1'b0, head_record.x} + 1'b1 : list_head_bound;
+        bound_after_stay = empty_bound;
       end
 
       next_head_x_bound = pass_pop ? bound_after_pop : bound_after_stay;
@@ -710,16 +718,7 @@ module ctg_merge_split
     assign list_write_record = list_record;
     assign out_take = template_go;
     assign out_record = template_record;
-
-    always_comb begin
-      if (read_done) begin
-        next_head_x_bound = UNBOUNDED;
-      end else if (head_valid) begin
-        next_head_x_bound = {1'b0, head_record.x} + 1'b1;
-      end else begin
-        next_head_x_bound = '0;
-      end
-    end
+    assign next_head_x_bound = list_head_bound;
   end
 
   // LIST WRITE
