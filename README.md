@@ -113,7 +113,7 @@ The table gives each target against the measured figures, with the run
 | Target | Specification | `ctg`, 100 MHz (R19: commit 4d72ce8) | `ctg_104`, 104 MHz (R20, R21: ECO round 1 of commit 6511951 on R19) | `ctg_110`, 110 MHz (R24, R25: ECO round 1 on R19, on a development tree; R26, R27: commit 983576a; R37, R38: commit a57e07e) | `ctg_compact`, 100 MHz, 65% (R32: commit f14fc99; R36: commit b92b1ed; R37, R38: commit a57e07e) | `ctg_b0`, revision B base layers (R43, R44: commit 10d5948) | `ctg_b1`, metal-only change on R43 (R45: commit 10d5948) |
 |---|---|---|---|---|---|---|---|
 | Throughput (`bench_row_cycles`) | at most 256 clocks per strip row | 256 (R19) | 256 (R21) | 256 (R25, R26, R27) | 256 (R32) | 256 (R44) | 256 (R45) |
-| Size | a window of 24 slots planned, 8 to 28 accepted; about 85,000 cells, 12 macros | 20 slots against the planned 24, a miss: 24 slots synthesized to 92,312 cells (R01), whose die at 56% derives to about 5.57 mm2, past the 5.45 mm2 goal (see Open); 89,492 synthesized cells at `SLOTS` = 20, 12 macros (R19) | the same netlist, 6 instances touched (0.005%, limit 4%) (R20) | the same netlist, 46 instances touched (0.038%, limit 4%) (R24, R26) | the base's netlist, 12 macros; 152,294 finished cells with taps (R32) | the base's netlist, 12 macros, and 2,385 spare cells in 159 groups (R43) | B0's cells and places; 11 spares in use, 30 nets rerouted on met1 to met3 (R45) |
+| Size | a window of 24 slots planned, 8 to 28 accepted; about 85,000 cells, 12 macros | 20 slots against the planned 24, a miss: 24 slots synthesized to 92,312 cells (R01, commit 2691f44), whose die at 56% derives to about 5.57 mm2, past the 5.45 mm2 goal (see Open); 89,492 synthesized cells at `SLOTS` = 20, 12 macros (R19) | the same netlist, 6 instances touched (0.005%, limit 4%) (R20) | the same netlist, 46 instances touched (0.038%, limit 4%) (R24, R26) | the base's netlist, 12 macros; 152,294 finished cells with taps (R32) | the base's netlist, 12 macros, and 2,385 spare cells in 159 groups (R43) | B0's cells and places; 11 spares in use, 30 nets rerouted on met1 to met3 (R45) |
 | Outline | 1.4:1, 56% utilization; die at most 5.45 mm2 | 1968.80 x 2755.36 um die (5.425 mm2); 46.2% at the floorplan, 56.96% finished (R19) | the same outline, frozen (R21) | the same outline, frozen (R25, R26, R27) | 1889.68 x 2646.56 um die (5.001 mm2, its own goal at most 5.12 mm2); 54.6% at the floorplan, 65.73% finished, within 64.5 to 66% (R32) | A0's outline, pins and pin order, frozen; 56.52% finished with the spares (R43, R44) | B0's outline, pins and base layers, frozen; met4, via4 and met5 unchanged (R45) |
 | Setup at ss_100C_1v60 | no negative slack | +0.728 ns at 10 ns (R19) | +0.343 ns at 9.615 ns (R21) | +0.059 ns at 9.091 ns (R25, R26, R27) | +0.703 ns at 10 ns (R32) | +0.754 ns at 10 ns (R44) | +0.044 ns at 10 ns (R45) |
 | Hold, every corner | no negative slack | +0.014 ns at ff (R19) | +0.031 ns at ff (R21) | +0.031 ns at ff (R25, R26, R27) | +0.011 ns at ff (R32) | +0.035 ns at ff, at least 0.025 ns as planned (R44) | +0.036 ns at ff (R45) |
@@ -138,6 +138,10 @@ flat SDC for each mode), and the ECO stage (eco/) with its own limit check,
 which serves both steppings.
 `make signoff` passes as one command on all four levels, with the lock
 compared, each die within its goal and every own check passing (R37).
+Rows of 110 scattered candidates pass without a stall at 8, 9, 20, 24 and
+28 slots (`make slot-sizes`, R49, commit 32dcc2b), and the interface
+specification gives the longest time of each crossing that software waits
+for (R48 measured them below those bounds).
 `make release` passed the release bars of the first two (R22, R23, release
 1.0), those of the three revisions on R26's layouts (R27, release 1.1), and
 those of all four levels on R37's layouts (R38, release 1.2).
