@@ -19,6 +19,7 @@
     "rtl/ctg_subpixel.sv",
     "rtl/ctg_slot.sv",
     "rtl/ctg_cand_list.sv",
+    "rtl/ctg_record_queue.sv",
     "rtl/ctg_merge_split.sv",
     "rtl/ctg_tmpl_tx.sv",
     "rtl/ctg.sv"

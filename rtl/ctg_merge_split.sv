@@ -34,9 +34,10 @@ module ctg_merge_split
   localparam int QUEUE_BITS = $clog2(ITEMS + 1);
   localparam int BOUND_BITS = POSITION_BITS + 1;
   localparam logic [BOUND_BITS-1:0] UNBOUNDED = '1;
-  // Skipped list records that wait for the write bank. Only windows below 12
-  // slots need the skip, and at 20 slots it would cost 1.5% of the cells.
-  localparam int PASS = (SLOTS < 12) ? 4 : 0;
+  // Windows below 20 slots skip the list records that no candidate can reach,
+  // drain retired records through a write stage and reuse retiring slots. The
+  // delivered 20 slots and larger windows pass the same strips without them.
+  localparam int PASS = (SLOTS < 20) ? 4 : 0;   // skipped records for the write bank
 
   // Upper-triangle index of the slot pair (i, j), i < j.
   function automatic int pair_index(int i, int j);
@@ -188,13 +189,16 @@ module ctg_merge_split
 
   // A candidate may also enter in the clock that reloads its last record, since
   // the slot is written at the same edge.
-  assign reload_beside = head_wanted & (skip_go | (spare > SPARE_BITS'(1))) & (head_last | (second_valid & ({1'b0, second_x} >= queue[0].reach)));
   assign loaded = read_done | (head_valid & ({1'b0, head_record.x} >= queue[0].reach)) | reload_beside;
-  assign enter = waiting & loaded & (spare != '0);
 
   // Each candidate in the pipeline holds one free slot, and a reload takes only a
-  // slot beyond those.
-  assign reload_go = head_wanted & ~skip_go & (spare > SPARE_BITS'(enter));
+  // slot beyond those. Windows with the skip also count the slots that retire at
+  // this edge (g_skip).
+  if (PASS == 0) begin : g_spare
+    assign reload_beside = head_wanted & (skip_go | (spare > SPARE_BITS'(1))) & (head_last | (second_valid & ({1'b0, second_x} >= queue[0].reach)));
+    assign enter = waiting & loaded & (spare != '0);
+    assign reload_go = head_wanted & ~skip_go & (spare > SPARE_BITS'(enter));
+  end
   assign skip_go = pass_push | skip_template;
 
   assign pop = enter | head_progress | start | head_strip_end;
@@ -463,7 +467,9 @@ module ctg_merge_split
   assign slot_merge = {SLOTS{d_valid}} & winner;
   assign slot_allocate = {SLOTS{allocated}} & lowest_free;
   assign slot_take = (slot_merge & decide_brighter) | slot_allocate;
-  assign slot_load = {SLOTS{reload_go}} & highest_free;
+  if (PASS == 0) begin : g_load
+    assign slot_load = {SLOTS{reload_go}} & highest_free;
+  end
 
   logic [SLOTS-1:0] taken_ahead;
 
@@ -572,7 +578,9 @@ module ctg_merge_split
   assign list_go = |list_pick;
   assign template_free = ~pending_valid | out_free;
   assign template_go = (|template_ready) & template_free & ~skip_template;
-  assign slot_retire = list_pick | (template_pick & {SLOTS{template_go}});
+  if (PASS == 0) begin : g_retire
+    assign slot_retire = list_pick | (template_pick & {SLOTS{template_go}});
+  end
 
   always_comb begin
     list_record = '0;
@@ -584,11 +592,13 @@ module ctg_merge_split
   end
 
   // FREE COUNT
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      free_count <= FREE_BITS'(SLOTS);
-    end else begin
-      free_count <= free_count + FREE_BITS'(list_go) + FREE_BITS'(template_go) - FREE_BITS'(reload_go) - FREE_BITS'(allocated);
+  if (PASS == 0) begin : g_free
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        free_count <= FREE_BITS'(SLOTS);
+      end else begin
+        free_count <= free_count + FREE_BITS'(list_go) + FREE_BITS'(template_go) - FREE_BITS'(reload_go) - FREE_BITS'(allocated);
+      end
     end
   end
 
@@ -615,6 +625,8 @@ module ctg_merge_split
   // template output busy it is reloaded into a slot.
   if (PASS > 0) begin : g_skip
     localparam int PASS_BITS = $clog2(PASS + 1);
+    localparam int STAGE = 8;
+    localparam int STAGE_BITS = $clog2(STAGE + 1);
 
     logic [BOUND_BITS-1:0] head_low_x;
     logic [ITEMS-1:0] queued_clear;
@@ -633,58 +645,156 @@ module ctg_merge_split
 
     // PASS QUEUE
     // Skipped records wait here in x order. The head bound stops at the pass
-    // head, so slot records of lower x go to the write bank first, and the pass
-    // head goes once none is left and the retirement bound has passed it.
-    record_t pass_entry [PASS];
+    // head, so slot records of lower x leave for the write bank first, and the
+    // pass head follows once none is left and the retirement bound has passed it.
+    record_t pass_head;
+    record_t pass_next;
     logic [PASS_BITS-1:0] pass_count;
+    logic pass_any;
     logic pass_pop;
-    logic pass_list_go;
+    logic pass_list_ready;
     logic pass_template_go;
-    logic [PASS_BITS-1:0] pass_push_position;
 
+    assign pass_any = pass_count != '0;
     assign pass_push = head_wanted & head_skip & head_list_bound & (pass_count != PASS_BITS'(PASS));
     assign skip_template = head_wanted & head_skip & ~head_list_bound & template_free;
-    assign pass_valid = pass_count != '0;
-    assign pass_list_go = pass_valid & ({1'b0, pass_entry[0].y} >= list_y_min)
-                        & ({1'b0, pass_entry[0].x} < retire_x_bound) & ~(|list_ready);
-    assign pass_template_go = pass_valid & ({1'b0, pass_entry[0].y} < list_y_min) & ~(|template_ready)
-                            & template_free & ~skip_template;
-    assign pass_pop = pass_list_go | pass_template_go;
-    assign pass_push_position = pass_count - PASS_BITS'(pass_pop);
+    assign pass_list_ready = pass_any & ({1'b0, pass_head.y} >= list_y_min)
+                           & ({1'b0, pass_head.x} < retire_x_bound) & ~(|list_ready);
 
-    for (genvar k = 0; k < PASS; k++) begin : g_pass
-      record_t shifted;
+    // WRITE STAGE
+    // Records for the write bank leave the slots two a clock, lowest x first,
+    // and the write port drains the stage one a clock. Every record in the stage
+    // lies below the retirement bound and the head bound, so none left in the
+    // slots can come before it. With the stage empty the first goes straight to
+    // the port.
+    record_t stage_head;
+    logic [STAGE_BITS-1:0] stage_count;
+    logic [STAGE_BITS-1:0] stage_room;
+    logic stage_valid;
+    logic stage_list_go;
+    logic stage_template_go;
+    logic stage_pop;
+    logic [SLOTS-1:0] rest_ready;
+    logic [SLOTS-1:0] second_pick;
+    logic second_go;
+    record_t second_record;
+    logic first_go;
+    record_t first_record;
+    logic first_leaves;
+    logic push_first;
+    logic push_second;
+    logic [SLOTS-1:0] list_take;
 
-      if (k < PASS - 1) begin : g_shift
-        assign shifted = pass_entry[k+1];
-      end else begin : g_last
-        assign shifted = pass_entry[k];
-      end
+    assign stage_valid = stage_count != '0;
+    assign stage_list_go = stage_valid & ({1'b0, stage_head.y} >= list_y_min);
+    assign stage_template_go = stage_valid & ({1'b0, stage_head.y} < list_y_min) & ~(|template_ready)
+                             & template_free & ~skip_template;
+    assign pass_template_go = pass_any & ({1'b0, pass_head.y} < list_y_min) & ~(|template_ready)
+                            & template_free & ~skip_template & ~stage_template_go;
+    assign pass_valid = pass_any | stage_valid;
 
-      always_ff @(posedge clk) begin
-        if (pass_push & (pass_push_position == PASS_BITS'(k))) begin
-          pass_entry[k] <= head_record;
-        end else if (pass_pop) begin
-          pass_entry[k] <= shifted;
-        end
+    assign rest_ready = list_ready & ~list_pick;
+
+    for (genvar i = 0; i < SLOTS; i++) begin : g_second
+      assign second_pick[i] = rest_ready[i] & (&(~rest_ready | first[i]));
+    end
+
+    assign second_go = |second_pick;
+
+    always_comb begin
+      second_record = '0;
+      for (int i = 0; i < SLOTS; i++) begin
+        second_record = second_record | (slot_record[i] & {RECORD_BITS{second_pick[i]}});
       end
     end
+
+    // The first record is the lowest slot record, or else the pass head.
+    // list_record is zero unless a slot is picked.
+    assign first_go = list_go | pass_list_ready;
+    assign first_record = list_record | (pass_head & {RECORD_BITS{~list_go}});
+    assign stage_pop = stage_list_go | stage_template_go;
+    assign stage_room = STAGE_BITS'(STAGE) - stage_count;
+    assign push_first = first_go & stage_valid & (stage_room != '0);
+    assign push_second = second_go & (~stage_valid | (stage_room > STAGE_BITS'(1)));
+    assign first_leaves = ~stage_valid | push_first;
+
+    assign list_take = (list_pick & {SLOTS{first_leaves}}) | (second_pick & {SLOTS{push_second}});
+    assign pass_pop = (pass_list_ready & first_leaves) | pass_template_go;
+
+    ctg_record_queue #(
+      .DEPTH(PASS)
+    ) u_pass (
+      .clk(clk),
+      .rst_n(rst_n),
+      .push_first(pass_push),
+      .first_record(head_record),
+      .push_second(1'b0),
+      .second_record(head_record),
+      .pop(pass_pop),
+      .count(pass_count),
+      .head(pass_head),
+      .next(pass_next)
+    );
+
+    ctg_record_queue #(
+      .DEPTH(STAGE)
+    ) u_stage (
+      .clk(clk),
+      .rst_n(rst_n),
+      .push_first(push_first),
+      .first_record(first_record),
+      .push_second(push_second),
+      .second_record(second_record),
+      .pop(stage_pop),
+      .count(stage_count),
+      .head(stage_head),
+      .next()
+    );
+
+    assign list_write = stage_list_go | (~stage_valid & first_go);
+    assign list_write_record = stage_valid ? stage_head : first_record;
+    assign out_take = template_go | stage_template_go | pass_template_go | skip_template;
+    assign out_record = skip_template ? head_record
+                      : stage_template_go ? stage_head
+                      : template_record | (pass_head & {RECORD_BITS{pass_template_go}});
+
+    // ROOM
+    // Slots that retire at this edge count as room. A reload with no free slot
+    // beyond those of the pipeline takes one of them, because a load wins over a
+    // retirement in the slot, and a retiring record is out of every pipeline
+    // candidate's reach.
+    logic leaving_list;
+    logic [SPARE_BITS-1:0] room;
+    logic [SLOTS-1:0] leaving_first;
+    logic reuse;
+
+    assign leaving_list = list_go & first_leaves;
+    assign room = spare + SPARE_BITS'(leaving_list) + SPARE_BITS'(push_second) + SPARE_BITS'(template_go);
+    assign reload_beside = head_wanted & (skip_go | (room > SPARE_BITS'(1))) & (head_last | (second_valid & ({1'b0, second_x} >= queue[0].reach)));
+    assign enter = waiting & loaded & (room != '0);
+    assign reload_go = head_wanted & ~skip_go & (room > SPARE_BITS'(enter));
+    assign reuse = ~(spare > SPARE_BITS'(enter));
+    assign slot_retire = list_take | (template_pick & {SLOTS{template_go}});
+
+    always_comb begin
+      logic below;
+      below = 1'b1;
+      for (int i = 0; i < SLOTS; i++) begin
+        leaving_first[i] = slot_retire[i] & below;
+        below = below & ~slot_retire[i];
+      end
+    end
+
+    assign slot_load = {SLOTS{reload_go}} & (reuse ? leaving_first : highest_free);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        pass_count <= '0;
+        free_count <= FREE_BITS'(SLOTS);
       end else begin
-        pass_count <= pass_count + PASS_BITS'(pass_push) - PASS_BITS'(pass_pop);
+        free_count <= free_count + FREE_BITS'(leaving_list) + FREE_BITS'(push_second) + FREE_BITS'(template_go)
+                    - FREE_BITS'(reload_go) - FREE_BITS'(allocated);
       end
     end
-
-    // list_record and template_record are zero unless a slot is picked, and a
-    // pass record goes only when none is.
-    assign list_write = list_go | pass_list_go;
-    assign list_write_record = list_record | (pass_entry[0] & {RECORD_BITS{pass_list_go}});
-    assign out_take = template_go | pass_template_go | skip_template;
-    assign out_record = skip_template ? head_record
-                      : template_record | (pass_entry[0] & {RECORD_BITS{pass_template_go}});
 
     // The head bound is that of the next clock's pass head. A bound one clock
     // old would hold the write port for a clock after each pass record. Both
@@ -697,13 +807,13 @@ module ctg_merge_split
       empty_bound = pass_push ? {1'b0, head_record.x} + 1'b1 : list_head_bound;
 
       if (pass_count > PASS_BITS'(1)) begin
-        bound_after_pop = {1'b0, pass_entry[1].x} + 1'b1;
+        bound_after_pop = {1'b0, pass_next.x} + 1'b1;
       end else begin
         bound_after_pop = empty_bound;
       end
 
-      if (pass_valid) begin
-        bound_after_stay = {1'b0, pass_entry[0].x} + 1'b1;
+      if (pass_any) begin
+        bound_after_stay = {1'b0, pass_head.x} + 1'b1;
       end else begin
         bound_after_stay = empty_bound;
       end

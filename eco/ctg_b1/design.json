@@ -19,6 +19,7 @@
     "build/ctg_b1/src/rtl/ctg_subpixel.sv",
     "build/ctg_b1/src/rtl/ctg_slot.sv",
     "build/ctg_b1/src/rtl/ctg_cand_list.sv",
+    "build/ctg_b1/src/rtl/ctg_record_queue.sv",
     "build/ctg_b1/src/rtl/ctg_merge_split.sv",
     "build/ctg_b1/src/rtl/ctg_tmpl_tx.sv",
     "build/ctg_b1/src/rtl/ctg.sv"
