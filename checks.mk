@@ -32,12 +32,14 @@ function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # WINDOW SIZES
-# The testbench's workload run, which fails on any pixel stall, on rows of 110
-# scattered candidates at the accepted sizes and the delivered one. The size
-# goes in through a defparam top, because the bench instantiates ctg as it
-# stands. A size listed as slots_N in signoff/pending is a known miss. The
-# refusal run gives the same check the dense case, which stalls at any size.
-SLOT_SIZES ?= 8 9 20 24 28
+# The testbench's workload run, which fails on any pixel stall, at every
+# accepted size on scattered candidates: 16 rows of 110 (scattered), one strip
+# of 64 rows of 110 (tall) and 16 rows of 120 (crowded). The size goes in
+# through a defparam top, because the bench instantiates ctg as it stands. A
+# size listed as slots_N in signoff/pending is a known miss. The refusal run
+# gives the same check the dense case, which stalls at any size.
+SLOT_SIZES ?= 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28
+SLOT_CASES ?= scattered tall crowded
 SLOT_DIR = build/slots
 BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 SLOT_RUN = $(SIM) $(GATE_MODELS) $(BENCH_SOURCES) {top} --top ctg_tb --top slot_count --seed 1 +test=workload +seed=13
@@ -46,7 +48,7 @@ SLOT_CHECK = $(PYTHON) tests/slots/slot_sizes.py --pending signoff/pending
 .PHONY: slot-sizes slot-sizes-bad
 
 slot-sizes:
-	$(SLOT_CHECK) --sizes $(SLOT_SIZES) --out $(SLOT_DIR) -- $(SLOT_RUN) +case=scattered
+	$(foreach case,$(SLOT_CASES),$(SLOT_CHECK) --sizes $(SLOT_SIZES) --out $(SLOT_DIR)/$(case) -- $(SLOT_RUN) +case=$(case) &&) true
 
 slot-sizes-bad:
 	@if $(SLOT_CHECK) --sizes 20 --out $(SLOT_DIR)/bad -- $(SLOT_RUN) +case=dense > $(SLOT_DIR)-bad.log 2>&1; then \
@@ -56,6 +58,41 @@ slot-sizes-bad:
 	else \
 	  grep -E '^ +20 ' $(SLOT_DIR)-bad.log; echo "slot-sizes-bad: the check refused the stalled stream, as it must"; \
 	fi
+
+# LONG STRIPS
+# One strip of 256 rows of 110 scattered candidates at every accepted size,
+# more beats than the testbench's pixel source holds. tests/slots/strip_tb.sv
+# streams the beats from the case file and fails on any stall or wrong
+# record. The refusal runs give it a copy of the case with one template
+# record changed, and the dense case, which stalls at any size.
+LONG_SIZES ?= $(SLOT_SIZES)
+LONG_CASE = --rows 256 --per-row 110 --seed 1
+LONG_DIR = build/long_strips
+LONG_RUN = $(SIM) $(GATE_MODELS) $(filter-out tb/ctg_tb.sv,$(BENCH_SOURCES)) tests/slots/strip_tb.sv {top} \
+  --top strip_tb --top slot_count --seed 1 +case_dir={case}
+LONG_CHECK = $(PYTHON) tests/slots/long_strips.py
+
+.PHONY: long-strips long-strips-bad
+
+long-strips:
+	$(LONG_CHECK) --sizes $(LONG_SIZES) $(LONG_CASE) --out $(LONG_DIR) -- $(LONG_RUN)
+
+long-strips-bad:
+	@mkdir -p $(LONG_DIR)/bad
+	@if $(LONG_CHECK) --sizes 20 $(LONG_CASE) --alter 1000 --out $(LONG_DIR)/bad/altered -- $(LONG_RUN) \
+	    > $(LONG_DIR)/bad/altered.log 2>&1; then \
+	  cat $(LONG_DIR)/bad/altered.log; echo "long-strips-bad: the check passed a changed template record"; exit 1; \
+	elif ! grep -qE '^ +20 .*failed: .*1 of [0-9]+ records missing.*1 record not expected' $(LONG_DIR)/bad/altered.log; then \
+	  cat $(LONG_DIR)/bad/altered.log; echo "long-strips-bad: the check failed, but not on the changed record"; exit 1; \
+	fi
+	@if $(LONG_CHECK) --sizes 20 --case tests/cases/dense --out $(LONG_DIR)/bad/dense -- $(LONG_RUN) \
+	    > $(LONG_DIR)/bad/dense.log 2>&1; then \
+	  cat $(LONG_DIR)/bad/dense.log; echo "long-strips-bad: the check passed a stalled stream"; exit 1; \
+	elif ! grep -qE '^ +20 +[1-9][0-9]* +failed: .*[0-9]+ stall clocks' $(LONG_DIR)/bad/dense.log; then \
+	  cat $(LONG_DIR)/bad/dense.log; echo "long-strips-bad: the check failed, but not on the stall"; exit 1; \
+	fi
+	@grep -hE '^ +20 ' $(LONG_DIR)/bad/altered.log $(LONG_DIR)/bad/dense.log
+	@echo "long-strips-bad: the check refused the changed record and the stalled stream, as it must"
 
 # EARLY SIGN-OFF ON THE PLACED DESIGN
 early: $(BUILD)/3_place.odb
@@ -125,7 +162,7 @@ equiv-netlists-bad:
 ci:
 	$(MAKE) model-check
 	$(MAKE) function
-	$(MAKE) slot-sizes slot-sizes-bad
+	$(MAKE) slot-sizes slot-sizes-bad long-strips long-strips-bad
 	$(MAKE) synth
 	$(MAKE) -j $(words $(LEVELS) $(METAL_ECOS)) -Orecurse $(addprefix ci-,$(LEVELS) $(METAL_ECOS))
 

@@ -810,6 +810,17 @@ def case_scattered(rows=16, per_row=110, seed=909):
     return [(values, Thresholds(0, 0, 24, 4))]
 
 
+def case_tall():
+    """One strip of 64 rows of 110 scattered maxima, tall enough that a window which falls
+    behind on every row runs the candidate FIFO full."""
+    return case_scattered(rows=64, per_row=110, seed=1)
+
+
+def case_crowded():
+    """16 rows of 120 scattered maxima, where the list ports run at 94%."""
+    return case_scattered(rows=16, per_row=120, seed=10)
+
+
 CASES = {
     "workload": case_workload,
     "dense": case_dense,
@@ -818,6 +829,8 @@ CASES = {
     "high": case_high,
     "small": case_small,
     "scattered": case_scattered,
+    "tall": case_tall,
+    "crowded": case_crowded,
 }
 
 
