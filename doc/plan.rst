@@ -55,33 +55,37 @@ takes 256 clocks when neither stream stalls. Three rules keep it there:
 
 With N candidates in a row, the row needs 2N reloads, 2N list writes, N
 templates and N decisions, each at most one a clock, plus a few clocks to
-turn the banks round. Strips of 16 rows of up to about 120 scattered
-candidates therefore pass without a stall at 20 slots, and rows of 110 at
-every accepted size (R49). At 8 slots such rows take merge-split about 264
-clocks each, which the candidate FIFO hides over 16 rows, while a strip of
-64 rows stalls for 171 to 206 of 16,384 clocks. At 120 a row the list ports
-run at 94%, and a strip of 64 such rows stalls for 59 clocks at 20 slots
-(R49). The design density is about 85 candidates in a 1,024-pixel
-row, which leaves 30% of the list bandwidth spare. Note that clusters drawn
-at one per 12 square pixels give only about 65 maxima a row in our pixel
-model, because close clusters share a maximum or lose it to a brighter
-neighbour, so the workload draws about one cluster per 7 square pixels to
-reach 85 candidates a row.
+turn the banks round. Strips of any height with up to 110 scattered
+candidates a row, and strips of 16 rows with up to 120, therefore pass
+without a stall at every accepted size (R55, R56). At 120 a row the list
+ports run at 94%, and a strip of 64 such rows can stall at any size, for up
+to 28 clocks from 12 slots up and for up to 41, 100, 260 and 641 clocks at
+11, 10, 9 and 8 slots. A strip of 64 rows of 115 stalls only at 8 slots, for
+up to 40 clocks (R55). The design density is about 85 candidates in
+a 1,024-pixel row, which leaves 30% of the list bandwidth spare. Note that
+clusters drawn at one per 12 square pixels give only about 65 maxima a row
+in our pixel model, because close clusters share a maximum or lose it to a
+brighter neighbour, so the workload draws about one cluster per 7 square
+pixels to reach 85 candidates a row.
 
 A strip's end costs merge-split about 2N clocks more, because the records of
 its last two rows are reloaded and leave as templates before the next
-strip's candidates are taken. The candidate FIFO hides only part of that.
-Back-to-back strips of scattered candidates at 20 slots (R47) stall the
-pixel stream at each strip boundary for about:
+strip's candidates are taken. At 85 candidates a row the candidate FIFO
+hides that for strips of every height. At 110 a row it hides it for strips
+of one row and nearly so from 8 rows up, but not for strips of 2 and 4
+rows. Back-to-back strips that hold exactly the stated number of maxima in
+every row stall the pixel stream at each boundary for about (R57):
 
-=================== ================= ==================
-Strip height        85 candidates     110 candidates
-                    a row             a row
-=================== ================= ==================
-1 or 2 rows         130 clocks        180 to 240 clocks
-4 rows              25 clocks         175 clocks
-8 rows              30 clocks         110 clocks
-=================== ================= ==================
+=================== =========== ============ ============
+Strip height        85 a row,   110 a row,   110 a row,
+                    any size    20 slots     8 slots
+=================== =========== ============ ============
+1 row               0 clocks    0 clocks     0 clocks
+2 rows              0           37 to 38     37 to 38
+4 rows              0           19 to 22     34 to 35
+8 rows              0           1 to 2       5 to 14
+16 rows             0           1            2 to 5
+=================== =========== ============ ============
 
 Denser rows, a clump larger than the window or a stalled
 template stream stall the pixel stream through ``pix_tready``, and nothing
@@ -105,7 +109,7 @@ row ``r - 3``, so the lists hold two rows.
   need a slot of its own when it is decided. Loading ahead of the waiting
   candidate keeps the list port busy, and a record then waits in its slot
   until the candidates have passed it.
-* Skip, in windows of fewer than 12 slots. Every list record not yet loaded
+* Skip, in windows of fewer than 20 slots. Every list record not yet loaded
   lies beyond the reach of the candidates in the decision stages, because
   each entered only once its reach was loaded, and later candidates come at
   or after the last column queued. A record below the reach of that column
@@ -114,9 +118,19 @@ row ``r - 3``, so the lists hold two rows.
   records for the write bank, which takes it once no slot holds a record of
   lower ``x`` for the bank and the retirement bound has passed it. With the
   queue full or the template output busy, the record is loaded into a slot.
-  Larger windows hold these records without a stall at 110 candidates a
-  row, and at 20 slots the skip would cost 1.5% of the cells, which the
-  outline has no room for (R50), so they are built without it.
+* Drain, in the same windows. Records for the write bank leave the slots two
+  a clock, lowest ``x`` first, into a write stage of eight records that the
+  write port empties one a clock, and the pass head follows them once no
+  slot record below it is ready. A reload or a candidate entering the
+  decision stages counts the slots that retire at the same edge as free,
+  and a reload with no spare free slot is written into one of them, because
+  a load wins over a retirement in the slot.
+* The skip and the drain keep the window for the records that candidates
+  can reach. Without them, 8 to 12 slots stalled strips of 64 rows of 110
+  and of 16 rows of 120 (R46, R55). Windows of 20 slots and more pass the
+  same strips without them, and at 20 slots the skip alone would cost 1.5%
+  of the cells, which the outline has no room for (R50), so they are built
+  without them.
 * Retirement. A record leaves the window once ``x <= 16c - 40`` for the
   oldest undecided candidate. It goes to the write bank if the next row can
   still reach it (``y > 16r - 24``), and otherwise leaves as a template.
@@ -127,8 +141,7 @@ row ``r - 3``, so the lists hold two rows.
   3-row by 5-column block holds at most six. With the four slots kept for
   candidates, the window needs ten slots for one such block, and at 110
   scattered candidates a row about two more for the list records between
-  the candidates' reaches. Without the skip, 8 and 9 slots stalled such rows
-  for 365 and 107 of 4,096 clocks (R46).
+  the candidates' reaches, and more for records that wait to leave.
 * Bank size. Two adjacent rows hold at most 512 maxima, because maxima in
   adjacent rows may not share or neighbour a column. A bank of 512 records
   never overflows.

@@ -22,8 +22,9 @@ Unit                       Work
 ``ctg_cand_fifo``          Up to 2 candidates a beat in, 1 item a clock out of a head register
                            loaded a clock ahead, stop request, four clock gates a storage row
 ``ctg_subpixel``           Quadratic fit on x and y, one pipelined divider per axis
-``ctg_merge_split``        Slot window, compare-ahead decision loop, reload, skip and retirement
+``ctg_merge_split``        Slot window, compare-ahead decision loop, reload, skip, drain and retirement
 ``ctg_slot`` x SLOTS       One window record and its compare against the next candidate
+``ctg_record_queue`` x 2   Pass queue and write stage of merge-split, below 20 slots only
 ``ctg_cand_list``          Two banks of 512 records, each two 512x32 macros
 ``ctg_tmpl_tx``            Registered template stream, end-of-strip marker
 ``ctg_ahb_regs``           AHB-Lite registers, threshold and count handshakes, counters

@@ -173,28 +173,38 @@ its records no longer match the model's.
 
 The sign-off bench runs the delivered window of 20 slots alone.
 ``make slot-sizes`` runs the workload run, with its check that fails on any
-pixel stall, on the case ``scattered`` (16 rows of exactly 110 scattered
-candidates) at 8, 9, 20, 24 and 28 slots, setting the size through a
-defparam top. Every size passes with 256 clocks a row and every record and
-count right (R49), where 8 and 9 slots stalled for 365 and 107 clocks before
-merge-split's skip (R46). ``make slot-sizes-bad`` shows that it fails on the
-dense case's stalls. The skip is built only below 12 slots, so the sign-off
-bench, at 20 slots, does not run it.
+pixel stall, at every size from 8 to 28 slots, setting the size through a
+defparam top, on three cases of exactly the stated number of scattered
+candidates in every row: ``scattered`` (16 rows of 110), ``tall`` (one strip
+of 64 rows of 110) and ``crowded`` (16 rows of 120). ``make long-strips``
+runs one strip of 256 rows of 110 at every size in tests/slots/strip_tb.sv,
+a bench of our own that streams the beats from the case file, because the
+testbench's pixel source holds at most 128 rows. It fails on any stall and
+on a missing, extra or wrong record. Every run passes, with every record
+right (R56). On the RTL before merge-split's drain, ``tall`` stalled at 8
+slots for 248 clocks, ``crowded`` at 8, 9 and 12 slots for 209, 64 and 19,
+and the 256-row strip at 8 slots for 1,764 (R55, R56). ``make
+slot-sizes-bad`` and ``make long-strips-bad`` show that the checks fail on
+the dense case's stalls and on a case with one template record changed.
+The skip and the drain are built only below 20 slots, so the sign-off
+bench, at 20 slots, does not run them.
 
 Known gaps
 ----------
 
-* Merge-split's skip and pass queue run only in ``make slot-sizes`` at 8
-  and 9 slots and in the trial runs of R49, not in the sign-off bench, so
-  coverage and mutants do not reach them. Strips of 64 rows of 110
-  scattered candidates stall at 8 slots (R49, ``long_strips`` in
-  signoff/pending).
+* Merge-split's skip, pass queue, write stage and slot reuse run only in
+  ``make slot-sizes`` and ``make long-strips`` at 8 to 19 slots and in the
+  runs of R55, not in the sign-off bench, so coverage and mutants do not
+  reach them. The bench's twelve runs passed at every size from 8 to 28
+  (R55), but outside the sign-off command. tests/slots/strip_tb.sv checks
+  only strips with both streams always ready, and no cut, broken stream or
+  reset.
 
 * Three mutants survive. We looked again for a test from the interface
   specification and found none that a legal stream can make. A scratch copy
   of the RTL with each of them passed all twelve runs with the tests above.
 
-  - ``ctg_merge_split.sv`` line 371, bit 1 of the decide stage's distance key
+  - ``ctg_merge_split.sv`` line 375, bit 1 of the decide stage's distance key
     inverted. The key is that of the record that the candidate two clocks
     earlier wrote with its own fields, and it only orders matches of equal
     squared distance. A row close waits for the pipeline to empty, so that
@@ -205,7 +215,7 @@ Known gaps
     would need a ``dx^2`` within 31 of the first one, so the same ``|dx|``,
     which leaves the same position or its mirror to the right in the same
     row. Neither record can exist.
-  - ``ctg_merge_split.sv`` line 760, ``closing`` never reset. While the core
+  - ``ctg_merge_split.sv`` line 870, ``closing`` never reset. While the core
     is in reset, every other term of the swap condition is at its reset
     value, so the swap is enabled and ``closing`` clears at the first
     ``clk`` edge. A ``rst_n`` pulse lasts at least 4 ``clk`` periods, so

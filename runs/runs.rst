@@ -44,7 +44,9 @@ R52 is ``make signoff`` of the six levels from a clean checkout of commit
 2df5a48 (one row each for ``ctg``, ``ctg_104``, ``ctg_110``,
 ``ctg_compact`` and ``ctg_b0``, where ``ctg_b1`` missed), and R53 B1's
 sign-off from a clean checkout of commit 8f1f5d4; R54 the release bars of
-``ctg_b0`` and ``ctg_b1`` in that checkout.
+``ctg_b0`` and ``ctg_b1`` in that checkout. R55 to R57 are simulations of
+the RTL: merge-split's drain at every window size, the new window-size and
+long-strip runs, and strip ends on strips drawn at their stated density.
 
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================
 Run   Commit   Stage        WNS (ns)   TNS (ns)  Hold   Overflow  DRC    Core (mm2)  Record
@@ -121,4 +123,7 @@ R52   2df5a48  sign-off     +0.754     0         +0.035 2         0      5.327  
 R53   8f1f5d4  sign-off     +0.044     0         +0.036 --        0      5.327       r52_make_signoff.rst
 R54   8f1f5d4  release      +0.754     0         +0.035 2         0      5.327       r52_make_signoff.rst
 R54   8f1f5d4  release      +0.044     0         +0.036 --        0      5.327       r52_make_signoff.rst
+R55   b53e716  simulation   --         --        --     --        --     --          r55_window_drain.rst
+R56   6ecce3c  simulation   --         --        --     --        --     --          r55_window_drain.rst
+R57   b53e716  simulation   --         --        --     --        --     --          r55_window_drain.rst
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================

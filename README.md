@@ -138,8 +138,9 @@ flat SDC for each mode), and the ECO stage (eco/) with its own limit check,
 which serves both steppings.
 `make signoff` passes as one command on all four levels, with the lock
 compared, each die within its goal and every own check passing (R37).
-Rows of 110 scattered candidates pass without a stall at 8, 9, 20, 24 and
-28 slots (`make slot-sizes`, R49, commit 32dcc2b), and the interface
+Strips of any height with 110 scattered candidates a row, and 16-row strips
+with 120, pass without a stall at every size from 8 to 28 slots (`make
+slot-sizes` and `make long-strips`, R55 and R56, commit b53e716), and the interface
 specification gives the longest time of each crossing that software waits
 for (R48 measured them below those bounds).
 `make release` passed the release bars of the first two (R22, R23, release
@@ -177,14 +178,19 @@ Open:
   56% utilization and 1.4:1 outline 24 slots derive to a die of about
   5.57 mm2, past the 5.45 mm2 goal, so every level keeps 20 (doc/plan.rst,
   Floorplan; signoff/pending, `slot_count`).
-- Strips of 64 rows of scattered candidates stall where strips of 16 pass:
-  at 8 slots for 171 to 206 of 16,384 clk cycles at 110 a row, and at 20
-  slots for 59 at 120 a row (R49; signoff/pending, `long_strips`).
-- Merge-split's skip, which lets windows of 8 to 11 slots pass rows of 110
-  scattered candidates, is built only below 12 slots: at 20 slots it would
-  cost 1.5% of the cells, and the trial layouts of R50 then missed the die
-  goal or the 56% utilization. The delivered netlist is the same, byte for
-  byte, as before the skip.
+- Merge-split's skip and drain, which let windows of 8 to 19 slots pass
+  what 20 slots pass, are built only below 20 slots: at 20 slots the skip
+  alone would cost 1.5% of the cells, and the trial layouts of R50 then
+  missed the die goal or the 56% utilization. The delivered netlist is the
+  same, byte for byte, as before them. The sign-off bench runs 20 slots, so
+  its coverage and mutants do not reach them, and no layout at 8 to 19
+  slots was made, so their timing is not known (R55).
+- Above the design range the window still sets the rate at 8 to 11 slots:
+  one strip of 64 rows of 115 scattered candidates stalls at 8 slots for up
+  to 40 clocks, 64 rows of 120 stall for up to 641 clocks at 8 slots
+  against up to 28 from 12 slots up, and back-to-back strips of 4 rows of
+  110 stall for about 34 clocks a boundary at 8 slots against 19 to 22 at
+  20 (doc/plan.rst, Throughput; R55, R57).
 - CI (`.ci/run`) took 36.5 minutes on a clean clone with other runs beside
   it (R51), and the landing before B1's bench and proofs were added took
   about 32, against the aim of 30 minutes.
@@ -255,9 +261,12 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's own check, the function sign-off (lock, design, bench,
-coverage, mutants), the bench's workload run at 8, 9, 20, 24 and 28 slots on
-rows of 110 scattered candidates with its refusal of a stalled stream
-(`make slot-sizes slot-sizes-bad`), and synthesis, and then for the base, the compact
+coverage, mutants), the bench's workload run at every size from 8 to 28
+slots on 16 rows of 110, 64 rows of 110 and 16 rows of 120 scattered
+candidates with its refusal of a stalled stream (`make slot-sizes
+slot-sizes-bad`), one strip of 256 rows of 110 at every size in
+tests/slots/strip_tb.sv with its refusals of a changed record and a stalled
+stream (`make long-strips long-strips-bad`), and synthesis, and then for the base, the compact
 derivative and revision B's base layers side by side: the layout flow at full size through global route, the
 early sign-off run on the placed design, the floorplan and scan check with its
 refusal of a broken input, equivalence of the global-route netlist with the
