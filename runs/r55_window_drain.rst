@@ -104,7 +104,9 @@ together with the refusals. ``make long-strips-bad`` refuses a copy of the
 case with one template record changed (1 of 27,885 records missing, 1 not
 expected) and the dense case (3,790 stall clocks); the log lines are in
 runs/excerpts/r55_function.txt. A second strip of 256 rows (seed 2) passed
-at every size as well. The same cases on the RTL
+at every size as well, and so did a strip of 1,024 rows of 110 (seed 3), the
+tallest that the interface specification allows, at every size from 8 to 28
+(the same target with ``LONG_CASE`` and ``LONG_SIZES`` set, outside CI). The same cases on the RTL
 of commit aac570e stall at 8 slots (tall: 248; crowded: 209, and at 9 and 12
 slots 64 and 19), as does the long strip at 8 (1,764).
 
