@@ -135,3 +135,15 @@ Every size from 8 to 19 ran every height at 85 a row without a stall.
 From 10 to 19 slots the 4-row strips at 110 stall for 93 to 116 clocks,
 and the others as at 20 slots to within one clock. On the RTL of commit aac570e, 8 slots stalled 4-, 8- and 16-row
 strips at 110 for 313 to 858 clocks.
+
+R58 CI
+------
+
+``.ci/run`` on a clean clone of commit 0aa20d8, with an empty home folder
+and nothing else running, passed in 1,865 s (31.1 minutes): the model's
+check, the function sign-off, the window-size and long-strip runs with
+their refusals, synthesis, and the layout checks of the base, the compact
+derivative and revision B with B1's change, proofs and comparisons. The
+routed layouts ended with the setup and hold slack of R52 and R53 (base
++0.728 and +0.014 ns, derivative +0.703 and +0.011, B0 +0.754 and +0.035,
+B1 +0.044 and +0.036).

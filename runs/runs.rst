@@ -47,6 +47,8 @@ sign-off from a clean checkout of commit 8f1f5d4; R54 the release bars of
 ``ctg_b0`` and ``ctg_b1`` in that checkout. R55 to R57 are simulations of
 the RTL: merge-split's drain at every window size, the new window-size and
 long-strip runs, and strip ends on strips drawn at their stated density.
+R58 is ``.ci/run`` on a clean clone of commit 0aa20d8 with an empty home
+folder (1,865 s, exit 0).
 
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================
 Run   Commit   Stage        WNS (ns)   TNS (ns)  Hold   Overflow  DRC    Core (mm2)  Record
@@ -126,4 +128,5 @@ R54   8f1f5d4  release      +0.044     0         +0.036 --        0      5.327  
 R55   b53e716  simulation   --         --        --     --        --     --          r55_window_drain.rst
 R56   6ecce3c  simulation   --         --        --     --        --     --          r55_window_drain.rst
 R57   b53e716  simulation   --         --        --     --        --     --          r55_window_drain.rst
+R58   0aa20d8  CI           --         --        --     --        --     --          r55_window_drain.rst
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================
