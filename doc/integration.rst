@@ -18,19 +18,21 @@ metal alone (see `Revision B`_):
 Revision        ``clk``      Layout                                      Sign-off
 =============== ============ =========================================== ==============================
 ``ctg``         10.0 ns      Run R19, commit 4d72ce8, rebuilt unchanged  SIGNOFF PASS (R19, R22, R26,
-                             in R22, R26, R37 and R52                    R37, R52), release bars (R23,
-                                                                         R27, R38)
+                             in R22, R26, R37, R52 and R59               R37, R52, R59), release bars
+                                                                         (R23, R27, R38)
 ``ctg_104``     9.615 ns     Timing ECO round 1 on the routed database   SIGNOFF PASS (R21, R22, R26,
-                             of R19                                      R37, R52), release bars (R23,
-                                                                         R27, R38)
+                             of R19                                      R37, R52, R59), release bars
+                                                                         (R23, R27, R38)
 ``ctg_110``     9.091 ns     Timing ECO round 1 of its own on the routed SIGNOFF PASS (R25, R26, R37,
-                             database of R19 (R24)                       R52), release bars (R27, R38)
+                             database of R19 (R24)                       R52, R59), release bars (R27,
+                                                                         R38)
 ``ctg_compact`` 10.0 ns      Run R32, commit f14fc99, rebuilt unchanged  SIGNOFF PASS (R32, R36, R37,
-                             in R36, R37 and R52                         R52), release bars (R38)
-``ctg_b0``      10.0 ns      Run R43, base layers of revision B with     SIGNOFF PASS (R44, R52),
-                             spare cells, rebuilt unchanged in R52       release bars (R54)
-``ctg_b1``      10.0 ns      Run R45, metal-only change on R43, rebuilt  SIGNOFF PASS (R45, R53),
-                             unchanged in R53                            release bars (R54)
+                             in R36, R37, R52 and R59                    R52, R59), release bars (R38)
+``ctg_b0``      10.0 ns      Run R43, base layers of revision B with     SIGNOFF PASS (R44, R52, R59),
+                             spare cells, rebuilt unchanged in R52 and   release bars (R54)
+                             R59
+``ctg_b1``      10.0 ns      Run R45, metal-only change on R43, rebuilt  SIGNOFF PASS (R45, R53, R59),
+                             unchanged in R53 and R59                    release bars (R54)
 =============== ============ =========================================== ==============================
 
 ``ctg`` and ``ctg_104`` are release 1.0, commit a4cc534, built from a clean
@@ -43,8 +45,10 @@ The three revisions of the base have the same layouts and timing figures in
 every release that holds them. ``make signoff`` of the six levels from a
 clean checkout (R52, with B1 in R53 after a fix of its target) rebuilt every
 layout byte for byte and passed each level, and the release bars of B0 and
-B1 passed in R54. No single run has passed all six yet, so revision B is in
-no release.
+B1 passed in R54. ``make signoff`` of the six levels from a clean checkout
+of commit 07ebdb8 (R59), with merge-split's drain below 20 slots, passed
+all six and rebuilt every layout byte for byte. Revision B is in no release
+yet, because ``make release`` has not passed on R59's layouts.
 
 Figures that rest on the SRAMs' typical-only views are estimates (see
 `Estimates`_).

@@ -49,6 +49,9 @@ the RTL: merge-split's drain at every window size, the new window-size and
 long-strip runs, and strip ends on strips drawn at their stated density.
 R58 is ``.ci/run`` on a clean clone of commit 0aa20d8 with an empty home
 folder (1,865 s, exit 0).
+R59 is ``make signoff`` of the six levels from a clean checkout of commit
+07ebdb8 (one row each for ``ctg``, ``ctg_104``, ``ctg_110``,
+``ctg_compact``, ``ctg_b0`` and ``ctg_b1``).
 
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================
 Run   Commit   Stage        WNS (ns)   TNS (ns)  Hold   Overflow  DRC    Core (mm2)  Record
@@ -129,4 +132,10 @@ R55   b53e716  simulation   --         --        --     --        --     --     
 R56   6ecce3c  simulation   --         --        --     --        --     --          r55_window_drain.rst
 R57   b53e716  simulation   --         --        --     --        --     --          r55_window_drain.rst
 R58   0aa20d8  CI           --         --        --     --        --     --          r55_window_drain.rst
+R59   07ebdb8  sign-off     +0.728     0         +0.014 --        0      5.327       r59_make_signoff.rst
+R59   07ebdb8  sign-off     +0.343     0         +0.031 --        0      5.327       r59_make_signoff.rst
+R59   07ebdb8  sign-off     +0.059     0         +0.031 --        0      5.327       r59_make_signoff.rst
+R59   07ebdb8  sign-off     +0.703     0         +0.011 --        0      4.907       r59_make_signoff.rst
+R59   07ebdb8  sign-off     +0.754     0         +0.035 2         0      5.327       r59_make_signoff.rst
+R59   07ebdb8  sign-off     +0.044     0         +0.036 --        0      5.327       r59_make_signoff.rst
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================

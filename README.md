@@ -103,8 +103,10 @@ clean checkout of commit 2df5a48 (R52) rebuilt every layout byte for byte
 and passed five levels with every check of our own; B1's target lacked a
 step on a clean checkout, and after its fix B1 passed from a clean checkout
 of commit 8f1f5d4 (R53), where `make release` then passed the release bars
-of B0 and B1 (R54; runs/r52_make_signoff.rst). No single `make signoff` has
-passed all six, so release 1.3 is not named. Three of B0's plan targets
+of B0 and B1 (R54; runs/r52_make_signoff.rst). `make signoff` of all six
+levels from a clean checkout of commit 07ebdb8, with merge-split's drain,
+passed every level with every check of our own and rebuilt every layout
+byte for byte (R59, runs/r59_make_signoff.rst). Three of B0's plan targets
 stay open (see Open).
 
 The table gives each target against the measured figures, with the run
@@ -125,7 +127,7 @@ The table gives each target against the measured figures, with the run
 | Coverage | 90% lines and branches | 100% lines, 100% branches (R19) | 100% lines, 100% branches (R21) | 100% lines, 100% branches (R25, R26, R27) | 100% lines, 100% branches (R32) | 100% lines, 100% branches (R44) | 100% lines, 100% branches on the patched copy (R45) |
 | Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 18 of 20 (R19, R37, R38); 28 of 30, 18 of 20 in R26 and R27 (see Open) | 29 of 30, 18 of 20 (R21, R37, R38); 28 of 30, 18 of 20 in R26 and R27 (see Open) | 29 of 30, 18 of 20 (R25, R37, R38); 28 of 30, 18 of 20 in R26 and R27, where the sign-off command's proof of one mutant reached no verdict within its time limit | 29 of 30, 18 of 20 (R32, R37, R38) | 29 of 30, 18 of 20 (R44) | 29 of 30, 18 of 20 on the patched copy (R45) |
 | Scan shift, reset check | every chain, no unknown output | 16 of 16 chains, no unknown output (R19) | 16 of 16 chains, no unknown output (R20) | 16 of 16 chains, no unknown output (R24, R25, R26) | 16 of 16 chains, no unknown output (R32) | 16 of 16 chains, no unknown output (R44) | 16 of 16 chains, the used spare flop in a `clk` chain, no unknown output (R45) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (R19, commit 4d72ce8); again in R22 and with the release bars in R23 (commit a4cc534); again in R26 and R27 (commit 983576a); again in R37 and R38 (commit a57e07e); again in R52 (commit 2df5a48) | SIGNOFF PASS (R21, round 1 of commit 6511951); again in R22 and with the release bars in R23 (commit a4cc534); again in R26 and R27 (commit 983576a); again in R37 and R38 (commit a57e07e); again in R52 (commit 2df5a48) | SIGNOFF PASS (R25, round 1 on a development tree); again in R26 from a clean checkout of commit 983576a, and with the release bars in R27; again in R37 and R38 (commit a57e07e); again in R52 (commit 2df5a48) | SIGNOFF PASS (R32, commit f14fc99); again from a clean checkout of commit b92b1ed, with the record compared (R36); again in R37 and with the release bars in R38 (commit a57e07e); again in R52 (commit 2df5a48) | SIGNOFF PASS (R44, commit 10d5948); again in `make signoff` from a clean checkout (R52, commit 2df5a48), and with the release bars in R54 (commit 8f1f5d4) | SIGNOFF PASS (R45, commit 10d5948); again from a clean checkout of commit 8f1f5d4 (R53), and with the release bars (R54) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (R19, commit 4d72ce8); again in R22 and with the release bars in R23 (commit a4cc534); again in R26 and R27 (commit 983576a); again in R37 and R38 (commit a57e07e); again in R52 (commit 2df5a48) and R59 (commit 07ebdb8) | SIGNOFF PASS (R21, round 1 of commit 6511951); again in R22 and with the release bars in R23 (commit a4cc534); again in R26 and R27 (commit 983576a); again in R37 and R38 (commit a57e07e); again in R52 (commit 2df5a48) and R59 (commit 07ebdb8) | SIGNOFF PASS (R25, round 1 on a development tree); again in R26 from a clean checkout of commit 983576a, and with the release bars in R27; again in R37 and R38 (commit a57e07e); again in R52 (commit 2df5a48) and R59 (commit 07ebdb8) | SIGNOFF PASS (R32, commit f14fc99); again from a clean checkout of commit b92b1ed, with the record compared (R36); again in R37 and with the release bars in R38 (commit a57e07e); again in R52 (commit 2df5a48) and R59 (commit 07ebdb8) | SIGNOFF PASS (R44, commit 10d5948); again in `make signoff` from a clean checkout (R52, commit 2df5a48), and with the release bars in R54 (commit 8f1f5d4); again in R59 (commit 07ebdb8) | SIGNOFF PASS (R45, commit 10d5948); again from a clean checkout of commit 8f1f5d4 (R53), and with the release bars (R54); again in R59 (commit 07ebdb8) |
 
 ## What is closed and what is open
 
@@ -205,9 +207,6 @@ Open:
 - `ctg_b1` keeps 0.044 ns of setup at ss, on the new event from
   `event_template` through a 1,000 um `buf_8` hop into the `EDGE`
   counter's carry chain.
-- No single `make signoff` has passed all six levels: R52 passed five, and
-  B1, whose target then lacked a step, passed in R53 after its fix. Release
-  1.3 is not named until one run passes all six.
 - `ctg_compact`: the band between the walls reads 68 to 96% of its room
   after repair, against the plan's aim of about 75%, because three moves of
   band logic into the walls failed on timing or routing; its global route
@@ -332,6 +331,7 @@ step, are described in tools/README.rst.
 | tb/ | self-checking top-level testbench |
 | model/ | Python reference model and the case generator |
 | tests/cases/ | generated stimulus and expected results |
+| tests/slots/ | window-size runs and the long-strip bench (`strip_tb.sv`) |
 | constraints/ | SDC for modes `func` and `shift` |
 | flow/ | floorplan, power grid, placement, scan and routing stages |
 | eco/ | timing ECO rounds of the steppings, and revision B1's patches and metal-only change (eco/ctg_b1) |
