@@ -207,6 +207,9 @@ Open:
 - `ctg_b1` keeps 0.044 ns of setup at ss, on the new event from
   `event_template` through a 1,000 um `buf_8` hop into the `EDGE`
   counter's carry chain.
+- Release 1.3, with revision B, is not named: `make release` has not yet
+  passed on the layouts of R59, the first `make signoff` to pass all six
+  levels.
 - `ctg_compact`: the band between the walls reads 68 to 96% of its room
   after repair, against the plan's aim of about 75%, because three moves of
   band logic into the walls failed on timing or routing; its global route
