@@ -215,7 +215,7 @@ Known gaps
     would need a ``dx^2`` within 31 of the first one, so the same ``|dx|``,
     which leaves the same position or its mirror to the right in the same
     row. Neither record can exist.
-  - ``ctg_merge_split.sv`` line 870, ``closing`` never reset. While the core
+  - ``ctg_merge_split.sv`` line 858, ``closing`` never reset. While the core
     is in reset, every other term of the swap condition is at its reset
     value, so the swap is enabled and ``closing`` clears at the first
     ``clk`` edge. A ``rst_n`` pulse lasts at least 4 ``clk`` periods, so

@@ -173,6 +173,8 @@ module ctg_merge_split
   logic [COLUMN_BITS:0] d_column;
   logic [FREE_BITS-1:0] free_count;
   logic [SPARE_BITS-1:0] spare;
+  logic [SPARE_BITS-1:0] room;            // spare, and below 20 slots the slots retiring now
+  logic [SLOTS-1:0] load_target;
   logic head_wanted;
   logic reload_beside;
   logic loaded;
@@ -194,11 +196,9 @@ module ctg_merge_split
   // Each candidate in the pipeline holds one free slot, and a reload takes only a
   // slot beyond those. Windows with the skip also count the slots that retire at
   // this edge (g_skip).
-  if (PASS == 0) begin : g_spare
-    assign reload_beside = head_wanted & (skip_go | (spare > SPARE_BITS'(1))) & (head_last | (second_valid & ({1'b0, second_x} >= queue[0].reach)));
-    assign enter = waiting & loaded & (spare != '0);
-    assign reload_go = head_wanted & ~skip_go & (spare > SPARE_BITS'(enter));
-  end
+  assign reload_beside = head_wanted & (skip_go | (room > SPARE_BITS'(1))) & (head_last | (second_valid & ({1'b0, second_x} >= queue[0].reach)));
+  assign enter = waiting & loaded & (room != '0);
+  assign reload_go = head_wanted & ~skip_go & (room > SPARE_BITS'(enter));
   assign skip_go = pass_push | skip_template;
 
   assign pop = enter | head_progress | start | head_strip_end;
@@ -467,9 +467,7 @@ module ctg_merge_split
   assign slot_merge = {SLOTS{d_valid}} & winner;
   assign slot_allocate = {SLOTS{allocated}} & lowest_free;
   assign slot_take = (slot_merge & decide_brighter) | slot_allocate;
-  if (PASS == 0) begin : g_load
-    assign slot_load = {SLOTS{reload_go}} & highest_free;
-  end
+  assign slot_load = {SLOTS{reload_go}} & load_target;
 
   logic [SLOTS-1:0] taken_ahead;
 
@@ -557,6 +555,9 @@ module ctg_merge_split
   record_t out_record;
   logic [BOUND_BITS-1:0] list_head_bound;
   logic [BOUND_BITS-1:0] next_head_x_bound;
+  logic [SLOTS-1:0] list_take;              // slots leaving for the write bank
+  logic list_leave;
+  logic list_leave_second;
 
   assign list_ready = slot_valid & slot_list_bound & slot_retire_ready & slot_head_ready;
   assign template_ready = slot_valid & ~slot_list_bound & (slot_retire_ready | slot_carried);
@@ -578,9 +579,7 @@ module ctg_merge_split
   assign list_go = |list_pick;
   assign template_free = ~pending_valid | out_free;
   assign template_go = (|template_ready) & template_free & ~skip_template;
-  if (PASS == 0) begin : g_retire
-    assign slot_retire = list_pick | (template_pick & {SLOTS{template_go}});
-  end
+  assign slot_retire = list_take | (template_pick & {SLOTS{template_go}});
 
   always_comb begin
     list_record = '0;
@@ -592,13 +591,12 @@ module ctg_merge_split
   end
 
   // FREE COUNT
-  if (PASS == 0) begin : g_free
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        free_count <= FREE_BITS'(SLOTS);
-      end else begin
-        free_count <= free_count + FREE_BITS'(list_go) + FREE_BITS'(template_go) - FREE_BITS'(reload_go) - FREE_BITS'(allocated);
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_count <= FREE_BITS'(SLOTS);
+    end else begin
+      free_count <= free_count + FREE_BITS'(list_leave) + FREE_BITS'(list_leave_second) + FREE_BITS'(template_go)
+                  - FREE_BITS'(reload_go) - FREE_BITS'(allocated);
     end
   end
 
@@ -683,7 +681,6 @@ module ctg_merge_split
     logic first_leaves;
     logic push_first;
     logic push_second;
-    logic [SLOTS-1:0] list_take;
 
     assign stage_valid = stage_count != '0;
     assign stage_list_go = stage_valid & ({1'b0, stage_head.y} >= list_y_min);
@@ -763,18 +760,13 @@ module ctg_merge_split
     // beyond those of the pipeline takes one of them, because a load wins over a
     // retirement in the slot, and a retiring record is out of every pipeline
     // candidate's reach.
-    logic leaving_list;
-    logic [SPARE_BITS-1:0] room;
     logic [SLOTS-1:0] leaving_first;
     logic reuse;
 
-    assign leaving_list = list_go & first_leaves;
-    assign room = spare + SPARE_BITS'(leaving_list) + SPARE_BITS'(push_second) + SPARE_BITS'(template_go);
-    assign reload_beside = head_wanted & (skip_go | (room > SPARE_BITS'(1))) & (head_last | (second_valid & ({1'b0, second_x} >= queue[0].reach)));
-    assign enter = waiting & loaded & (room != '0);
-    assign reload_go = head_wanted & ~skip_go & (room > SPARE_BITS'(enter));
+    assign list_leave = list_go & first_leaves;
+    assign list_leave_second = push_second;
+    assign room = spare + SPARE_BITS'(list_leave) + SPARE_BITS'(list_leave_second) + SPARE_BITS'(template_go);
     assign reuse = ~(spare > SPARE_BITS'(enter));
-    assign slot_retire = list_take | (template_pick & {SLOTS{template_go}});
 
     always_comb begin
       logic below;
@@ -785,16 +777,7 @@ module ctg_merge_split
       end
     end
 
-    assign slot_load = {SLOTS{reload_go}} & (reuse ? leaving_first : highest_free);
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        free_count <= FREE_BITS'(SLOTS);
-      end else begin
-        free_count <= free_count + FREE_BITS'(leaving_list) + FREE_BITS'(push_second) + FREE_BITS'(template_go)
-                    - FREE_BITS'(reload_go) - FREE_BITS'(allocated);
-      end
-    end
+    assign load_target = reuse ? leaving_first : highest_free;
 
     // The head bound is that of the next clock's pass head. A bound one clock
     // old would hold the write port for a clock after each pass record. Both
@@ -821,6 +804,11 @@ module ctg_merge_split
       next_head_x_bound = pass_pop ? bound_after_pop : bound_after_stay;
     end
   end else begin : g_no_skip
+    assign room = spare;
+    assign load_target = highest_free;
+    assign list_take = list_pick;
+    assign list_leave = list_go;
+    assign list_leave_second = 1'b0;
     assign pass_push = 1'b0;
     assign skip_template = 1'b0;
     assign pass_valid = 1'b0;

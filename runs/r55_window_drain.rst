@@ -92,6 +92,17 @@ branches, 29 of 30 mutants and 18 of 20 in control logic, with the same
 three survivors (runs/excerpts/r55_function.txt). The sign-off bench runs
 20 slots, where none of the new logic is built.
 
+A later clean-up keeps one copy of the reload, entry, retirement and
+free-count logic for both builds, with the differences in the generate
+branches. The netlist at 20 slots stayed byte for byte the same, the 624
+workload runs at 8 to 19 slots gave the same stall counts, and the twelve
+bench runs passed at every size. Its function sign-off passed with the same
+figures and survivors (lines 375 and 858). A first run of it, beside a
+release run that loaded the machine, read 28 of 30, because the proof of
+mutant 1 (a constant bit of the retirement bound's reset value, proved
+equivalent in every other run) reached no verdict in time; the rerun on the
+idle machine read 29 of 30.
+
 R56 the new runs
 ----------------
 
