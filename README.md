@@ -192,7 +192,7 @@ Open:
   to 40 clocks, 64 rows of 120 stall for up to 641 clocks at 8 slots
   against up to 28 from 12 slots up, and back-to-back strips of 4 rows of
   110 stall for about 34 clocks a boundary at 8 slots against 19 to 22 at
-  20 (doc/plan.rst, Throughput; R55, R57).
+  20 (doc/plan.rst, Throughput; R55, R57; signoff/pending, `window_rate`).
 - CI (`.ci/run`) took 31.1 minutes on a clean clone of commit 0aa20d8 with
   an empty home folder (R58), against the aim of 30 minutes; the window-size
   and long-strip runs take about 4 of them.
