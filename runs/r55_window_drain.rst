@@ -158,3 +158,6 @@ derivative and revision B with B1's change, proofs and comparisons. The
 routed layouts ended with the setup and hold slack of R52 and R53 (base
 +0.728 and +0.014 ns, derivative +0.703 and +0.011, B0 +0.754 and +0.035,
 B1 +0.044 and +0.036).
+
+The same on a clean clone of commit c2e99d3, after the clean-up of
+merge-split, passed in 1,988 s (33.1 minutes).
