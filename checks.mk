@@ -43,7 +43,9 @@ SLOT_CASES ?= scattered tall crowded
 SLOT_DIR = build/slots
 BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 SLOT_RUN = $(SIM) $(GATE_MODELS) $(BENCH_SOURCES) {top} --top ctg_tb --top slot_count --seed 1 +test=workload +seed=13
-SLOT_CHECK = $(PYTHON) tests/slots/slot_sizes.py --pending signoff/pending
+# Simulator runs at a time in the size checks
+SIM_JOBS ?= 8
+SLOT_CHECK = $(PYTHON) tests/slots/slot_sizes.py --pending signoff/pending --jobs $(SIM_JOBS)
 
 .PHONY: slot-sizes slot-sizes-bad
 
@@ -70,7 +72,7 @@ LONG_CASE = --rows 256 --per-row 110 --seed 1
 LONG_DIR = build/long_strips
 LONG_RUN = $(SIM) $(GATE_MODELS) $(filter-out tb/ctg_tb.sv,$(BENCH_SOURCES)) tests/slots/strip_tb.sv {top} \
   --top strip_tb --top slot_count --seed 1 +case_dir={case}
-LONG_CHECK = $(PYTHON) tests/slots/long_strips.py
+LONG_CHECK = $(PYTHON) tests/slots/long_strips.py --jobs $(SIM_JOBS)
 
 .PHONY: long-strips long-strips-bad
 

@@ -3,12 +3,12 @@ import argparse
 import pathlib
 import re
 import shutil
-import subprocess
 import sys
 import time
 
+from sim_log import each_size, run_logged
+
 RESULT = re.compile(r"^(\d+) stall clocks in (\d+) rows, (\d+) of (\d+) templates right$")
-ACCESS = re.compile(r"^\s*\d+ (Reading|Writing) \S+ addr[01]=")
 VERDICT = re.compile(r"^STRIP (PASS|FAIL: (.*))$")
 MODEL = pathlib.Path(__file__).resolve().parents[2] / "model"
 
@@ -43,22 +43,9 @@ def run_size(size, command, case, folder):
     top = folder / "slot_count.sv"
     top.write_text(f"module slot_count;\n  defparam strip_tb.dut.SLOTS = {size};\nendmodule\n")
     words = [word.replace("{top}", str(top)).replace("{case}", str(case)) for word in command]
-    # The memory models print every access, some 10,000 lines a row, so those
-    # lines are counted and left out of the log.
-    lines = []
-    accesses = 0
     start = time.time()
-    with subprocess.Popen(words, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                          errors="replace") as process:
-        for line in process.stdout:
-            if ACCESS.match(line):
-                accesses += 1
-            else:
-                lines.append(line.rstrip("\n"))
-    code = process.returncode
+    code, lines = run_logged(words, folder / "run.log")
     seconds = time.time() - start
-    lines.append(f"{accesses} memory access lines left out")
-    (folder / "run.log").write_text("\n".join(lines) + "\n")
 
     results = [RESULT.match(line) for line in lines if RESULT.match(line)]
     verdicts = [VERDICT.match(line) for line in lines if VERDICT.match(line)]
@@ -90,6 +77,7 @@ def main():
     parser.add_argument("--alter", type=int, metavar="ENTRY",
                         help="run a copy of the case with record ENTRY of templates.hex changed")
     parser.add_argument("--model", type=pathlib.Path, default=MODEL, help="folder of make_cases.py")
+    parser.add_argument("--jobs", type=int, default=1, help="simulator runs at a time")
     parser.add_argument("command", nargs=argparse.REMAINDER,
                         help="-- simulator command, with {top} for the size's file and {case} for the case folder")
     arguments = parser.parse_args()
@@ -117,8 +105,9 @@ def main():
 
     failures = 0
     print("slots  stalls  result")
-    for size in arguments.sizes:
-        stalls, right, reasons, seconds = run_size(size, command, case, arguments.out / f"slots_{size}")
+    runs = each_size(lambda size: (size, *run_size(size, command, case, arguments.out / f"slots_{size}")),
+                     arguments.sizes, arguments.jobs)
+    for size, stalls, right, reasons, seconds in runs:
         failures += bool(reasons)
         result = "failed: " + "; ".join(reasons) if reasons else "passed"
         shown = f"{stalls:6d}" if stalls is not None else f"{'-':>6s}"

@@ -2,8 +2,9 @@
 import argparse
 import pathlib
 import re
-import subprocess
 import sys
+
+from sim_log import each_size, run_logged
 
 STALLS = re.compile(r"^(\d+) stall cycles since the last rst_n, ([\d.]+) clk cycles per row")
 
@@ -22,10 +23,7 @@ def run_size(size, command, folder):
     top = folder / "slot_count.sv"
     top.write_text(f"module slot_count;\n  defparam ctg_tb.dut.SLOTS = {size};\nendmodule\n")
     words = [str(top) if word == "{top}" else word for word in command]
-    log = folder / "run.log"
-    with log.open("w") as output:
-        code = subprocess.run(words, stdout=output, stderr=subprocess.STDOUT).returncode
-    lines = log.read_text().splitlines()
+    code, lines = run_logged(words, folder / "run.log")
     stalls = None
     row_cycles = None
     for line in lines:
@@ -42,6 +40,7 @@ def main():
     parser.add_argument("--sizes", type=int, nargs="+", required=True)
     parser.add_argument("--pending", required=True, help="list of open items; a row slots_N lists size N as a miss")
     parser.add_argument("--out", type=pathlib.Path, required=True)
+    parser.add_argument("--jobs", type=int, default=1, help="simulator runs at a time")
     parser.add_argument("command", nargs=argparse.REMAINDER, help="-- simulator command, with {top} for the size's file")
     arguments = parser.parse_args()
 
@@ -52,8 +51,9 @@ def main():
 
     failures = 0
     print("slots  stalls  cycles/row  result")
-    for size in arguments.sizes:
-        passed, stalls, row_cycles, errors = run_size(size, command, arguments.out / str(size))
+    runs = each_size(lambda size: (size, *run_size(size, command, arguments.out / str(size))),
+                     arguments.sizes, arguments.jobs)
+    for size, passed, stalls, row_cycles, errors in runs:
         if stalls is None:
             result = "failed: no stall count printed"
             failures += 1
@@ -68,7 +68,7 @@ def main():
             result = "failed: " + ("; ".join(errors) or "see " + str(arguments.out / str(size) / "run.log"))
             failures += 1
         figures = f"{stalls:6d}  {row_cycles:10.2f}" if stalls is not None else f"{'-':>6s}  {'-':>10s}"
-        print(f"{size:5d}  {figures}  {result}")
+        print(f"{size:5d}  {figures}  {result}", flush=True)
 
     if failures:
         print(f"slot sizes: {failures} of {len(arguments.sizes)} sizes failed")
