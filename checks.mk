@@ -158,7 +158,9 @@ equiv-netlists-bad:
 
 # CI
 # The function checks and synthesis, then the layout checks of every level
-# side by side, each on its own share of the cores.
+# side by side, each on its own share of the cores. Four levels side by side
+# fill much of a CI host's disk, so a sign-off run's folder goes once its
+# verdict is printed: no later step reads it.
 .PHONY: ci-layout $(addprefix ci-,$(LEVELS) $(METAL_ECOS))
 
 ci:
@@ -181,6 +183,7 @@ ci-ctg_b1: ci-ctg_b1-bench ci-ctg_b0
 	$(MAKE) -j1 b1-compare b1-compare-bad b1-masks b1-masks-bad
 	$(MAKE) -j1 THREADS=$(THREADS) b1-equiv b1-equiv-bad
 	$(SIGNOFF) run signoff/ctg_b1.toml --only lock,frozen,routing,slack --out $(SIGNOFF_OUT)/ctg_b1-route
+	rm -rf $(SIGNOFF_OUT)/ctg_b1-route
 
 # It needs no layout, so it runs beside the levels' flows.
 .PHONY: ci-ctg_b1-bench
@@ -188,6 +191,7 @@ ci-ctg_b1: ci-ctg_b1-bench ci-ctg_b0
 ci-ctg_b1-bench:
 	$(MAKE) -j1 b1-source
 	$(SIGNOFF) run signoff/ctg_b1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ctg_b1-bench
+	rm -rf $(SIGNOFF_OUT)/ctg_b1-bench
 
 # The flow of one level at full size as far as it goes, the early run on the
 # placed design, the floorplan check and its refusal of a bad input,
@@ -200,6 +204,7 @@ ci-ctg_b1-bench:
 ci-layout:
 	$(MAKE) THREADS=$(THREADS) groute picture
 	$(MAKE) early
+	rm -rf $(SIGNOFF_OUT)/$(LEVEL_PREFIX)early
 	$(MAKE) check-floorplan check-floorplan-bad
 	$(MAKE) equiv
 	$(MAKE) scan-shift scan-shift-bad reset-check reset-check-bad
@@ -207,6 +212,7 @@ ci-layout:
 	$(MAKE) equiv-routed equiv-routed-bad
 	$(MAKE) check-utilization check-power-sources check-power-sources-bad
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,routing,slack --out $(SIGNOFF_OUT)/$(LEVEL_PREFIX)route
+	rm -rf $(SIGNOFF_OUT)/$(LEVEL_PREFIX)route
 
 # SCAN SHIFT AND RESET ON THE LAYOUT NETLIST
 # SCAN_NETLIST may name a later netlist of the same layout. The cells run
