@@ -19,20 +19,21 @@ Revision        ``clk``      Layout                                      Sign-of
 =============== ============ =========================================== ==============================
 ``ctg``         10.0 ns      Run R19, commit 4d72ce8, rebuilt unchanged  SIGNOFF PASS (R19, R22, R26,
                              in R22, R26, R37, R52 and R59               R37, R52, R59), release bars
-                                                                         (R23, R27, R38)
+                                                                         (R23, R27, R38, R60)
 ``ctg_104``     9.615 ns     Timing ECO round 1 on the routed database   SIGNOFF PASS (R21, R22, R26,
                              of R19                                      R37, R52, R59), release bars
-                                                                         (R23, R27, R38)
+                                                                         (R23, R27, R38, R60)
 ``ctg_110``     9.091 ns     Timing ECO round 1 of its own on the routed SIGNOFF PASS (R25, R26, R37,
                              database of R19 (R24)                       R52, R59), release bars (R27,
-                                                                         R38)
+                                                                         R38, R60)
 ``ctg_compact`` 10.0 ns      Run R32, commit f14fc99, rebuilt unchanged  SIGNOFF PASS (R32, R36, R37,
-                             in R36, R37, R52 and R59                    R52, R59), release bars (R38)
+                             in R36, R37, R52 and R59                    R52, R59), release bars (R38,
+                                                                         R60)
 ``ctg_b0``      10.0 ns      Run R43, base layers of revision B with     SIGNOFF PASS (R44, R52, R59),
-                             spare cells, rebuilt unchanged in R52 and   release bars (R54)
+                             spare cells, rebuilt unchanged in R52 and   release bars (R54, R60)
                              R59
 ``ctg_b1``      10.0 ns      Run R45, metal-only change on R43, rebuilt  SIGNOFF PASS (R45, R53, R59),
-                             unchanged in R53 and R59                    release bars (R54)
+                             unchanged in R53 and R59                    release bars (R54, R60)
 =============== ============ =========================================== ==============================
 
 ``ctg`` and ``ctg_104`` are release 1.0, commit a4cc534, built from a clean
@@ -41,14 +42,15 @@ The three revisions of the base are release 1.1, commit 983576a, built from
 a clean checkout by ``make signoff`` (R26) and passed by ``make release``
 (R27). All four levels are release 1.2, commit a57e07e, built from a clean
 checkout by ``make signoff`` (R37) and passed by ``make release`` (R38).
+All six are release 1.3, commit 07ebdb8, built from a clean checkout by
+``make signoff`` (R59) and passed by ``make release`` (R60).
 The three revisions of the base have the same layouts and timing figures in
 every release that holds them. ``make signoff`` of the six levels from a
 clean checkout (R52, with B1 in R53 after a fix of its target) rebuilt every
 layout byte for byte and passed each level, and the release bars of B0 and
-B1 passed in R54. ``make signoff`` of the six levels from a clean checkout
-of commit 07ebdb8 (R59), with merge-split's drain below 20 slots, passed
-all six and rebuilt every layout byte for byte. Revision B is in no release
-yet, because ``make release`` has not passed on R59's layouts.
+B1 passed in R54. ``make signoff`` of release 1.3 (R59), with merge-split's
+drain below 20 slots, passed all six and rebuilt every layout byte for
+byte.
 
 Figures that rest on the SRAMs' typical-only views are estimates (see
 `Estimates`_).

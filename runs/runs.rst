@@ -51,7 +51,8 @@ R58 is ``.ci/run`` on a clean clone of commit 0aa20d8 with an empty home
 folder (1,865 s, exit 0).
 R59 is ``make signoff`` of the six levels from a clean checkout of commit
 07ebdb8 (one row each for ``ctg``, ``ctg_104``, ``ctg_110``,
-``ctg_compact``, ``ctg_b0`` and ``ctg_b1``).
+``ctg_compact``, ``ctg_b0`` and ``ctg_b1``), and R60 the release bars of
+the six in that checkout (release 1.3).
 
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================
 Run   Commit   Stage        WNS (ns)   TNS (ns)  Hold   Overflow  DRC    Core (mm2)  Record
@@ -138,4 +139,10 @@ R59   07ebdb8  sign-off     +0.059     0         +0.031 --        0      5.327  
 R59   07ebdb8  sign-off     +0.703     0         +0.011 --        0      4.907       r59_make_signoff.rst
 R59   07ebdb8  sign-off     +0.754     0         +0.035 2         0      5.327       r59_make_signoff.rst
 R59   07ebdb8  sign-off     +0.044     0         +0.036 --        0      5.327       r59_make_signoff.rst
+R60   07ebdb8  release      +0.728     0         +0.014 --        0      5.327       r60_release.rst
+R60   07ebdb8  release      +0.343     0         +0.031 --        0      5.327       r60_release.rst
+R60   07ebdb8  release      +0.059     0         +0.031 --        0      5.327       r60_release.rst
+R60   07ebdb8  release      +0.703     0         +0.011 --        0      4.907       r60_release.rst
+R60   07ebdb8  release      +0.754     0         +0.035 2         0      5.327       r60_release.rst
+R60   07ebdb8  release      +0.044     0         +0.036 --        0      5.327       r60_release.rst
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================

@@ -56,6 +56,21 @@ stay open (see below). Releases 1.0 and 1.1 stand: the
 three revisions of the base have the same layouts and timing figures in
 release 1.2.
 
+Release 1.3 is commit 07ebdb8, with the six levels: revision B and the
+window's drain below 20 slots join the four levels of release 1.2. From a
+clean checkout of it beside the locked files, `make signoff
+SIGNOFF_LEVELS=3` rebuilt all six from RTL to GDS, every layout byte for
+byte, and passed (run R59): **SIGNOFF PASS** for `ctg` (30 checks),
+`ctg_104` (31), `ctg_110` (31), `ctg_compact` (30), `ctg_b0` (31) and
+`ctg_b1` (31), with every check of our own on each. `make release
+SIGNOFF_LEVELS=3` then passed the release bars on the six layouts (run R60,
+SIGNOFF PASS for each, every figure equal to R59's). The records are
+runs/r59_make_signoff.rst and runs/r60_release.rst, with excerpts in
+runs/excerpts/r59_make_signoff.txt, runs/excerpts/r60_release.txt and
+runs/excerpts/r60_release_reports.txt. Later commits change merge-split's
+RTL only in how it is written: the 20-slot netlist they synthesize is that
+of the release, byte for byte.
+
 There are three revisions of the base's layout and one derivative. The
 base `ctg` runs at 100 MHz. Its layout was first signed off in run R19 (commit 4d72ce8), and R22 rebuilt the same
 database bit for bit. The stepping `ctg_104` runs at 104 MHz on the frozen
@@ -127,7 +142,7 @@ The table gives each target against the measured figures, with the run
 | Coverage | 90% lines and branches | 100% lines, 100% branches (R19) | 100% lines, 100% branches (R21) | 100% lines, 100% branches (R25, R26, R27) | 100% lines, 100% branches (R32) | 100% lines, 100% branches (R44) | 100% lines, 100% branches on the patched copy (R45) |
 | Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 18 of 20 (R19, R37, R38); 28 of 30, 18 of 20 in R26 and R27 (see Open) | 29 of 30, 18 of 20 (R21, R37, R38); 28 of 30, 18 of 20 in R26 and R27 (see Open) | 29 of 30, 18 of 20 (R25, R37, R38); 28 of 30, 18 of 20 in R26 and R27, where the sign-off command's proof of one mutant reached no verdict within its time limit | 29 of 30, 18 of 20 (R32, R37, R38) | 29 of 30, 18 of 20 (R44) | 29 of 30, 18 of 20 on the patched copy (R45) |
 | Scan shift, reset check | every chain, no unknown output | 16 of 16 chains, no unknown output (R19) | 16 of 16 chains, no unknown output (R20) | 16 of 16 chains, no unknown output (R24, R25, R26) | 16 of 16 chains, no unknown output (R32) | 16 of 16 chains, no unknown output (R44) | 16 of 16 chains, the used spare flop in a `clk` chain, no unknown output (R45) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (R19, commit 4d72ce8); again in R22 and with the release bars in R23 (commit a4cc534); again in R26 and R27 (commit 983576a); again in R37 and R38 (commit a57e07e); again in R52 (commit 2df5a48) and R59 (commit 07ebdb8) | SIGNOFF PASS (R21, round 1 of commit 6511951); again in R22 and with the release bars in R23 (commit a4cc534); again in R26 and R27 (commit 983576a); again in R37 and R38 (commit a57e07e); again in R52 (commit 2df5a48) and R59 (commit 07ebdb8) | SIGNOFF PASS (R25, round 1 on a development tree); again in R26 from a clean checkout of commit 983576a, and with the release bars in R27; again in R37 and R38 (commit a57e07e); again in R52 (commit 2df5a48) and R59 (commit 07ebdb8) | SIGNOFF PASS (R32, commit f14fc99); again from a clean checkout of commit b92b1ed, with the record compared (R36); again in R37 and with the release bars in R38 (commit a57e07e); again in R52 (commit 2df5a48) and R59 (commit 07ebdb8) | SIGNOFF PASS (R44, commit 10d5948); again in `make signoff` from a clean checkout (R52, commit 2df5a48), and with the release bars in R54 (commit 8f1f5d4); again in R59 (commit 07ebdb8) | SIGNOFF PASS (R45, commit 10d5948); again from a clean checkout of commit 8f1f5d4 (R53), and with the release bars (R54); again in R59 (commit 07ebdb8) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (R19, commit 4d72ce8); again in R22 and with the release bars in R23 (commit a4cc534); again in R26 and R27 (commit 983576a); again in R37 and R38 (commit a57e07e); again in R52 (commit 2df5a48) and R59 (commit 07ebdb8), with the release bars in R60 | SIGNOFF PASS (R21, round 1 of commit 6511951); again in R22 and with the release bars in R23 (commit a4cc534); again in R26 and R27 (commit 983576a); again in R37 and R38 (commit a57e07e); again in R52 (commit 2df5a48) and R59 (commit 07ebdb8), with the release bars in R60 | SIGNOFF PASS (R25, round 1 on a development tree); again in R26 from a clean checkout of commit 983576a, and with the release bars in R27; again in R37 and R38 (commit a57e07e); again in R52 (commit 2df5a48) and R59 (commit 07ebdb8), with the release bars in R60 | SIGNOFF PASS (R32, commit f14fc99); again from a clean checkout of commit b92b1ed, with the record compared (R36); again in R37 and with the release bars in R38 (commit a57e07e); again in R52 (commit 2df5a48) and R59 (commit 07ebdb8), with the release bars in R60 | SIGNOFF PASS (R44, commit 10d5948); again in `make signoff` from a clean checkout (R52, commit 2df5a48), and with the release bars in R54 (commit 8f1f5d4); again in R59 (commit 07ebdb8), with the release bars in R60 | SIGNOFF PASS (R45, commit 10d5948); again from a clean checkout of commit 8f1f5d4 (R53), and with the release bars (R54); again in R59 (commit 07ebdb8), with the release bars in R60 |
 
 ## What is closed and what is open
 
@@ -147,7 +162,8 @@ specification gives the longest time of each crossing that software waits
 for (R48 measured them below those bounds).
 `make release` passed the release bars of the first two (R22, R23, release
 1.0), those of the three revisions on R26's layouts (R27, release 1.1), and
-those of all four levels on R37's layouts (R38, release 1.2).
+those of all four levels on R37's layouts (R38, release 1.2), and those of
+all six on R59's layouts (R60, release 1.3).
 The compact derivative (`make LEVEL=ctg_compact`) has its plan, review
 rows DR18 to DR22, flow, sign-off configuration with its own feed points
 and record rows, integration notes and a whole sign-off that passed (R32, R36, R37, R38).
@@ -207,9 +223,6 @@ Open:
 - `ctg_b1` keeps 0.044 ns of setup at ss, on the new event from
   `event_template` through a 1,000 um `buf_8` hop into the `EDGE`
   counter's carry chain.
-- Release 1.3, with revision B, is not named: `make release` has not yet
-  passed on the layouts of R59, the first `make signoff` to pass all six
-  levels.
 - `ctg_compact`: the band between the walls reads 68 to 96% of its room
   after repair, against the plan's aim of about 75%, because three moves of
   band logic into the walls failed on timing or routing; its global route
