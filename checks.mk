@@ -161,24 +161,32 @@ equiv-netlists-bad:
 # side by side, each on its own share of the cores. Four levels side by side
 # fill much of a CI host's disk, so a sign-off run's folder goes once its
 # verdict is printed: no later step reads it.
-.PHONY: ci-layout $(addprefix ci-,$(LEVELS) $(METAL_ECOS))
+CI_LAYOUTS = $(addprefix ci-,$(addsuffix -layout,$(LEVELS)))
+# The levels' flows, B1's bench, and B1's change beside B0's sign-off run
+CI_JOBS = 5
+
+.PHONY: ci-layout ci-route $(addprefix ci-,$(LEVELS) $(METAL_ECOS)) $(CI_LAYOUTS)
 
 ci:
 	$(MAKE) model-check
 	$(MAKE) function
 	$(MAKE) slot-sizes slot-sizes-bad long-strips long-strips-bad
 	$(MAKE) synth
-	$(MAKE) -j $(words $(LEVELS) $(METAL_ECOS)) -Orecurse $(addprefix ci-,$(LEVELS) $(METAL_ECOS))
+	$(MAKE) -j $(CI_JOBS) -Orecurse $(addprefix ci-,$(LEVELS) $(METAL_ECOS))
 
-$(addprefix ci-,$(LEVELS)): ci-%:
-	$(MAKE) -j1 LEVEL=$* ci-layout
+# B0's GDS is made with its layout, so that B1's change can start while the
+# sign-off command checks B0's routing.
+$(CI_LAYOUTS): ci-%-layout:
+	$(MAKE) -j1 LEVEL=$* ci-layout $(if $(filter ctg_b0,$*),gds)
+
+$(addprefix ci-,$(LEVELS)): ci-%: ci-%-layout
+	$(MAKE) -j1 LEVEL=$* ci-route
 
 # B1's bench on the patched RTL, its change on B0's routed layout, the
 # comparisons of its layout and masks with B0's, the proof of its netlist
 # against the patched RTL, each with its refusal of a broken copy, and the
 # sign-off command's frozen, routing and slack checks
-ci-ctg_b1: ci-ctg_b1-bench ci-ctg_b0
-	$(MAKE) -j1 LEVEL=ctg_b0 THREADS=$(THREADS) gds
+ci-ctg_b1: ci-ctg_b1-bench ci-ctg_b0-layout
 	$(MAKE) -j1 THREADS=$(THREADS) b1-eco
 	$(MAKE) -j1 b1-compare b1-compare-bad b1-masks b1-masks-bad
 	$(MAKE) -j1 THREADS=$(THREADS) b1-equiv b1-equiv-bad
@@ -198,9 +206,9 @@ ci-ctg_b1-bench:
 # equivalence of the last netlist, and the scan shift and reset checks on it
 # with their refusal of broken copies. Then detailed routing, equivalence of
 # the routed netlist with its clock tree and its refusal of a broken copy, the
-# finished layout's utilization, the feed points against the grid as built
-# with their refusal of a stale copy, and the sign-off command's routing and
-# slack checks against signoff/pending.
+# finished layout's utilization, and the feed points against the grid as
+# built with their refusal of a stale copy. ci-route then runs the sign-off
+# command's routing and slack checks against signoff/pending.
 ci-layout:
 	$(MAKE) THREADS=$(THREADS) groute picture
 	$(MAKE) early
@@ -211,6 +219,8 @@ ci-layout:
 	$(MAKE) final
 	$(MAKE) equiv-routed equiv-routed-bad
 	$(MAKE) check-utilization check-power-sources check-power-sources-bad
+
+ci-route:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,routing,slack --out $(SIGNOFF_OUT)/$(LEVEL_PREFIX)route
 	rm -rf $(SIGNOFF_OUT)/$(LEVEL_PREFIX)route
 
