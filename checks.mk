@@ -185,13 +185,19 @@ $(addprefix ci-,$(LEVELS)): ci-%: ci-%-layout
 # B1's bench on the patched RTL, its change on B0's routed layout, the
 # comparisons of its layout and masks with B0's, the proof of its netlist
 # against the patched RTL, each with its refusal of a broken copy, and the
-# sign-off command's frozen, routing and slack checks
-ci-ctg_b1: ci-ctg_b1-bench ci-ctg_b0-layout
+# sign-off command's frozen, routing and slack checks. A routing and slack
+# run takes up to 15 GB, so B1's waits for B0's, and no more than three run
+# at once.
+ci-ctg_b1: ci-ctg_b1-change ci-ctg_b0
+	$(SIGNOFF) run signoff/ctg_b1.toml --only lock,frozen,routing,slack --out $(SIGNOFF_OUT)/ctg_b1-route
+	rm -rf $(SIGNOFF_OUT)/ctg_b1-route
+
+.PHONY: ci-ctg_b1-change
+
+ci-ctg_b1-change: ci-ctg_b1-bench ci-ctg_b0-layout
 	$(MAKE) -j1 THREADS=$(THREADS) b1-eco
 	$(MAKE) -j1 b1-compare b1-compare-bad b1-masks b1-masks-bad
 	$(MAKE) -j1 THREADS=$(THREADS) b1-equiv b1-equiv-bad
-	$(SIGNOFF) run signoff/ctg_b1.toml --only lock,frozen,routing,slack --out $(SIGNOFF_OUT)/ctg_b1-route
-	rm -rf $(SIGNOFF_OUT)/ctg_b1-route
 
 # It needs no layout, so it runs beside the levels' flows.
 .PHONY: ci-ctg_b1-bench

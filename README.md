@@ -289,11 +289,14 @@ RTL, the scan shift and reset checks with their refusal of broken copies, and
 then detailed routing, judged by the sign-off command's routing and slack
 checks against signoff/pending, equivalence of the routed netlist and the
 feed-point check. Beside these it runs B1's bench on the patched RTL
-(`signoff run signoff/ctg_b1.toml --only lock,design,bench`). On B0's routed
-layout it then makes B1's change and runs the comparisons of B1's layout and
+(`signoff run signoff/ctg_b1.toml --only lock,design,bench`). Once B0 is
+routed and its GDS made, and beside B0's routing and slack run, it makes
+B1's change on B0's layout and runs the comparisons of B1's layout and
 masks with B0's and the proof of B1's netlist against the patched RTL, each
-with its refusal of a broken copy, and the sign-off command's frozen,
-routing and slack checks.
+with its refusal of a broken copy, and, once B0's run has ended, the
+sign-off command's frozen, routing and slack checks. `.ci/run` first stops, with the reason, on a host
+with less than 20 GB of free disk (`CI_DISK_GB`), and CI removes each
+sign-off run's folder once the run has printed its verdict.
 `make signoff` rebuilds each level to GDS and its views,
 runs each whole sign-off and then our own checks on its final layout
 (floorplan, utilization, feed points, clock report, equivalence, scan shift,
