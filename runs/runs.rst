@@ -52,7 +52,9 @@ folder (1,865 s, exit 0).
 R59 is ``make signoff`` of the six levels from a clean checkout of commit
 07ebdb8 (one row each for ``ctg``, ``ctg_104``, ``ctg_110``,
 ``ctg_compact``, ``ctg_b0`` and ``ctg_b1``), and R60 the release bars of
-the six in that checkout (release 1.3).
+the six in that checkout (release 1.3). R61 to R63 are ``.ci/run`` on
+clean clones of commits b453950, 6f26136 and 0d43f40 with an empty home
+folder (1,933, 1,516 and 1,705 s, exit 0).
 
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================
 Run   Commit   Stage        WNS (ns)   TNS (ns)  Hold   Overflow  DRC    Core (mm2)  Record
@@ -145,4 +147,7 @@ R60   07ebdb8  release      +0.059     0         +0.031 --        0      5.327  
 R60   07ebdb8  release      +0.703     0         +0.011 --        0      4.907       r60_release.rst
 R60   07ebdb8  release      +0.754     0         +0.035 2         0      5.327       r60_release.rst
 R60   07ebdb8  release      +0.044     0         +0.036 --        0      5.327       r60_release.rst
+R61   b453950  CI           --         --        --     --        --     --          r61_ci_disk.rst
+R62   6f26136  CI           --         --        --     --        --     --          r61_ci_disk.rst
+R63   0d43f40  CI           --         --        --     --        --     --          r61_ci_disk.rst
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================

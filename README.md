@@ -209,9 +209,12 @@ Open:
   against up to 28 from 12 slots up, and back-to-back strips of 4 rows of
   110 stall for about 34 clocks a boundary at 8 slots against 19 to 22 at
   20 (doc/plan.rst, Throughput; R55, R57; signoff/pending, `window_rate`).
-- CI (`.ci/run`) took 31.1 and 33.1 minutes on clean clones of commits
-  0aa20d8 and c2e99d3 with an empty home folder (R58), against the aim of
-  30 minutes; the window-size and long-strip runs take about 4 of them.
+- CI (`.ci/run`) took 28.4 minutes on a clean clone of commit 0d43f40
+  with an empty home folder (R63), under the aim of 30. Memory in use
+  peaked at 44.3 GB of the machine's 47 GB while the three levels' routing
+  and slack runs went side by side, and the build folder at 14.7 GB, so a
+  CI host with much less memory or disk can fail where this one passes
+  (runs/r61_ci_disk.rst).
 - `ctg_b0`: with the spare grid shifted half a pitch, the mean `clk`
   arrival moved 0.224 ns at ss, against the 0.1 ns that the chip's clock
   spine allows; R43 itself lies within 0.059 ns of A0's mean at every
