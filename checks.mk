@@ -31,6 +31,20 @@ bench:
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
+# FUNCTION AT ANOTHER WINDOW SIZE
+# The function checks of the sign-off command on the design at another
+# accepted size, whose merge-split builds the skip and drain that 20 slots
+# leave out (signoff/ctg_slots.toml).
+FUNCTION_SLOTS ?= 8
+FUNCTION_SLOTS_DIR = build/slots_function/$(FUNCTION_SLOTS)
+
+.PHONY: function-slots
+
+function-slots:
+	$(PYTHON) tests/slots/size_design.py --design design.json --slots $(FUNCTION_SLOTS) --out $(FUNCTION_SLOTS_DIR)
+	$(SIGNOFF) run signoff/ctg_slots.toml -D slots=$(FUNCTION_SLOTS) --only lock,design,bench,coverage,mutants \
+	  --out $(SIGNOFF_OUT)/function-slots$(FUNCTION_SLOTS)
+
 # WINDOW SIZES
 # The testbench's workload run, which fails on any pixel stall, at every
 # accepted size on scattered candidates: 16 rows of 110 (scattered), one strip

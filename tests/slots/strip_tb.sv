@@ -474,7 +474,9 @@ module strip_tb;
              total_expected);
     if (reasons.size() == 0) begin
       $display("STRIP PASS");
+      $display("BENCH PASS");
       $finish;
+      return;
     end
     text = reasons[0];
     for (int index = 1; index < reasons.size(); index++) text = {text, "; ", reasons[index]};
