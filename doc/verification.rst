@@ -187,18 +187,32 @@ and the 256-row strip at 8 slots for 1,764 (R55, R56). ``make
 slot-sizes-bad`` and ``make long-strips-bad`` show that the checks fail on
 the dense case's stalls and on a case with one template record changed.
 The skip and the drain are built only below 20 slots, so the sign-off
-bench, at 20 slots, does not run them.
+bench, at 20 slots, does not run them. ``make function-slots`` runs the
+sign-off command's bench, coverage and mutants on a copy of the design
+whose ``SLOTS`` default is another accepted size (8 unless
+``FUNCTION_SLOTS`` says otherwise), with the long-strip bench on the cases
+``tall`` and ``crowded`` as an extra bench (signoff/ctg_slots.toml). At 8
+slots every run passed, with 99.9% of lines, 99.8% of branches, 28 of 30
+mutants and 18 of 20 in control logic (R64).
 
 Known gaps
 ----------
 
-* Merge-split's skip, pass queue, write stage and slot reuse run only in
-  ``make slot-sizes`` and ``make long-strips`` at 8 to 19 slots and in the
-  runs of R55, not in the sign-off bench, so coverage and mutants do not
-  reach them. The bench's twelve runs passed at every size from 8 to 28
-  (R55), but outside the sign-off command. tests/slots/strip_tb.sv checks
-  only strips with both streams always ready, and no cut, broken stream or
-  reset.
+* Merge-split's skip, pass queue, write stage and slot reuse are not in
+  the sign-off bench, which runs 20 slots. ``make function-slots`` gives
+  them coverage and mutants at one size at a time, outside CI and outside
+  the levels' sign-off, and was run at 8 slots alone (R64). There, the
+  branch that sends the write stage's head to the template output
+  (``ctg_merge_split.sv`` line 755) is never taken, and two mutants survive
+  besides those of 20 slots: a constant bit of ``retire_x_bound`` at a
+  strip start or row swap (line 947), and ``~skip_template`` stuck at 0 in
+  ``pass_template_go`` (line 689). From the RTL, the branch and the mutant at
+  line 689 need a record in the stage or pass queue when a strip ends without its
+  last row's swap, since a swap waits for both to empty. We found no legal
+  stream for that, but have no proof that none exists. The bench's twelve
+  runs passed at every size from 8 to 28 (R55). tests/slots/strip_tb.sv
+  checks only strips with both streams always ready, and no cut, broken
+  stream or reset.
 
 * Three mutants survive. We looked again for a test from the interface
   specification and found none that a legal stream can make. A scratch copy

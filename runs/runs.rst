@@ -54,7 +54,9 @@ R59 is ``make signoff`` of the six levels from a clean checkout of commit
 ``ctg_compact``, ``ctg_b0`` and ``ctg_b1``), and R60 the release bars of
 the six in that checkout (release 1.3). R61 to R63 are ``.ci/run`` on
 clean clones of commits b453950, 6f26136 and 0d43f40 with an empty home
-folder (1,933, 1,516 and 1,705 s, exit 0).
+folder (1,933, 1,516 and 1,705 s, exit 0). R64 is the sign-off command's
+function checks on the design at 8 slots, and R65 a trial layout at 8
+slots through global route.
 
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================
 Run   Commit   Stage        WNS (ns)   TNS (ns)  Hold   Overflow  DRC    Core (mm2)  Record
@@ -150,4 +152,6 @@ R60   07ebdb8  release      +0.044     0         +0.036 --        0      5.327  
 R61   b453950  CI           --         --        --     --        --     --          r61_ci_disk.rst
 R62   6f26136  CI           --         --        --     --        --     --          r61_ci_disk.rst
 R63   0d43f40  CI           --         --        --     --        --     --          r61_ci_disk.rst
+R64   f54554f  simulation   --         --        --     --        --     --          r64_eight_slots.rst
+R65   f54554f  groute       -0.37      -1.09     --     0         --     5.145       r64_eight_slots.rst
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================

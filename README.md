@@ -201,8 +201,13 @@ Open:
   alone would cost 1.5% of the cells, and the trial layouts of R50 then
   missed the die goal or the 56% utilization. The delivered netlist is the
   same, byte for byte, as before them. The sign-off bench runs 20 slots, so
-  its coverage and mutants do not reach them, and no layout at 8 to 19
-  slots was made, so their timing is not known (R55).
+  its coverage and mutants do not reach them. `make function-slots` at 8
+  slots (R64) passed with 99.9% of lines and 28 of 30 mutants, but left one
+  branch of the write stage untaken and two mutants of the skip and the
+  retirement bound alive (doc/verification.rst, Known gaps). A trial layout
+  at 8 slots ended global route at -0.37 ns before the clock tree and
+  repair, on the decision's key comparison, which every size builds (R65);
+  no layout at 8 to 19 slots went further, so their timing is not known.
 - Above the design range the window still sets the rate at 8 to 11 slots:
   one strip of 64 rows of 115 scattered candidates stalls at 8 slots for up
   to 40 clocks, 64 rows of 120 stall for up to 641 clocks at 8 slots
@@ -300,6 +305,9 @@ with its refusal of a broken copy, and, once B0's run has ended, the
 sign-off command's frozen, routing and slack checks. `.ci/run` first stops, with the reason, on a host
 with less than 20 GB of free disk (`CI_DISK_GB`), and CI removes each
 sign-off run's folder once the run has printed its verdict.
+`make function-slots FUNCTION_SLOTS=N` runs the sign-off command's bench,
+coverage and mutants on the design at another accepted window size, outside
+CI (R64).
 `make signoff` rebuilds each level to GDS and its views,
 runs each whole sign-off and then our own checks on its final layout
 (floorplan, utilization, feed points, clock report, equivalence, scan shift,
