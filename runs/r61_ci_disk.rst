@@ -1,5 +1,5 @@
-R61 to R63 CI disk, time and memory
-===================================
+R61 to R63 and R66 CI disk, time and memory
+===========================================
 
 The CI run of commit f9c15b8 stopped after 457 s. While the levels' flows
 ran side by side, the base's global route could not write its database:
@@ -32,23 +32,24 @@ We changed three things:
 
 R61 is ``.ci/run`` on a clean clone of commit b453950 with an empty home
 folder. It passed in 1,933 s (32.2 minutes). Sampled every 20 s, the build
-folder held at most 12.6 GB. File times showed that B1's steps had waited
+folder held at most 12.1 GB. File times showed that B1's steps had waited
 from 15:17 to 15:25 for the routing and slack run on B0, which they do not
 read, and that B1's own run of about 8 minutes ended the job.
 
 Commit 6f26136 therefore splits each level's CI into its layout checks and
 that sign-off run, makes B0's GDS with its layout, and lets B1's change
 start as soon as B0's layout checks end. R62 is ``.ci/run`` on a clean clone
-of it, and R63 on one of commit 0d43f40, which followed:
+of it, R63 on one of commit 0d43f40, which followed, and R66 on one of
+commit 0d07fae, with the 8-slot checks of R64 added outside CI:
 
-======================= ============== ============== ==============
-Figure                  R61 (b453950)  R62 (6f26136)  R63 (0d43f40)
-======================= ============== ============== ==============
-Result                  exit 0         exit 0         exit 0
-Wall time               1,933 s        1,516 s        1,705 s
-Build folder, peak      12.6 GB        15.6 GB        14.7 GB
-Memory in use, peak     43.8 GB        45.8 GB        44.3 GB
-======================= ============== ============== ==============
+======================= ============== ============== ============== ==============
+Figure                  R61 (b453950)  R62 (6f26136)  R63 (0d43f40)  R66 (0d07fae)
+======================= ============== ============== ============== ==============
+Result                  exit 0         exit 0         exit 0         exit 0
+Wall time               1,933 s        1,516 s        1,705 s        1,522 s
+Build folder, peak      12.1 GB        14.9 GB        14.1 GB        14.1 GB
+Memory in use, peak     43.8 GB        45.8 GB        44.3 GB        42.0 GB
+======================= ============== ============== ============== ==============
 
 The function sign-off ended 3.8 minutes into R62, the size checks 1.1
 minutes later, and synthesis 15 s after them. B0's layout and GDS were done
@@ -74,3 +75,7 @@ minutes after synthesis, B1's change, comparisons and proofs ran from then
 for 7.7 minutes beside the levels' sign-off runs, and B1's own run of about
 8 minutes ended the job. Memory peaked with the three levels' runs and
 B1's steps side by side, as in R62.
+
+R66 took 25.4 minutes: function sign-off 4.1 minutes, synthesis done at
+5.4, B0's GDS at 11.4, B1's steps until 16.9, and B1's own run to the end.
+Memory and disk are sizes in GiB, as ``free`` and ``du`` give them.

@@ -214,12 +214,12 @@ Open:
   against up to 28 from 12 slots up, and back-to-back strips of 4 rows of
   110 stall for about 34 clocks a boundary at 8 slots against 19 to 22 at
   20 (doc/plan.rst, Throughput; R55, R57; signoff/pending, `window_rate`).
-- CI (`.ci/run`) took 28.4 minutes on a clean clone of commit 0d43f40
-  with an empty home folder (R63), under the aim of 30. Memory in use
-  peaked at 44.3 GB of the machine's 47 GB while the three levels' routing
-  and slack runs went side by side, and the build folder at 14.7 GB, so a
-  CI host with much less memory or disk can fail where this one passes
-  (runs/r61_ci_disk.rst).
+- CI (`.ci/run`) took 25.4 minutes on a clean clone of commit 0d07fae
+  with an empty home folder (R66), under the aim of 30. Memory in use
+  peaked at 42.0 GB of the machine's 47 GB while the three levels' routing
+  and slack runs went side by side (45.8 GB in R62), and the build folder
+  at 14.1 GB, so a CI host with much less memory or disk can fail where
+  this one passes (runs/r61_ci_disk.rst).
 - `ctg_b0`: with the spare grid shifted half a pitch, the mean `clk`
   arrival moved 0.224 ns at ss, against the 0.1 ns that the chip's clock
   spine allows; R43 itself lies within 0.059 ns of A0's mean at every
@@ -273,7 +273,8 @@ Open:
   (R36), and the four one after the other have not been timed on this
   machine. `make signoff SIGNOFF_LEVELS=3` of the six levels (R52) took
   2 h 10 min and needed 48.3 GB of memory and 27.0 GB of swap at peak,
-  with one 32 GB swap file added.
+  with one 32 GB swap file added; `make release SIGNOFF_LEVELS=3` of the
+  six (R60) took 1 h 41 min and read 48.3 GB and 30.5 GB of swap.
 - `ctg_110` keeps 0.058 ns of setup slack at ss in the decision loop, whose
   ripple carry of five full adders the frozen netlist keeps.
 
