@@ -193,7 +193,7 @@ whose ``SLOTS`` default is another accepted size (8 unless
 ``FUNCTION_SLOTS`` says otherwise), with the long-strip bench on the cases
 ``tall`` and ``crowded`` as an extra bench (signoff/ctg_slots.toml). At 8
 slots every run passed, with 99.9% of lines, 99.8% of branches, 28 of 30
-mutants and 18 of 20 in control logic (R64).
+mutants and 18 of 20 in control logic, and so it did at 12 and 19 (R64).
 
 Known gaps
 ----------
@@ -201,10 +201,11 @@ Known gaps
 * Merge-split's skip, pass queue, write stage and slot reuse are not in
   the sign-off bench, which runs 20 slots. ``make function-slots`` gives
   them coverage and mutants at one size at a time, outside CI and outside
-  the levels' sign-off, and was run at 8 slots alone (R64). There, the
+  the levels' sign-off, and was run at 8, 12 and 19 slots (R64). At each, the
   branch that sends the write stage's head to the template output
   (``ctg_merge_split.sv`` line 755) is never taken, and two mutants survive
-  besides those of 20 slots: a constant bit of ``retire_x_bound`` at a
+  besides two of the kind that survive at 20 slots (lines 375 and 858): a
+  constant bit of ``retire_x_bound`` at a
   strip start or row swap (line 947), and ``~skip_template`` stuck at 0 in
   ``pass_template_go`` (line 689). From the RTL, the branch and the mutant at
   line 689 need a record in the stage or pass queue when a strip ends without its

@@ -37,7 +37,10 @@ Control mutants caught          14 of 20        18 of 20
 =============================== =============== ===================================
 
 The extra runs changed none of these figures: the sign-off command gave the
-same percentages for the design's own bench alone.
+same percentages for the design's own bench alone. The same target at 12
+and at 19 slots (``FUNCTION_SLOTS=12`` and ``19``, 17:20 to 17:29 UTC on
+commit 12fc0ed) gave the same figures, the same uncovered branch and the
+same four survivors, under other draw numbers at 19 slots.
 
 Not covered: the branch of ``out_record`` that sends the write stage's head
 to the template output (rtl/ctg_merge_split.sv, line 755). Four mutants

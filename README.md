@@ -201,8 +201,8 @@ Open:
   alone would cost 1.5% of the cells, and the trial layouts of R50 then
   missed the die goal or the 56% utilization. The delivered netlist is the
   same, byte for byte, as before them. The sign-off bench runs 20 slots, so
-  its coverage and mutants do not reach them. `make function-slots` at 8
-  slots (R64) passed with 99.9% of lines and 28 of 30 mutants, but left one
+  its coverage and mutants do not reach them. `make function-slots` at 8,
+  12 and 19 slots (R64) passed with 99.9% of lines and 28 of 30 mutants, but left one
   branch of the write stage untaken and two mutants of the skip and the
   retirement bound alive (doc/verification.rst, Known gaps). A trial layout
   at 8 slots ended global route at -0.37 ns before the clock tree and
