@@ -105,9 +105,9 @@ def main():
 
     failures = 0
     print("slots  stalls  result")
-    runs = each_size(lambda size: (size, *run_size(size, command, case, arguments.out / f"slots_{size}")),
+    runs = each_size(lambda size: run_size(size, command, case, arguments.out / f"slots_{size}"),
                      arguments.sizes, arguments.jobs)
-    for size, stalls, right, reasons, seconds in runs:
+    for size, (stalls, right, reasons, seconds) in runs:
         failures += bool(reasons)
         result = "failed: " + "; ".join(reasons) if reasons else "passed"
         shown = f"{stalls:6d}" if stalls is not None else f"{'-':>6s}"

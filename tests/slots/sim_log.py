@@ -26,7 +26,7 @@ def run_logged(words, log):
 
 
 def each_size(job, sizes, jobs):
-    """Runs job(size) for every size, jobs at a time, and yields the results
-    in the order of sizes."""
+    """Runs job(size) for every size, jobs at a time, and yields each size
+    with its result, in the order of sizes."""
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, jobs)) as pool:
-        yield from pool.map(job, sizes)
+        yield from zip(sizes, pool.map(job, sizes))

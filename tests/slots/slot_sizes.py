@@ -51,9 +51,8 @@ def main():
 
     failures = 0
     print("slots  stalls  cycles/row  result")
-    runs = each_size(lambda size: (size, *run_size(size, command, arguments.out / str(size))),
-                     arguments.sizes, arguments.jobs)
-    for size, passed, stalls, row_cycles, errors in runs:
+    runs = each_size(lambda size: run_size(size, command, arguments.out / str(size)), arguments.sizes, arguments.jobs)
+    for size, (passed, stalls, row_cycles, errors) in runs:
         if stalls is None:
             result = "failed: no stall count printed"
             failures += 1
