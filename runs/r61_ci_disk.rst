@@ -79,3 +79,6 @@ B1's steps side by side, as in R62.
 R66 took 25.4 minutes: function sign-off 4.1 minutes, synthesis done at
 5.4, B0's GDS at 11.4, B1's steps until 16.9, and B1's own run to the end.
 Memory and disk are sizes in GiB, as ``free`` and ``du`` give them.
+
+R67 is ``.ci/run`` on a clean clone of commit 3f2c971, after a clean-up of
+the size-check scripts that changes no verdict: exit 0 in 1,536 s.

@@ -57,7 +57,8 @@ clean clones of commits b453950, 6f26136 and 0d43f40 with an empty home
 folder (1,933, 1,516 and 1,705 s, exit 0). R64 is the sign-off command's
 function checks on the design at 8 slots, and R65 a trial layout at 8
 slots through global route. R66 is ``.ci/run`` on a clean clone of commit
-0d07fae (1,522 s, exit 0).
+0d07fae (1,522 s, exit 0), and R67 on one of commit 3f2c971 (1,536 s, exit
+0).
 
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================
 Run   Commit   Stage        WNS (ns)   TNS (ns)  Hold   Overflow  DRC    Core (mm2)  Record
@@ -156,4 +157,5 @@ R63   0d43f40  CI           --         --        --     --        --     --     
 R64   f54554f  simulation   --         --        --     --        --     --          r64_eight_slots.rst
 R65   f54554f  groute       -0.37      -1.09     --     0         --     5.145       r64_eight_slots.rst
 R66   0d07fae  CI           --         --        --     --        --     --          r61_ci_disk.rst
+R67   3f2c971  CI           --         --        --     --        --     --          r61_ci_disk.rst
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================
