@@ -24,6 +24,9 @@ STA = $(PNR)
 # SIMULATION
 # $(SIM) -f FILES.f --top tb --seed N compiles and runs, and exits 1 on an error.
 SIM = poppy sim
+# Options after $(SIM)'s other words that keep a run to one thread, for many
+# runs side by side.
+SIM_ONE_THREAD = --threads 1 --build-threads 1
 SIM_VERILATE = poppy verilate
 
 # EQUIVALENCE
