@@ -110,6 +110,28 @@ long-strips-bad:
 	@grep -hE '^ +20 ' $(LONG_DIR)/bad/altered.log $(LONG_DIR)/bad/dense.log
 	@echo "long-strips-bad: the check refused the changed record and the stalled stream, as it must"
 
+# STALL DRAWS
+# Many draws of scattered strips back to back, each strip drawn on its own,
+# run at several sizes in tests/slots/strip_tb.sv; the plan's stall figures
+# come from these runs. They run outside CI. The output folder names the
+# settings, and the log and results.csv stay there.
+DRAW_STRIPS ?= 24
+DRAW_ROWS ?= 2
+DRAW_PER_ROW ?= 110
+DRAW_COUNT ?= 100
+DRAW_SEED ?= 100000
+DRAW_SIZES ?= $(SLOT_SIZES)
+DRAW_JOBS ?= 12
+DRAW_DIR = build/stall_draws/$(DRAW_STRIPS)x$(DRAW_ROWS)x$(DRAW_PER_ROW)_seed$(DRAW_SEED)
+
+.PHONY: stall-draws
+
+stall-draws:
+	@mkdir -p $(DRAW_DIR)
+	$(PYTHON) tests/slots/stall_draws.py --strips $(DRAW_STRIPS) --rows $(DRAW_ROWS) --per-row $(DRAW_PER_ROW) \
+	  --draws $(DRAW_COUNT) --first-seed $(DRAW_SEED) --sizes $(DRAW_SIZES) --jobs $(DRAW_JOBS) --out $(DRAW_DIR) \
+	  -- $(LONG_RUN) $(SIM_ONE_THREAD) > $(DRAW_DIR)/summary.log 2>&1; status=$$?; cat $(DRAW_DIR)/summary.log; exit $$status
+
 # EARLY SIGN-OFF ON THE PLACED DESIGN
 early: $(BUILD)/3_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out $(SIGNOFF_OUT)/$(LEVEL_PREFIX)early

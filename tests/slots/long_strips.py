@@ -10,14 +10,17 @@ from sim_log import each_size, run_logged
 
 RESULT = re.compile(r"^(\d+) stall clocks in (\d+) rows, (\d+) of (\d+) templates right$")
 VERDICT = re.compile(r"^STRIP (PASS|FAIL: (.*))$")
+STRIP_STALLS = re.compile(r"^strip (\d+): (\d+) stall clocks$")
 MODEL = pathlib.Path(__file__).resolve().parents[2] / "model"
 
 
-def write_scattered(model, folder, rows, per_row, seed):
-    sys.path.insert(0, str(model))
+def write_scattered(model, folder, rows, per_row, seeds):
+    """Writes one strip of scattered candidates for each seed, back to back."""
+    if str(model) not in sys.path:
+        sys.path.insert(0, str(model))
     import make_cases
 
-    strips = make_cases.case_scattered(rows=rows, per_row=per_row, seed=seed)
+    strips = [strip for seed in seeds for strip in make_cases.case_scattered(rows=rows, per_row=per_row, seed=seed)]
     make_cases.write_case(folder, strips)
 
 
@@ -50,6 +53,7 @@ def run_size(size, command, case, folder):
     results = [RESULT.match(line) for line in lines if RESULT.match(line)]
     verdicts = [VERDICT.match(line) for line in lines if VERDICT.match(line)]
     stalls = int(results[-1].group(1)) if results else None
+    strip_stalls = [int(match.group(2)) for match in map(STRIP_STALLS.match, lines) if match]
     right = f"{results[-1].group(3)}/{results[-1].group(4)}" if results else "-"
 
     reasons = []
@@ -59,11 +63,13 @@ def run_size(size, command, case, folder):
         reasons.append("no verdict line" if not verdicts else f"{len(verdicts)} verdict lines")
     elif verdicts[0].group(2) is not None:
         reasons.append(verdicts[0].group(2))
+    if results and sum(strip_stalls) != stalls:
+        reasons.append(f"the strips' stall clocks add up to {sum(strip_stalls)}, not {stalls}")
     if results and results[-1].group(3) != results[-1].group(4) and not reasons:
         reasons.append("templates differ")
     if code != 0 and not reasons:
         reasons.append(f"exit {code}")
-    return stalls, right, reasons, seconds
+    return stalls, right, reasons, seconds, strip_stalls
 
 
 def main():
@@ -95,7 +101,7 @@ def main():
     else:
         case = (arguments.out / "case").resolve()
         start = time.time()
-        write_scattered(arguments.model.resolve(), case, arguments.rows, arguments.per_row, arguments.seed)
+        write_scattered(arguments.model.resolve(), case, arguments.rows, arguments.per_row, [arguments.seed])
         print(f"case {case}: {arguments.rows} rows of {arguments.per_row}, seed {arguments.seed},"
               f" written in {time.time() - start:.1f} s")
     if arguments.alter is not None:
@@ -107,7 +113,7 @@ def main():
     print("slots  stalls  result")
     runs = each_size(lambda size: run_size(size, command, case, arguments.out / f"slots_{size}"),
                      arguments.sizes, arguments.jobs)
-    for size, (stalls, right, reasons, seconds) in runs:
+    for size, (stalls, right, reasons, seconds, _) in runs:
         failures += bool(reasons)
         result = "failed: " + "; ".join(reasons) if reasons else "passed"
         shown = f"{stalls:6d}" if stalls is not None else f"{'-':>6s}"

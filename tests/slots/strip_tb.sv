@@ -133,6 +133,8 @@ module strip_tb;
   int sets_ready = 0;                          // strips whose thresholds are in force
   int starts_accepted = 0;
   longint stalls = 0;
+  longint strip_stalls [$];                    // stall clocks while the strip's beats wait
+  int offered_strip = 0;                       // strip of the beat offered
   bit pixels_done = 1'b0;
   bit finished = 1'b0;
   longint progress_cycle = 0;
@@ -205,6 +207,7 @@ module strip_tb;
       strip_words.push_back(words[index][63:0]);
       strip_rows.push_back(int'(words[index][63:48]));
       expected_count.push_back(0);
+      strip_stalls.push_back(0);
       matched.push_back(0);
       unexpected.push_back(0);
       total_rows += int'(words[index][63:48]);
@@ -362,6 +365,7 @@ module strip_tb;
         waited++;
       end
       if (waited > 0) add_reason($sformatf("pix_tvalid fell for %0d clocks before strip %0d", waited, strip));
+      offered_strip = strip;
       total = longint'(strip_rows[strip]) * GROUPS_PER_ROW;
       for (longint index = 0; index < total; index++) begin
         next_beat(beat, ok);
@@ -381,7 +385,10 @@ module strip_tb;
 
   // STREAM MONITOR
   always @(posedge clk) begin
-    if (pix_tvalid === 1'b1 && pix_tready !== 1'b1) stalls++;
+    if (pix_tvalid === 1'b1 && pix_tready !== 1'b1) begin
+      stalls++;
+      strip_stalls[offered_strip]++;
+    end
     if (pix_tvalid === 1'b1 && pix_tready === 1'b1) begin
       progress_cycle = cycle;
       if (pix_tuser[0] === 1'b1) starts_accepted++;
@@ -470,6 +477,7 @@ module strip_tb;
     if (stalls > 0) add_reason($sformatf("%0d stall clocks", stalls));
     if (bus.errors > 0) add_reason($sformatf("%0d bus errors", bus.errors));
     if (messages > 0 && reasons.size() == 0) add_reason($sformatf("%0d errors", messages));
+    foreach (strip_stalls[strip]) $display("strip %0d: %0d stall clocks", strip, strip_stalls[strip]);
     $display("%0d stall clocks in %0d rows, %0d of %0d templates right", stalls, total_rows, right_total,
              total_expected);
     if (reasons.size() == 0) begin
