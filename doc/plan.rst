@@ -56,36 +56,39 @@ takes 256 clocks when neither stream stalls. Three rules keep it there:
 With N candidates in a row, the row needs 2N reloads, 2N list writes, N
 templates and N decisions, each at most one a clock, plus a few clocks to
 turn the banks round. Strips of any height with up to 110 scattered
-candidates a row, and strips of 16 rows with up to 120, therefore pass
-without a stall at every accepted size (R55, R56). At 120 a row the list
-ports run at 94%, and a strip of 64 such rows can stall at any size, for up
-to 28 clocks from 12 slots up and for up to 41, 100, 260 and 641 clocks at
-11, 10, 9 and 8 slots. A strip of 64 rows of 115 stalls only at 8 slots, for
-up to 40 clocks (R55). The design density is about 85 candidates in
-a 1,024-pixel row, which leaves 30% of the list bandwidth spare. Note that
-clusters drawn at one per 12 square pixels give only about 65 maxima a row
-in our pixel model, because close clusters share a maximum or lose it to a
-brighter neighbour, so the workload draws about one cluster per 7 square
-pixels to reach 85 candidates a row.
+candidates a row therefore pass without a stall at every accepted size, and
+strips of 16 rows with up to 120 from 9 slots up; at 8 slots such a strip
+stalls in about 7% of draws, for up to 30 clocks. At 120 a row the
+list ports run at 94%, and a strip of 64 such rows can stall at any size,
+for up to 150 clocks from 12 slots up and for up to 170, 250, 440 and 850
+clocks at 11, 10, 9 and 8 slots. A strip of 64 rows of 115 stalls only at
+8 slots, in nearly half the draws, for up to 100 clocks. These figures come
+from hundreds of draws a case (R68 to R70). The design density is about 85
+candidates in a 1,024-pixel row, which leaves 30% of the list bandwidth
+spare. Note that clusters drawn at one per 12 square pixels give only about
+65 maxima a row in our pixel model, because close clusters share a maximum
+or lose it to a brighter neighbour, so the workload draws about one cluster
+per 7 square pixels to reach 85 candidates a row.
 
 A strip's end costs merge-split about 2N clocks more, because the records of
 its last two rows are reloaded and leave as templates before the next
-strip's candidates are taken. At 85 candidates a row the candidate FIFO
-hides that for strips of every height. At 110 a row it hides it for strips
-of one row and nearly so from 8 rows up, but not for strips of 2 and 4
-rows. Back-to-back strips that hold exactly the stated number of maxima in
-every row stall the pixel stream at each boundary for about (R57):
+strip's candidates are taken. The candidate FIFO hides the first boundaries
+of a stream of back-to-back strips, and at 85 candidates a row it hides
+every boundary, for strips of every height. At 110 a row it hides them for
+strips of one row. For taller strips, once the FIFO has filled, each
+boundary stalls the pixel stream for the clocks below: the mean a boundary
+over a stream's later boundaries, and in parentheses the most at one
+boundary. Every row holds exactly 110 maxima (R68 to R70).
 
-=================== =========== ============ ============
-Strip height        85 a row,   110 a row,   110 a row,
-                    any size    20 slots     8 slots
-=================== =========== ============ ============
-1 row               0 clocks    0 clocks     0 clocks
-2 rows              0           37 to 38     37 to 38
-4 rows              0           19 to 22     34 to 35
-8 rows              0           1 to 2       5 to 14
-16 rows             0           1            2 to 5
-=================== =========== ============ ============
+=================== ================ ================ ================
+Strip height        8 slots          9 to 11 slots    12 to 28 slots
+=================== ================ ================ ================
+1 row               0 clocks         0 clocks         0 clocks
+2 rows              55 to 70 (150)   55 to 70 (150)   55 to 70 (150)
+4 rows              35 to 50 (75)    20 to 40 (65)    20 to 35 (60)
+8 rows              5 to 25 (65)     0 to 7 (30)      0 to 7 (30)
+16 rows             0 to 5 (30)      0 to 5 (30)      0 to 5 (30)
+=================== ================ ================ ================
 
 Denser rows, a clump larger than the window or a stalled
 template stream stall the pixel stream through ``pix_tready``, and nothing

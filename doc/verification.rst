@@ -186,6 +186,13 @@ slots for 248 clocks, ``crowded`` at 8, 9 and 12 slots for 209, 64 and 19,
 and the 256-row strip at 8 slots for 1,764 (R55, R56). ``make
 slot-sizes-bad`` and ``make long-strips-bad`` show that the checks fail on
 the dense case's stalls and on a case with one template record changed.
+``make stall-draws``, outside CI, runs many draws of scattered strips back
+to back, each strip drawn with a seed of its own, at several sizes in the
+same bench, which counts the stall clocks of each strip; it fails on any
+wrong record or missing result, and failed every run of a command with a
+source file missing. The plan's stall figures come from three batches of
+draws with separate seeds: two set the figures, and the third, run after
+they were written, checks them (R68 to R70).
 The skip and the drain are built only below 20 slots, so the sign-off
 bench, at 20 slots, does not run them. ``make function-slots`` runs the
 sign-off command's bench, coverage and mutants on a copy of the design
@@ -214,6 +221,11 @@ Known gaps
   runs passed at every size from 8 to 28 (R55). tests/slots/strip_tb.sv
   checks only strips with both streams always ready, and no cut, broken
   stream or reset.
+
+* The window-size runs in CI check one draw of each case. ``crowded``
+  (16 rows of 120) passes at 8 slots, but other draws of 16 rows of 120
+  stall there (R68 to R70); the plan and signoff/pending (``window_rate``)
+  say so.
 
 * Three mutants survive. We looked again for a test from the interface
   specification and found none that a legal stream can make. A scratch copy

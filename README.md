@@ -155,9 +155,10 @@ flat SDC for each mode), and the ECO stage (eco/) with its own limit check,
 which serves both steppings.
 `make signoff` passes as one command on all four levels, with the lock
 compared, each die within its goal and every own check passing (R37).
-Strips of any height with 110 scattered candidates a row, and 16-row strips
-with 120, pass without a stall at every size from 8 to 28 slots (`make
-slot-sizes` and `make long-strips`, R55 and R56, commit b53e716), and the interface
+Strips of any height with 110 scattered candidates a row pass without a
+stall at every size from 8 to 28 slots, and 16-row strips with 120 from 9
+slots up (`make slot-sizes`, `make long-strips` and `make stall-draws`; R55,
+R56, R68 to R70), and the interface
 specification gives the longest time of each crossing that software waits
 for (R48 measured them below those bounds).
 `make release` passed the release bars of the first two (R22, R23, release
@@ -208,12 +209,11 @@ Open:
   at 8 slots ended global route at -0.37 ns before the clock tree and
   repair, on the decision's key comparison, which every size builds (R65);
   no layout at 8 to 19 slots went further, so their timing is not known.
-- Above the design range the window still sets the rate at 8 to 11 slots:
-  one strip of 64 rows of 115 scattered candidates stalls at 8 slots for up
-  to 40 clocks, 64 rows of 120 stall for up to 641 clocks at 8 slots
-  against up to 28 from 12 slots up, and back-to-back strips of 4 rows of
-  110 stall for about 34 clocks a boundary at 8 slots against 19 to 22 at
-  20 (doc/plan.rst, Throughput; R55, R57; signoff/pending, `window_rate`).
+- Above the design density the window still sets the rate at 8 to 11
+  slots: strips of 64 rows of 115 and 120 scattered candidates a row, 16
+  rows of 120 at 8 slots, and back-to-back strips of 4 and 8 rows of 110
+  stall longer there than from 12 slots up (doc/plan.rst, Throughput, gives
+  the figures; R68 to R70; signoff/pending, `window_rate`).
 - CI (`.ci/run`) took 25.4 minutes on a clean clone of commit 0d07fae
   with an empty home folder (R66), under the aim of 30. Memory in use
   peaked at 42.0 GB of the machine's 47 GB while the three levels' routing
@@ -308,7 +308,10 @@ with less than 20 GB of free disk (`CI_DISK_GB`), and CI removes each
 sign-off run's folder once the run has printed its verdict.
 `make function-slots FUNCTION_SLOTS=N` runs the sign-off command's bench,
 coverage and mutants on the design at another accepted window size, outside
-CI (R64).
+CI (R64). `make stall-draws` runs many draws of back-to-back scattered
+strips at several sizes in tests/slots/strip_tb.sv (`DRAW_STRIPS`,
+`DRAW_ROWS`, `DRAW_PER_ROW`, `DRAW_COUNT`, `DRAW_SEED`, `DRAW_SIZES`), also
+outside CI; the plan's stall figures come from it (R68 to R70).
 `make signoff` rebuilds each level to GDS and its views,
 runs each whole sign-off and then our own checks on its final layout
 (floorplan, utilization, feed points, clock report, equivalence, scan shift,
@@ -362,7 +365,7 @@ step, are described in tools/README.rst.
 | tb/ | self-checking top-level testbench |
 | model/ | Python reference model and the case generator |
 | tests/cases/ | generated stimulus and expected results |
-| tests/slots/ | window-size runs and the long-strip bench (`strip_tb.sv`) |
+| tests/slots/ | window-size runs, the long-strip bench (`strip_tb.sv`) and the stall draws |
 | constraints/ | SDC for modes `func` and `shift` |
 | flow/ | floorplan, power grid, placement, scan and routing stages |
 | eco/ | timing ECO rounds of the steppings, and revision B1's patches and metal-only change (eco/ctg_b1) |
