@@ -60,10 +60,11 @@ candidates a row therefore pass without a stall at every accepted size, and
 strips of 16 rows with up to 120 from 9 slots up; at 8 slots such a strip
 stalls in about 7% of draws, for up to 30 clocks. At 120 a row the
 list ports run at 94%, and a strip of 64 such rows can stall at any size,
-for up to 150 clocks from 12 slots up and for up to 170, 250, 440 and 850
+for up to 200 clocks from 12 slots up and for up to 210, 280, 470 and 900
 clocks at 11, 10, 9 and 8 slots. A strip of 64 rows of 115 stalls only at
-8 slots, in nearly half the draws, for up to 100 clocks. These figures come
-from hundreds of draws a case (R68 to R70). The design density is about 85
+8 slots, in nearly half the draws, for up to 120 clocks. Each bound lies
+above every draw run and 4.5 standard deviations above the mean of the
+draws (R68 to R71). The design density is about 85
 candidates in a 1,024-pixel row, which leaves 30% of the list bandwidth
 spare. Note that clusters drawn at one per 12 square pixels give only about
 65 maxima a row in our pixel model, because close clusters share a maximum
@@ -75,19 +76,20 @@ its last two rows are reloaded and leave as templates before the next
 strip's candidates are taken. The candidate FIFO hides the first boundaries
 of a stream of back-to-back strips, and at 85 candidates a row it hides
 every boundary, for strips of every height. At 110 a row it hides them for
-strips of one row. For taller strips, once the FIFO has filled, each
-boundary stalls the pixel stream for the clocks below: the mean a boundary
-over a stream's later boundaries, and in parentheses the most at one
-boundary. Every row holds exactly 110 maxima (R68 to R70).
+strips of one row. For taller strips, once the FIFO has filled, the
+boundaries stall the pixel stream for the clocks below, as a mean a
+boundary over a stream's later boundaries, with the same bounds. Every row
+holds exactly 110 maxima (R68 to R71). The stall falls unevenly: one strip
+can take that of two boundaries, and the next none.
 
 =================== ================ ================ ================
 Strip height        8 slots          9 to 11 slots    12 to 28 slots
 =================== ================ ================ ================
 1 row               0 clocks         0 clocks         0 clocks
-2 rows              55 to 70 (150)   55 to 70 (150)   55 to 70 (150)
-4 rows              35 to 50 (75)    20 to 40 (65)    20 to 35 (60)
-8 rows              5 to 25 (65)     0 to 7 (30)      0 to 7 (30)
-16 rows             0 to 5 (30)      0 to 5 (30)      0 to 5 (30)
+2 rows              55 to 70         55 to 70         55 to 70
+4 rows              35 to 55         20 to 45         20 to 40
+8 rows              0 to 30          0 to 10          0 to 10
+16 rows             0 to 10          0 to 10          0 to 10
 =================== ================ ================ ================
 
 Denser rows, a clump larger than the window or a stalled

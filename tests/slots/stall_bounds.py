@@ -1,0 +1,74 @@
+#!/usr/bin/env python3
+"""Spread and bounds of stall figures over the draws of make stall-draws.
+
+Reads the results.csv of one or more runs of stall_draws.py with the same
+case settings, and gives for each group of sizes, of one figure a draw:
+the draws, the least and most seen, and the bounds mean - K sd and mean + K
+sd taken at each size of the group (the lowest lower bound, floored at 0,
+and the highest upper one). The figures:
+
+  whole  the whole run's stall clocks (cases of one strip)
+  mean   the mean stall clocks a strip from strip --settle on (streams)
+  most   the most stall clocks of any strip after the first (streams)
+
+    stall_bounds.py --figure mean --settle 12 --groups 8,9-11,12-28 A/results.csv B/results.csv
+"""
+import argparse
+import csv
+import statistics
+import sys
+
+
+def figure(name, strips, settle):
+    if name == "whole":
+        return sum(strips)
+    if name == "mean":
+        return sum(strips[settle:]) / (len(strips) - settle)
+    return max(strips[1:])
+
+
+def group_sizes(text):
+    low, _, high = text.partition("-")
+    return range(int(low), int(high or low) + 1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--figure", choices=["whole", "mean", "most"], required=True)
+    parser.add_argument("--settle", type=int, default=0, help="first strip of the mean")
+    parser.add_argument("--sd", type=float, default=4.5, help="K, the standard deviations of the bounds")
+    parser.add_argument("--groups", required=True, help="groups of sizes, N or N-M, split by commas")
+    parser.add_argument("results", nargs="+")
+    arguments = parser.parse_args()
+
+    values = {}
+    for path in arguments.results:
+        with open(path, newline="") as table:
+            for row in csv.DictReader(table):
+                if row["failure"] or not row["stall_clocks"]:
+                    raise SystemExit(f"stall_bounds: {path}: draw {row['draw']} at {row['slots']} slots failed")
+                strips = [int(value) for value in row["strip_stall_clocks"].split()]
+                if sum(strips) != int(row["stall_clocks"]):
+                    raise SystemExit(f"stall_bounds: {path}: draw {row['draw']} does not add up")
+                if arguments.figure != "whole" and len(strips) <= max(1, arguments.settle):
+                    raise SystemExit(f"stall_bounds: {path} holds {len(strips)} strips a draw")
+                values.setdefault(int(row["slots"]), []).append(figure(arguments.figure, strips, arguments.settle))
+
+    print(f"figure {arguments.figure}, bounds at mean -/+ {arguments.sd} sd")
+    print("sizes   draws  least    most     lower    upper")
+    for text in arguments.groups.split(","):
+        sizes = [size for size in group_sizes(text) if size in values]
+        if not sizes:
+            raise SystemExit(f"stall_bounds: no draws at sizes {text}")
+        draws = sum(len(values[size]) for size in sizes)
+        least = min(min(values[size]) for size in sizes)
+        most = max(max(values[size]) for size in sizes)
+        lower = min(max(0.0, statistics.mean(values[size]) - arguments.sd * statistics.pstdev(values[size]))
+                    for size in sizes)
+        upper = max(statistics.mean(values[size]) + arguments.sd * statistics.pstdev(values[size]) for size in sizes)
+        print(f"{text:6s}  {draws:5d}  {least:7.1f}  {most:7.1f}  {lower:7.1f}  {upper:7.1f}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
