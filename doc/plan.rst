@@ -58,13 +58,13 @@ templates and N decisions, each at most one a clock, plus a few clocks to
 turn the banks round. Strips of any height with up to 110 scattered
 candidates a row therefore pass without a stall at every accepted size, and
 strips of 16 rows with up to 120 from 9 slots up; at 8 slots such a strip
-stalls in about 7% of draws, for up to 30 clocks. At 120 a row the
+stalls in about 7% of draws, for up to 45 clocks. At 120 a row the
 list ports run at 94%, and a strip of 64 such rows can stall at any size,
 for up to 200 clocks from 12 slots up and for up to 210, 280, 470 and 900
 clocks at 11, 10, 9 and 8 slots. A strip of 64 rows of 115 stalls only at
-8 slots, in nearly half the draws, for up to 120 clocks. Each bound lies
+8 slots, in nearly half the draws, for up to 130 clocks. Each bound lies
 above every draw run and 4.5 standard deviations above the mean of the
-draws (R68 to R71). The design density is about 85
+draws, or of those that stalled where only some do (R68 to R71). The design density is about 85
 candidates in a 1,024-pixel row, which leaves 30% of the list bandwidth
 spare. Note that clusters drawn at one per 12 square pixels give only about
 65 maxima a row in our pixel model, because close clusters share a maximum

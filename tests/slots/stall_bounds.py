@@ -11,6 +11,9 @@ and the highest upper one). The figures:
   mean   the mean stall clocks a strip from strip --settle on (streams)
   most   the most stall clocks of any strip after the first (streams)
 
+With --stalled, only the draws whose figure is above 0 count, which gives
+the spread of the stall where a case stalls in only some of its draws.
+
     stall_bounds.py --figure mean --settle 12 --groups 8,9-11,12-28 A/results.csv B/results.csv
 """
 import argparse
@@ -37,6 +40,7 @@ def main():
     parser.add_argument("--figure", choices=["whole", "mean", "most"], required=True)
     parser.add_argument("--settle", type=int, default=0, help="first strip of the mean")
     parser.add_argument("--sd", type=float, default=4.5, help="K, the standard deviations of the bounds")
+    parser.add_argument("--stalled", action="store_true", help="count only the draws whose figure is above 0")
     parser.add_argument("--groups", required=True, help="groups of sizes, N or N-M, split by commas")
     parser.add_argument("results", nargs="+")
     arguments = parser.parse_args()
@@ -52,14 +56,21 @@ def main():
                     raise SystemExit(f"stall_bounds: {path}: draw {row['draw']} does not add up")
                 if arguments.figure != "whole" and len(strips) <= max(1, arguments.settle):
                     raise SystemExit(f"stall_bounds: {path} holds {len(strips)} strips a draw")
-                values.setdefault(int(row["slots"]), []).append(figure(arguments.figure, strips, arguments.settle))
+                value = figure(arguments.figure, strips, arguments.settle)
+                values.setdefault(int(row["slots"]), [])
+                if value > 0 or not arguments.stalled:
+                    values[int(row["slots"])].append(value)
 
-    print(f"figure {arguments.figure}, bounds at mean -/+ {arguments.sd} sd")
+    print(f"figure {arguments.figure}, bounds at mean -/+ {arguments.sd} sd"
+          + (", draws that stalled" if arguments.stalled else ""))
     print("sizes   draws  least    most     lower    upper")
     for text in arguments.groups.split(","):
-        sizes = [size for size in group_sizes(text) if size in values]
-        if not sizes:
+        if not any(size in values for size in group_sizes(text)):
             raise SystemExit(f"stall_bounds: no draws at sizes {text}")
+        sizes = [size for size in group_sizes(text) if values.get(size)]
+        if not sizes:
+            print(f"{text:6s}  no draw stalled")
+            continue
         draws = sum(len(values[size]) for size in sizes)
         least = min(min(values[size]) for size in sizes)
         most = max(max(values[size]) for size in sizes)
