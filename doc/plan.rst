@@ -58,7 +58,7 @@ templates and N decisions, each at most one a clock, plus a few clocks to
 turn the banks round. Strips of any height with up to 110 scattered
 candidates a row therefore pass without a stall at every accepted size, and
 strips of 16 rows with up to 120 from 9 slots up; at 8 slots such a strip
-stalls in about 7% of draws, for up to 45 clocks. At 120 a row the
+stalls in about 6.5% of draws, for up to 45 clocks. At 120 a row the
 list ports run at 94%, and a strip of 64 such rows can stall at any size,
 for up to 200 clocks from 12 slots up and for up to 210, 280, 470 and 900
 clocks at 11, 10, 9 and 8 slots. A strip of 64 rows of 115 stalls only at

@@ -190,9 +190,10 @@ the dense case's stalls and on a case with one template record changed.
 to back, each strip drawn with a seed of its own, at several sizes in the
 same bench, which counts the stall clocks of each strip; it fails on any
 wrong record or missing result, and failed every run of a command with a
-source file missing. The plan's stall figures come from three batches of
-draws with separate seeds: two set the figures, and the third, run after
-they were written, checks them (R68 to R70).
+source file missing. The plan's stall figures come from batches of draws
+with separate seeds, and later batches, run after the figures were
+written, check them (R68 to R71). ``tests/slots/stall_bounds.py`` gives
+each figure's bounds from the runs' results.
 The skip and the drain are built only below 20 slots, so the sign-off
 bench, at 20 slots, does not run them. ``make function-slots`` runs the
 sign-off command's bench, coverage and mutants on a copy of the design
@@ -224,7 +225,7 @@ Known gaps
 
 * The window-size runs in CI check one draw of each case. ``crowded``
   (16 rows of 120) passes at 8 slots, but other draws of 16 rows of 120
-  stall there (R68 to R70); the plan and signoff/pending (``window_rate``)
+  stall there (R68 to R71); the plan and signoff/pending (``window_rate``)
   say so.
 
 * Three mutants survive. We looked again for a test from the interface

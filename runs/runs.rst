@@ -58,7 +58,10 @@ folder (1,933, 1,516 and 1,705 s, exit 0). R64 is the sign-off command's
 function checks on the design at 8 slots, and R65 a trial layout at 8
 slots through global route. R66 is ``.ci/run`` on a clean clone of commit
 0d07fae (1,522 s, exit 0), and R67 on one of commit 3f2c971 (1,536 s, exit
-0).
+0). R68 to R71 are simulations of the RTL on hundreds of draws of scattered
+strips at many window sizes, for the plan's stall figures; their record
+tells which runs set each figure and which checked it. R72 is ``.ci/run``
+on a clean clone of commit 4432ecd, beside R70 and R71 (2,762 s, exit 0).
 
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================
 Run   Commit   Stage        WNS (ns)   TNS (ns)  Hold   Overflow  DRC    Core (mm2)  Record
@@ -158,4 +161,9 @@ R64   f54554f  simulation   --         --        --     --        --     --     
 R65   f54554f  groute       -0.37      -1.09     --     0         --     5.145       r64_eight_slots.rst
 R66   0d07fae  CI           --         --        --     --        --     --          r61_ci_disk.rst
 R67   3f2c971  CI           --         --        --     --        --     --          r61_ci_disk.rst
+R68   9c00d22  simulation   --         --        --     --        --     --          r68_stall_draws.rst
+R69   9c00d22  simulation   --         --        --     --        --     --          r68_stall_draws.rst
+R70   9c00d22  simulation   --         --        --     --        --     --          r68_stall_draws.rst
+R71   9c00d22  simulation   --         --        --     --        --     --          r68_stall_draws.rst
+R72   4432ecd  CI           --         --        --     --        --     --          r68_stall_draws.rst
 ===== ======== ============ ========== ========= ====== ========= ====== =========== ==========================

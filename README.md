@@ -158,7 +158,7 @@ compared, each die within its goal and every own check passing (R37).
 Strips of any height with 110 scattered candidates a row pass without a
 stall at every size from 8 to 28 slots, and 16-row strips with 120 from 9
 slots up (`make slot-sizes`, `make long-strips` and `make stall-draws`; R55,
-R56, R68 to R70), and the interface
+R56, R68 to R71), and the interface
 specification gives the longest time of each crossing that software waits
 for (R48 measured them below those bounds).
 `make release` passed the release bars of the first two (R22, R23, release
@@ -213,7 +213,7 @@ Open:
   slots: strips of 64 rows of 115 and 120 scattered candidates a row, 16
   rows of 120 at 8 slots, and back-to-back strips of 4 and 8 rows of 110
   stall longer there than from 12 slots up (doc/plan.rst, Throughput, gives
-  the figures; R68 to R70; signoff/pending, `window_rate`).
+  the figures; R68 to R71; signoff/pending, `window_rate`).
 - CI (`.ci/run`) took 25.4 minutes on a clean clone of commit 0d07fae
   with an empty home folder (R66), under the aim of 30. Memory in use
   peaked at 42.0 GB of the machine's 47 GB while the three levels' routing
@@ -311,7 +311,7 @@ coverage and mutants on the design at another accepted window size, outside
 CI (R64). `make stall-draws` runs many draws of back-to-back scattered
 strips at several sizes in tests/slots/strip_tb.sv (`DRAW_STRIPS`,
 `DRAW_ROWS`, `DRAW_PER_ROW`, `DRAW_COUNT`, `DRAW_SEED`, `DRAW_SIZES`), also
-outside CI; the plan's stall figures come from it (R68 to R70).
+outside CI; the plan's stall figures come from it (R68 to R71).
 `make signoff` rebuilds each level to GDS and its views,
 runs each whole sign-off and then our own checks on its final layout
 (floorplan, utilization, feed points, clock report, equivalence, scan shift,
