@@ -64,9 +64,9 @@ for up to 200 clocks from 12 slots up and for up to 210, 280, 470 and 900
 clocks at 11, 10, 9 and 8 slots. A strip of 64 rows of 115 stalls only at
 8 slots, in nearly half the draws, for up to 130 clocks. Each bound lies
 above every draw run and 4.5 standard deviations above the mean of the
-draws, or of those that stalled where only some do (R68 to R71). The design density is about 85
-candidates in a 1,024-pixel row, which leaves 30% of the list bandwidth
-spare. Note that clusters drawn at one per 12 square pixels give only about
+draws, or of those that stalled where only some do (R68 to R71). The
+design density is about 85 candidates in a 1,024-pixel row, which leaves
+30% of the list bandwidth spare. Note that clusters drawn at one per 12 square pixels give only about
 65 maxima a row in our pixel model, because close clusters share a maximum
 or lose it to a brighter neighbour, so the workload draws about one cluster
 per 7 square pixels to reach 85 candidates a row.
