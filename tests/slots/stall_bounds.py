@@ -9,7 +9,8 @@ and the highest upper one). The figures:
 
   whole  the whole run's stall clocks (cases of one strip)
   mean   the mean stall clocks a strip from strip --settle on (streams)
-  most   the most stall clocks of any strip after the first (streams)
+
+stall_draws.py's own summary gives the most of any one strip.
 
 With --stalled, only the draws whose figure is above 0 count, which gives
 the spread of the stall where a case stalls in only some of its draws.
@@ -25,9 +26,7 @@ import sys
 def figure(name, strips, settle):
     if name == "whole":
         return sum(strips)
-    if name == "mean":
-        return sum(strips[settle:]) / (len(strips) - settle)
-    return max(strips[1:])
+    return sum(strips[settle:]) / (len(strips) - settle)
 
 
 def group_sizes(text):
@@ -37,7 +36,7 @@ def group_sizes(text):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--figure", choices=["whole", "mean", "most"], required=True)
+    parser.add_argument("--figure", choices=["whole", "mean"], required=True)
     parser.add_argument("--settle", type=int, default=0, help="first strip of the mean")
     parser.add_argument("--sd", type=float, default=4.5, help="K, the standard deviations of the bounds")
     parser.add_argument("--stalled", action="store_true", help="count only the draws whose figure is above 0")
@@ -54,7 +53,7 @@ def main():
                 strips = [int(value) for value in row["strip_stall_clocks"].split()]
                 if sum(strips) != int(row["stall_clocks"]):
                     raise SystemExit(f"stall_bounds: {path}: draw {row['draw']} does not add up")
-                if arguments.figure != "whole" and len(strips) <= max(1, arguments.settle):
+                if arguments.figure == "mean" and len(strips) <= arguments.settle:
                     raise SystemExit(f"stall_bounds: {path} holds {len(strips)} strips a draw")
                 value = figure(arguments.figure, strips, arguments.settle)
                 values.setdefault(int(row["slots"]), [])

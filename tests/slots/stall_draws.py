@@ -28,6 +28,7 @@ import shutil
 import sys
 
 from long_strips import MODEL, run_size, write_scattered
+from stall_bounds import figure
 
 STALL_REASON = re.compile(r"^\d+ stall clocks$")
 
@@ -108,7 +109,7 @@ def main():
         whole = [stalls for stalls, _ in done]
         first = [strips[0] for _, strips in done]
         later = [value for _, strips in done for value in strips[1:]]
-        means = [sum(strips[settle:]) / (arguments.strips - settle) for _, strips in done]
+        means = [figure("mean", strips, settle) for _, strips in done]
         shown = f"{min(means):.1f} to {max(means):.1f}" if means else "-"
         print(f"{size:5d}  {len(done):5d}  {sum(value > 0 for value in whole):7d}  {span(whole):12s}  "
               f"{span(first):12s}  {span(later):16s}  {shown}")
